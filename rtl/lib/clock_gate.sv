@@ -1,0 +1,8 @@
+// Latch-based clock gate with a test enable.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+endmodule
