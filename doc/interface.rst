@@ -60,7 +60,7 @@ Port                         Dir   Bits  Function
 ============================ ===== ===== ==========================================================
 
 The sender of a credit-controlled bus starts with as many credits as the receiver has queue entries (8 for a bank
-request, 8 for an event), spends one per ``valid`` and regains one per ``credit`` pulse. After a reset the
+request, 8 for an event, 6 for a response lane), spends one per ``valid`` and regains one per ``credit`` pulse. After a reset the
 credit counts start full. Every port is registered inside the partition.
 
 Transaction partition (``txn_table``)

@@ -26,6 +26,8 @@ package ltm_pkg;
   localparam int RSP_BITS = 64;
 
   localparam int BANK_QUEUE_DEPTH = 8;         // bank ingress, sets the request credit count
+  localparam int EVT_QUEUE_DEPTH = 8;          // per event input of the transaction partition
+  localparam int RSP_QUEUE_DEPTH = 6;          // per response lane at the top
 
   // LOCK MODES
   localparam logic [2:0] MODE_IS = 3'd0;
