@@ -154,6 +154,10 @@ and X are held alone in the group, with a group count of 1.
 Rules
 -----
 
+Each engine behaves as if it resolved its requests one at a time in the order they reach it, and every grant walk
+or cancel walk finishes before the engine's next request is resolved. The pipeline changes only when this happens,
+never the outcome.
+
 Acquire
 ~~~~~~~
 

@@ -1,0 +1,2 @@
+include = "signoff/lock_tile.limits.toml"
+design = "designs/lock_tile.json"

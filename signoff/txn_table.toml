@@ -1,0 +1,2 @@
+include = "signoff/txn_table.limits.toml"
+design = "designs/txn_table.json"
