@@ -4,4 +4,12 @@ module sync_bit (
   input  logic d,
   output logic q
 );
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
 endmodule

@@ -1,0 +1,31 @@
+// Behavioural model of the 128 x 64 two-port register file at its pins.
+module fakeregfile_128x64 (
+  input  logic rclk,
+  input  logic wclk,
+  input  logic ren_in,
+  input  logic wen_in,
+  input  logic [6:0] raddr_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,                // 1 writes the bit
+  output logic [63:0] rdata_out
+);
+
+  // No reset and no initial value, so the array starts unknown (random in a two-state simulator).
+  logic [63:0] memory [128];
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
