@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan of the lock-table tile was reviewed against the requirements before any design work, by working concrete
+cases through it: areas and pin counts against the floorplan, budgets across boundaries and corners, the clock and
+power plans, and the hazards of the lock protocol and the engine pipeline. Only faults that could be shown with a
+failing case were kept. The plan was then fixed. A second review covered the rules settled after the plan.
+
+Each row names the test or run that covers the finding. Results are kept with the runs, not here. Testbench runs are
+given by their ``+test`` name, the Murphi models run under ``make model``, and the reference model's cases are in
+``tests/test_ltm_ref.py``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Request A issues in cycle 0, two requests to other buckets follow, and D, to A's bucket, issues in cycle 3.
+       D's read lands on the edge that writes A, and neither the loop nor the write register still holds A. D finds
+       the lock free and becomes a second X holder. A grant walk started by a release goes wrong the same way.
+     - serious
+     - A request that would issue to the bucket in the write register waits one cycle, and the node memory obeys
+       the same rule. The pipeline model gained a second bucket and idle cycles.
+     - ``+test=hazards`` (A, other, other, D, and a release that starts a walk), ``make model``
+       (``model/bank_pipeline.m``)
+   * - 2
+     - T1 waits and wounds T6. Their entries sit in different transaction banks, and one event reaches only one
+       bank.
+     - serious
+     - The wound leaves the engine as a second event in the following cycle.
+     - ``+test=policy_wound_wait`` (requester and holder in different transaction banks), ``tests/test_ltm_ref.py``
+   * - 3
+     - T3 has two acquires waiting. With one pending tag per transaction the second tag replaces the first, so one
+       acquire is never answered and the other is answered twice.
+     - serious
+     - The waiter node keeps the request's tag (in place of its timestamp), and a transaction may have several
+       acquires outstanding.
+     - ``+test=contention`` (two waiting acquires of one transaction), ``make model`` (``model/lock_protocol.m``)
+   * - 4
+     - A response lane with a single output register behind its credit has a four-cycle loop, so the two lanes
+       together carry half a response per cycle.
+     - serious
+     - Every credit queue is at least as deep as its round trip (6 entries a response lane).
+     - ``+test=workload`` (``bench_requests_per_cycle``), ``+test=backpressure``
+   * - 5
+     - Under wound-wait T7 and T8 hold S and T1, the oldest, asks for X. No single holder can be named, so T1 dies,
+       and dies again for as long as readers overlap.
+     - serious
+     - None. A 128-bit head can name only one holder. The specification states the departure from the usual rule,
+       and wait-die is the reset policy.
+     - ``make model`` (freedom from deadlock in both policies), ``+test=policy_wound_wait`` (retries of the oldest
+       transaction against shared readers)
+   * - 6
+     - T2 waits on T9 under wait-die. The policy is switched to wound-wait, the stored bound is read as the
+       youngest, and T9 then waits on T2.
+     - serious
+     - The policy is taken only while the core is in reset.
+     - ``+test=ring`` (policy written with a waiter queued), ``+test=reset_core``
+   * - 7
+     - The macros power up with random bits, so the first acquire can find its bucket full, and a core reset in
+       mid-traffic frees nodes that heads still link.
+     - serious
+     - After every core reset each engine and the transaction partition clear every row (128 cycles) with requests
+       stopped. The SRAM model powers up unknown.
+     - ``+test=reset_core`` (random start, mid-traffic, access in the first cycle after the sweep),
+       ``+test=reset_min``
+   * - 8
+     - The ring wrote wound-wait and tile 2, then ``rst_n`` pulses alone and the core comes back on reset values.
+     - serious
+     - The ring node sends every register again when the core leaves reset, and requests stay stopped until the
+       configuration has arrived.
+     - ``+test=reset_core`` (core reset alone after a configuration write), ``+test=reset_ring``
+   * - 9
+     - A lock's first wait takes two nodes (the waiter and its empty tail), but only one free index was prefetched.
+     - serious
+     - Two free indices are prefetched, and an acquire gets overflow when fewer than two nodes are free.
+     - ``+test=contention`` (node pool filled to its last nodes), ``tests/test_ltm_ref.py``
+   * - 10
+     - The heads in the outer macro columns lie about 340 um of wire from the resolve logic, about 180 ps at SS,
+       inside the one-cycle loop.
+     - serious
+     - The read stage selects the candidate head into a 128-bit register beside the resolve logic, so the loop
+       works on one head.
+     - placed timing of the bank at SS, with the loop path reported
+   * - 11
+     - At about 1.6 W/mm2, with bumps 50 um apart each fed at one point, the top alone dropped about 2.7%.
+     - serious
+     - Each bump feeds the M9 straps over its whole pad, and the 3% is split as 0.8% per partition and 2.2% at the
+       top.
+     - ``signoff run`` ir at each level
+   * - 12
+     - Scan flops, hold buffers on the macro inputs and 8 to 24% growth to routing take the bank from 62% to 66 to
+       71%.
+     - serious
+     - The outlines were sized with all three included. Lock-table tile plan, section Sizes, finds the transaction
+       partition still above its target on the current estimate.
+     - ``scripts/check_floorplan.py`` (utilization of the placed design at each level)
+   * - 13
+     - The outermost macro column faces the core edge, so its 840 signal pins can be reached only from outside the
+       core.
+     - serious
+     - A strip at the outer edge, and columns flush only with the north or south edge.
+     - ``scripts/check_floorplan.py`` (pin sides and macro orientation)
+   * - 14
+     - The stated bounds allow a 100 ps pin arrival with a 200 ps tree next to 300 and 300, which is 300 ps of skew.
+     - minor
+     - Every register's clock arrives in one window of 560 to 640 ps.
+     - the flat clock script
+   * - 15
+     - The macro view charges 1.345 pJ on every clock edge of two clock pins, about 5.6 mW a macro against the
+       specification's 1.2 mW.
+     - minor
+     - The power runs read a copy of the view without that table and count 1.2 mW a macro, and the macro clocks are
+       gated.
+     - ``signoff run`` ir at each level (its power figures and notes)
+   * - 16
+     - ``req*_ready`` stays high for about three cycles after ``rst_n`` falls, because the reset passes a
+       synchronizer and a register first.
+     - minor
+     - The specification states the port behaviour against the synchronized reset.
+     - ``+test=reset_core``, ``+test=reset_min``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - Under wait-die T1 (10) takes S and T2 (30) takes S, then T1 releases. T3 (20) asks for X and dies against the
+       bound of 10, which outlives its holder, and so it goes for as long as readers overlap. The oldest live
+       transaction starves.
+     - serious
+     - The holder-valid bit, unused by wait-die, becomes a drain flag. It is set when a request dies, and no new
+       grant is made until the lock is free and the bound restarts.
+     - ``+test=policy_wait_die``, ``make model`` (``model/lock_protocol.m``), ``tests/test_ltm_ref.py``
+   * - 18
+     - T5 is wounded and restarts with the same number and timestamp, so its entry keeps the wound flag. T5 takes K,
+       T1 holds J, T5 waits on J, and T1 wounds T5 on K. No notice is sent because the flag was already set, and
+       the two transactions deadlock.
+     - serious
+     - The transaction partition sends a notice for every wound event whose timestamp matches the entry.
+     - ``+test=policy_wound_wait``, ``+test=txn_entries``, ``make model`` (``model/lock_protocol.m``)
+   * - 19
+     - A release stalls behind a cancel walk in bank 0 and reaches the transaction partition after its transaction
+       number was reused with a new timestamp. Its differing timestamp starts a fresh entry and overwrites the new
+       transaction's.
+     - serious
+     - Only an acquire's own event starts a fresh entry. Release, cancel and wound events whose timestamp differs
+       are ignored.
+     - ``+test=txn_entries``, ``tests/test_ltm_ref.py``
+   * - 20
+     - The network budget of 620 ps each way seemed to leave out the tile's clock insertion delay of about 600 ps,
+       which on an output would leave no time at all.
+     - serious for integration
+     - The ports are constrained against the mean clock arrival at the tile's registers, as sign-off measures them.
+       The hand-off constraints and Integration notes, section Network ports, state that the network's registers
+       must be clocked at that arrival.
+     - ``signoff run`` timing of ``lock_tile`` (port budgets), and the condition in the hand-off
+   * - 21
+     - Wound-wait left equal timestamps undefined. T5, the sole S holder, asks for X on the same lock, finds its own
+       timestamp as the bound, and can wait for itself.
+     - serious
+     - A request whose timestamp equals the bound dies in both policies.
+     - ``+test=policy_wound_wait``, ``+test=policy_wait_die``, ``make model``, ``tests/test_ltm_ref.py``
+
+Open points
+-----------
+
+These were found by reasoning after both reviews, have no fix yet and have not been reviewed.
+
+* The rate of 1.98 requests a cycle depends on the mix of operations. A workload of acquires alone makes one
+  response per request, so each lane is loaded at one response a cycle on average, and any run of transaction
+  numbers of one parity fills that lane's queue and stops the engines through the credits. Interface, section
+  Latency and rate, does not yet state the mix. Covered by ``+test=workload``.
+* On the estimates in Lock-table tile plan, section Sizes, the transaction partition comes to 66.6% in its planned
+  outline against a target of 64%. Covered by ``scripts/check_floorplan.py`` once a placed design exists.
+* The minimum ``rst_n`` of 8 ``clk`` cycles (about 7.6 ns) is shorter than the two ``ring_clk`` cycles that the
+  ring node needs to see it. Interface, section Resets, does not say whether STATUS bit 2 must show such a reset, or
+  what becomes of a configuration transfer that a core reset cuts off. Covered by ``+test=reset_min`` once the
+  specification states the outcome.

@@ -1,0 +1,396 @@
+Lock-table tile plan
+====================
+
+The lock-table tile owns one quarter of the accelerator's lock keys. Requests arrive on two network lanes at the
+south edge. Each is hashed to one of four bank lock engines and a bucket, and the engine resolves it against a bucket
+of lock heads in one read-modify-write per cycle. Every request leaves an event for the transaction partition, which
+keeps the state of every transaction and answers the host on two response lanes. Configuration arrives over a slow
+register ring at the west edge.
+
+The tile is built in ASAP7 for 1.05 GHz at the slow corner (SS, 0.63 V, 100 C). We plan W = 12 lock heads per bucket
+(``WAYS``), which the specification accepts anywhere from 4 to 16.
+
+Levels and instances
+--------------------
+
+The tile has two hardened partitions, one of which is placed four times, and a top level that holds the rest.
+
+================== ============= ========================================= ====== =============
+Level              Module        Instances                                 Macros Planned cells
+================== ============= ========================================= ====== =============
+bank partition     ``lock_bank`` ``u_bank_nw``, ``u_bank_sw`` (R0),        28     50,000
+                                 ``u_bank_ne``, ``u_bank_se`` (MY)
+transaction        ``txn_table`` ``u_txn``                                 8      35,000
+partition
+top                ``lock_tile``                                           none   25,000 own
+================== ============= ========================================= ====== =============
+
+The engines are numbered 0 to 3 in the order nw, sw, ne, se. The sign-off configurations carry the module names.
+
+Every SRAM is a two-port 128 x 64 register file (``fakeregfile_128x64``, 8.36 x 33.6 um) behind the wrapper
+``sram_2p_128x64``, with both of its clocks on ``clk``. The kit gives only a typical view of it, so every figure
+below that rests on the macro's timing or power is an estimate. Timing derates the macro by 10%, which puts its read
+data about 240 ps after ``rclk`` (218 ps in the view). Read-during-write of one address is never relied on.
+
+Clocks and modes:
+
+* ``clk`` is the core clock, 0.952 ns.
+* ``ring_clk`` is the ring clock, 5.0 ns, asynchronous to ``clk``.
+* Mode ``func`` runs both clocks at speed. Mode ``shift`` runs every clock at 10 ns (100 MHz) with ``scan_en`` held at 1.
+
+Resets are ``rst_n`` for the core and ``ring_rst_n`` for the ring, both active low.
+
+Data flow
+---------
+
+A request is taken into the top's input register and hashed by CRC-32 of its key. Bits 1:0 of the CRC select the
+engine and bits 8:2 the bucket. A 2-to-4 switch passes the request, with its bucket, to a relay register placed
+beside its bank and on into the bank's ingress queue.
+
+The engine reads the bucket, resolves the request and writes the bucket back. It then sends one event (96 bits) to
+the transaction partition through a second relay beside the bank. The transaction partition updates the entry of
+the event's transaction and, where the event calls for one, queues a 64-bit response on the lane chosen by bit 0 of
+the transaction number. The top registers the response at the pin.
+
+Flow control between levels is by credit, so no combinational ready crosses a partition boundary. Every partition
+port is registered inside its partition, and every credit loop has a queue at least as deep as its round trip.
+
+=================== ============== =================
+Credit loop         Receiver       Queue depth
+=================== ============== =================
+bank request        bank ingress   8
+event               ``txn_table``  8 per engine
+response lane       top            6 per lane
+=================== ============== =================
+
+Bank lock engine
+----------------
+
+The engine is a five-stage pipeline around one lock head.
+
+=========== ==========================================================================================
+Stage       Work
+=========== ==========================================================================================
+ingress     credit queue of 8 requests; grant walks and cancels take priority over new requests
+issue       bucket and node read addresses to the macros
+read        1,536-bit line from 24 macros, key and free-way compares per way, forwarding from the write
+            register, the matching head (or the first free way) selected into a 128-bit candidate register
+resolve     compatibility, policy and head update on the candidate head, forwarding to the next request
+write       line merge and write register to the macros, node write, 96-bit event register
+=========== ==========================================================================================
+
+A request to the bucket that was just written issues on the next cycle. The one-cycle loop works on one head, not on
+the line. The read stage selects the candidate into a register beside the resolve logic, and resolve feeds its new
+head back to its own input when the next request hits the same way. Because two consecutive requests are known a
+cycle early, resolve also corrects the next request's match and free way by comparing them, and keeps the second
+free way for that case. The new head is merged into the line off the loop, with registered selects replicated per
+way slice, so no select net drives more than one head's 128 bits.
+
+The macros take the write register's line at the end of its cycle, and a request in the read stage takes that line
+by forwarding. A request about to issue to the bucket held in the write register waits one cycle, because its read
+would land on the same edge as the write. On uniform keys this costs about one cycle in 128. Consecutive requests to
+one bucket never wait. The node memory follows the same rule.
+
+A lock head is 128 bits.
+
+============= ==== ===============================================================================
+Field         Bits Use
+============= ==== ===============================================================================
+key           56   lock key
+age bound     32   oldest (wait-die) or youngest (wound-wait) timestamp since the lock was last free
+holder        10   sole holder under wound-wait
+queue head    9    first waiter node
+queue tail    9    empty tail node
+IS count      5    IS holders
+group count   4    holders of the group mode
+group mode    2    IX, S, SIX or X
+holder valid  1    holder named (wound-wait), drain flag (wait-die)
+============= ==== ===============================================================================
+
+The specification lists a grant count per mode and the oldest holder's timestamp. We keep one IS count and one group
+count, because IX and S never coexist and SIX and X are held alone, and the age bound takes the place of the oldest
+timestamp so that one field serves both policies.
+
+Waiter nodes (512 of 64 bits, holding transaction, mode, tag, next and a cancelled bit) sit in 4 macros. The node keeps
+the request's tag rather than its timestamp, so that a transaction can have several acquires waiting at once. Free
+nodes are kept in a 512-bit map with two prefetched free indices, since a lock's first wait takes two nodes (the
+waiter and an empty tail). The grant walk reads the next node speculatively from the node just read, so it grants one
+waiter per cycle and loses one cycle at its end. A walk or a cancel stalls only its own engine.
+
+A wound needs a second event, in the cycle after the first, because it updates another transaction's entry. The
+event port carries one event per cycle, so the engine holds its next request back for that cycle.
+
+After the core reset ends, the engine writes an empty head into every bucket row (128 cycles) with its requests
+stopped, because the macros hold no reset state.
+
+Transaction partition
+---------------------
+
+``txn_table`` keeps 1,024 entries of 64 bits (timestamp, active, wound flag, outstanding waits) in four banks of 256,
+interleaved by transaction number. Each bank is two macros. The four event inputs pass a 4 x 4 crossbar with
+queues into the banks, and each bank does one read-modify-write per cycle with forwarding of the same entry. The
+responses are merged into the two lanes behind queues, and the response credits stop the engines when the host stops
+taking responses. After the core reset the same 128-cycle sweep clears every entry.
+
+Top
+---
+
+The top holds the input registers and skid buffers at the request pins and the output registers at the response
+pins, since the network budget leaves only about 300 ps between pin and flop. Behind them sit the CRC-32 hash, the
+switch with a two-write queue of 8 per bank to absorb collisions of the two lanes, the relay registers beside each
+bank and the response queues.
+
+The ring node runs on ``ring_clk``. It holds the configuration and status registers and hands the configuration to
+the core by request and acknowledge, with the data held stable while the core takes it. Each reset domain has its
+own synchronizer.
+
+Protocol
+--------
+
+Every acquire gets exactly one final response: granted (at once or after waiting), died, overflow or cancelled. A
+release or a cancel gets a response only when it is in error, and a wounded holder gets a wound notice. A request is
+granted when its mode is compatible with the held modes, no waiter is queued and no count would pass its maximum.
+Otherwise it conflicts and the policy decides.
+
+* Under wait-die (the reset policy), a conflicting request older than the bound waits at the tail, and any other dies.
+* Under wound-wait, a younger request waits. An older one waits and wounds the holder when the lock has exactly one
+  holder, named in the head, and no waiter. Otherwise it dies.
+
+Every wait then points from older to younger (wait-die) or from younger to older (wound-wait), or at a wounded
+holder, so no cycle of waits can form. Because the head can name only one holder, an older request under wound-wait
+dies against several younger readers, and the oldest transaction can lose repeatedly while readers overlap. This is
+why wait-die is the reset policy. The policy is taken only while the core is in reset.
+
+The full rules, the word formats, the outcome wherever two requests meet on one resource, the latency and rate, and
+the reset behaviour are given in Interface. The rules were model-checked before the engine RTL, with one model of the
+messages between host, engines and transaction partition and one of the engine pipeline cycle by cycle (two
+transactions, two keys in one bucket and a second bucket, with idle cycles).
+
+Decisions beyond the plan
+-------------------------
+
+These rules were settled after the plan and are already in Interface, section Rules and section Resets.
+
+* A request whose timestamp equals the age bound dies in both policies, so a holder that asks for a stronger mode on
+  its own lock never waits for itself.
+* Under wait-die the holder-valid bit is a drain flag. It is set when a request dies, and no new grant is made while
+  it is set. The lock then drains, its bound restarts, and the oldest live transaction is no longer turned away by
+  the bound of a holder that has gone.
+* The transaction partition sends a wound notice for every wound event whose timestamp matches the entry, not only
+  the first, so a restarted transaction that is wounded again is told.
+* Only an acquire's own event (grant, wait, die or overflow) with a new timestamp starts a fresh transaction entry.
+  A release, cancel or wound event whose timestamp differs from the entry's is ignored, so a late event of a finished
+  transaction cannot overwrite the entry of the next one.
+* The network port budgets are constrained against the mean clock arrival at the tile's registers. The network's own
+  registers must be clocked at that arrival, and this condition is handed over in Integration notes, section Network
+  ports.
+* After every core reset the core asks the ring node for the configuration, and the ring node sends every register
+  again.
+* CONTROL (policy and tile number) is taken only after a core reset, before the first request is accepted.
+
+Latency
+-------
+
+An uncontended acquire granted at once is planned at 15 cycles from request pin to response pin, one under the
+specification's limit of 16.
+
+============ ================================================= ======
+Level        Stages                                            Cycles
+============ ================================================= ======
+top          input register, hash, switch, relay               4
+bank         ingress, issue, read, resolve, event              5
+top          event relay                                       1
+transaction  input, read, update, response                     4
+top          output register                                   1
+total                                                          15
+============ ================================================= ======
+
+Sizes
+-----
+
+The figures in this section are estimates from the plan. They will be redone from the trial synthesis, and until a
+run gives them none of them is measured.
+
+Macros
+~~~~~~
+
+A bucket is 128 rows of W heads of 128 bits, so it takes 2W macros, and the waiter nodes take 4 more. A bank holds
+2W + 4 macros and the tile 4(2W + 4) + 8 = 8W + 24, which is 28 a bank and 120 in the tile at W = 12. One macro
+covers 8.36 x 33.6 = 280.9 um2.
+
+Cell area
+~~~~~~~~~
+
+We count cell area from the planned cell counts at an average of 0.15 um2 a synthesized cell, and add the scan flops,
+a hold buffer on every timed macro input and 15% growth from the scan netlist to routing. Utilization is cell, tap and
+macro area over core area.
+
+* A scan flop (``SDFHx1``, 0.365 um2) is 0.073 um2 larger than the plain flop it replaces. The flop counts come from
+  the register inventory of each level (ingress queue, write line register, free map and pipeline registers in a
+  bank, event queues and bank pipelines in the transaction partition).
+* A macro has 80 timed inputs (64 write data, 7 write address, write enable, 7 read address, read enable). The write
+  mask is tied, since whole rows are always written. Each input gets one hold buffer of 0.073 um2, because the macro
+  asks for 50 ps of hold.
+* Tap and end cells (0.029 um2) are counted from the rows, at 25 um spacing and an end cell at each end of every row
+  segment.
+
+=================================================== ============ ============
+Item (um2)                                          Bank         Transaction
+=================================================== ============ ============
+synthesized cells (50,000 and 35,000 at 0.15)       7,500        5,250
+scan flops (about 4,700 and 5,200 at +0.073)        343          379
+hold buffers (2,240 and 640 inputs at 0.073)        163          47
+growth to routing (15%)                             1,201        851
+taps and end cells (about 8,200 and 4,700)          239          137
+cells in all                                        9,446        6,664
+macros (28 and 8)                                   7,865        2,247
+cells and macros                                    17,311       8,911
+core area at the target (62% and 64%)               27,921       13,924
+=================================================== ============ ============
+
+Outlines
+~~~~~~~~
+
+The planned outlines are 188 x 147 um for a bank and 91 x 147 um for the transaction partition.
+
+* The bank's width follows from its macro columns. From the outer edge inward there are a 15 um strip, three
+  back-to-back pairs of columns with a 15 um strip after each, the node column and 70 um of logic, which gives
+  15 + 3 x 16.72 + 3 x 15 + 8.36 + 70 = 188.5 um. Its height follows from four macros in a column (134.4 um) and the
+  row segments above them.
+* At these outlines the table above gives 62.6% in a bank (17,311 over 27,636 um2) and 66.6% in the transaction
+  partition (8,911 over 13,377 um2). The transaction partition is flop-heavy because of its 32 event queue entries.
+* If the trial synthesis confirms these areas, the outlines become 188.5 x 149 um (61.6%) and 95 x 149 um (63.0%),
+  and the tile 496 x 310 um, which keeps the 1.6 : 1 ratio.
+
+The top's own cells come to about 4,900 um2 on the same basis (3,750 for 25,000 cells, 530 for about 7,300 scan
+flops, and 15% growth). They are placed in the south part of the central column (91 x 159 um) and in the channels,
+so the top has room to spare and no utilization target of its own.
+
+The tile has three columns, with 12 um channels between them and between the two banks of each side.
+
+=================== ======================================== ===================
+Dimension           Sum                                      um
+=================== ======================================== ===================
+tile width          188 + 12 + 91 + 12 + 188                 491
+tile height         147 + 12 + 147                           306
+ratio               491 / 306                                1.60
+=================== ======================================== ===================
+
+Pins
+~~~~
+
+The south edge of the central column carries the 392 network pins: two request lanes of 130 (``valid``, ``ready``
+and 128 data bits) and two response lanes of 66. At four M5 tracks of 0.048 um each they need 392 x 0.192 = 75.3 um,
+which the 91 um column holds with about 16 um left for ``clk``, ``rst_n`` and the core scan pins. A bank has 239
+signal pins, centred on its inner edge, and at the same four-track pitch they take about 46 um of its 147 um edge.
+The ring pins enter the west channel at mid-height, with the ring-domain scan pins beside them.
+
+Floorplan
+---------
+
+Two banks sit on each side of the central column, the west pair in R0 and the east pair mirrored (MY), so the inner
+edge of every bank faces the column. The central column holds the top's network logic at its south end, under the
+transaction partition. The top's relay registers stand in the channels beside each bank's port pins, so all four
+banks see the same wire at their boundary.
+
+In a bank the macros stand in 7 columns of 4. The two macros of one head share a column, six columns hold the 12
+heads, and the column nearest the inner edge holds the waiter nodes with its pins toward the logic. Every pin edge
+faces a strip or the inner logic, and none faces the core edge. Each macro's slice of the line and write registers is
+placed in the strip at its pins. The candidate register, the resolve logic, the queues and the event register take
+the inner 70 um. The columns sit flush with the north or south core edge, and every row segment is at least 15 um
+long so that it takes a tap.
+
+Clocking
+--------
+
+One trunk runs from ``clk`` at the south edge up the central column to the five partition clock pins, each on the
+edge facing the column. The top's tree reaches each partition pin at about 300 ps, and each partition's own tree adds
+about 300 ps.
+
+Every register's clock, in the top and in the partitions, must arrive between 560 and 640 ps after the edge at the
+``clk`` pin. That keeps insertion
+at most 650 ps and skew at most 80 ps, measured flat, against the specification's 650 ps and 120 ps. The bank
+constraint set assumes the same source latency (the top's 300 ps) in all four placements. The network port registers
+sit at the south end, close to the mean arrival, because the port budgets are counted from it.
+
+The two clocks meet only in the ring node's handshake, where the data is held stable while the request and
+acknowledge pass their synchronizers. Those paths are bounded by a maximum delay in the constraints, each with its
+reason, rather than cut.
+
+Timing budgets
+--------------
+
+================== ========= ================ ================ =================================================
+Interface          Period    Outside          Inside           Note
+================== ========= ================ ================ =================================================
+network, in        0.952 ns  620 ps           332 ps           303 ps after 29 ps of setup uncertainty
+network, out       0.952 ns  620 ps           332 ps           from the output register
+ring, in and out   5.0 ns    2.0 ns           3.0 ns
+partition inputs   0.952 ns  571 ps (60%)     381 ps (40%)     every input goes to a register
+partition outputs  0.952 ns  666 ps (70%)     286 ps (30%)     every output comes from a register
+scan, ``shift``    10 ns     4.0 ns           6.0 ns
+================== ========= ================ ================ =================================================
+
+The network's 620 ps (65% of the period) is counted against the mean clock arrival at the tile's registers, so the
+clock insertion delay does not eat into the time left inside. One bank constraint set (clocks, assumed clock latency,
+port budgets) serves all four placements unchanged. After the first flat timing with extracted parasitics across both
+levels, we rebudget the bank set once from the worst of the four placements and close again. The transaction
+partition gets its own set. SLVT cells stay under 25% at every level.
+
+Power
+-----
+
+=========== ================================================================ =============
+Level       Grid                                                             IR-drop share
+=========== ================================================================ =============
+partitions  M1 and M2 rails, M5 and M6 straps over the macros, supply pins    0.8%
+            on M6
+top         M7 straps, M8 and M9 mesh, bumps on a 50 um pitch                 2.2%
+=========== ================================================================ =============
+
+The drops of the two levels add, so the specification's 3% static IR-drop limit is split as 0.8% in each partition
+and 2.2% at the top. At the 0.7 V typical supply that is about 5.6 mV and 15.4 mV. Each bump feeds the M9 straps over
+its whole pad, not at one point.
+
+Each SRAM is counted at the specification's estimate of 1.2 mW, which gives 33.6 mW a bank, 9.6 mW in the
+transaction partition and 144 mW in the tile. The kit's view also charges 1.345 pJ on every edge of each of its two
+clock pins, about 5.6 mW a macro at 1.05 GHz. The power runs therefore read a run-time copy of the view without that
+table, and the macro clocks are gated by their enables behind the wrapper.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched by location after a first global placement. Clock
+gates have their test enable tied to ``scan_en``.
+
+=============== ====== =====================================================================
+Level           Chains Content
+=============== ====== =====================================================================
+bank            4      the bank's own flops
+transaction     4      the partition's own flops
+tile            8      the 20 partition chains and the top's core flops
+ring domain     1      the ring node's flops, on ``scan_ring_in`` and ``scan_ring_out``
+=============== ====== =====================================================================
+
+Chains 0 to 3 of the tile pass one chain each of the two west banks, and chains 4 to 7 one chain each of the two east
+banks and of the transaction partition. The top's flops are shared out to even the lengths. From the flop estimates
+above (about 4,700 a bank, 5,200 in the transaction partition and 7,300 in the top, 31,300 in all) a tile chain is about 3,900 flops long, or 39 us a load at 100 MHz.
+
+Resets
+------
+
+The core reset is synchronized once at the top and distributed as a registered synchronous reset into each
+partition, so every core flop can be a scan flop. A reset of one domain alone leaves the other running. While the
+core is in reset, sweeping its memories or waiting for its configuration, the request lanes are not ready and nothing
+is sent. The minimum length of each reset and the port behaviour against the synchronized reset are given in
+Interface, section Resets.
+
+Targets
+-------
+
+The locked limits hold the period and uncertainty of each clock and mode, the network and ring port budgets, the
+scan port budgets in ``shift``, the cell counts (twice each level's estimate), the routing layers (M6 in the
+partitions, M7 at the top), the IR-drop shares, the SRAM power and two goals of the testbench
+(``bench_requests_per_cycle`` at least 1.98 and ``bench_idle_latency_cycles`` at most 16). Utilization, channel
+width, skew, insertion delay and the SLVT share are measured by the project's own scripts. The outline joins the
+limits at RTL freeze.
