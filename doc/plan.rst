@@ -71,7 +71,7 @@ The engine is a five-stage pipeline around one lock head.
 =========== ==========================================================================================
 Stage       Work
 =========== ==========================================================================================
-ingress     credit queue of 8 requests; grant walks and cancels take priority over new requests
+ingress     credit queue of 8 requests, behind grant walks and cancels, which take priority
 issue       bucket and node read addresses to the macros
 read        1,536-bit line from 24 macros, key and free-way compares per way, forwarding from the write
             register, the matching head (or the first free way) selected into a 128-bit candidate register
