@@ -32,4 +32,156 @@ module txn_table
   input  logic [3:0] scan_in,
   output logic [3:0] scan_out
 );
+
+  // RESET AND CONFIGURATION REGISTERS
+  logic reset_n_q;
+  logic [1:0] tile_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+    tile_q <= cfg_tile;
+  end
+
+  // CLEARING SWEEP
+  // Every bank writes zero entries into row clear_row of both files, one row per cycle, after each reset.
+  logic ready_q;
+  logic [6:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      ready_q <= 1'b0;
+      clear_row <= '0;
+    end else if (!ready_q) begin
+      clear_row <= clear_row + 7'd1;
+      if (clear_row == 7'd127) begin
+        ready_q <= 1'b1;
+      end
+    end
+  end
+
+  assign cfg_ready = ready_q;
+
+  // EVENT INPUTS
+  logic [ENGINES-1:0] port_valid;
+  logic [ENGINES-1:0][64:0] port_data;
+  logic [ENGINES-1:0] port_credit;
+  logic [ENGINES-1:0] head_valid;
+  logic [ENGINES-1:0][64:0] head;
+  logic [ENGINES-1:0] head_taken;
+
+  assign port_valid = {evt3_valid, evt2_valid, evt1_valid, evt0_valid};
+  assign port_data = {evt3_data[64:0], evt2_data[64:0], evt1_data[64:0], evt0_data[64:0]};
+  assign {evt3_credit, evt2_credit, evt1_credit, evt0_credit} = port_credit;
+
+  for (genvar input_number = 0; input_number < ENGINES; input_number++) begin : g_input
+    event_input u_input (
+      .clk(clk),
+      .rst_n(reset_n_q),
+      .port_valid(port_valid[input_number]),
+      .port_data(port_data[input_number]),
+      .port_credit(port_credit[input_number]),
+      .head_valid(head_valid[input_number]),
+      .head(head[input_number]),
+      .head_taken(head_taken[input_number])
+    );
+  end
+
+  // Reserved event bits are ignored.
+  logic unused_inputs;
+  assign unused_inputs = ^{evt0_data[95:65], evt1_data[95:65], evt2_data[95:65], evt3_data[95:65], scan_in};
+
+  // CROSSBAR
+  // txn[1:0] picks the transaction bank and the bank queue keeps the rest of the event.
+  logic [TXN_BANKS-1:0][ENGINES-1:0] request;
+  logic [TXN_BANKS-1:0][ENGINES-1:0] accept;
+  logic [ENGINES-1:0][62:0] source;
+
+  always_comb begin
+    for (int i = 0; i < ENGINES; i++) begin
+      source[i] = {head[i][64:10], head[i][9:2]};
+      for (int b = 0; b < TXN_BANKS; b++) begin
+        request[b][i] = head_valid[i] && head[i][1:0] == 2'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    head_taken = '0;
+    for (int b = 0; b < TXN_BANKS; b++) begin
+      head_taken = head_taken | accept[b];
+    end
+  end
+
+  // TRANSACTION BANKS
+  // Banks 0 and 2 answer on lane 0, banks 1 and 3 on lane 1, since txn[0] picks the lane.
+  logic [TXN_BANKS-1:0] issue_valid;
+  logic [TXN_BANKS-1:0][64:0] issue_event;
+  logic [TXN_BANKS-1:0] reserve;
+  logic [TXN_BANKS-1:0] response_valid;
+  logic [TXN_BANKS-1:0] response_dropped;
+  logic [TXN_BANKS-1:0][42:0] response;
+  logic [1:0] space_ready;
+
+  for (genvar bank = 0; bank < TXN_BANKS; bank++) begin : g_bank
+    bank_queue u_queue (
+      .clk(clk),
+      .rst_n(reset_n_q),
+      .request(request[bank]),
+      .source(source),
+      .accept(accept[bank]),
+      .issue_ready(ready_q & space_ready[bank % 2]),
+      .issue_valid(issue_valid[bank]),
+      .issue_event(issue_event[bank])
+    );
+
+    entry_bank #(
+      .BANK(2'(bank))
+    ) u_entries (
+      .clk(clk),
+      .rst_n(reset_n_q),
+      .scan_en(scan_en),
+      .clearing(~ready_q),
+      .clear_row(clear_row),
+      .issue_valid(issue_valid[bank]),
+      .issue_event(issue_event[bank]),
+      .reserve(reserve[bank]),
+      .response_valid(response_valid[bank]),
+      .response_dropped(response_dropped[bank]),
+      .response(response[bank])
+    );
+  end
+
+  // RESPONSE LANES
+  response_lane u_lane0 (
+    .clk(clk),
+    .rst_n(reset_n_q),
+    .tile(tile_q),
+    .reserve({reserve[2], reserve[0]}),
+    .response_valid({response_valid[2], response_valid[0]}),
+    .response_dropped({response_dropped[2], response_dropped[0]}),
+    .response({response[2], response[0]}),
+    .space_ready(space_ready[0]),
+    .rsp_valid(rsp0_valid),
+    .rsp_data(rsp0_data),
+    .rsp_credit(rsp0_credit)
+  );
+
+  response_lane u_lane1 (
+    .clk(clk),
+    .rst_n(reset_n_q),
+    .tile(tile_q),
+    .reserve({reserve[3], reserve[1]}),
+    .response_valid({response_valid[3], response_valid[1]}),
+    .response_dropped({response_dropped[3], response_dropped[1]}),
+    .response({response[3], response[1]}),
+    .space_ready(space_ready[1]),
+    .rsp_valid(rsp1_valid),
+    .rsp_data(rsp1_data),
+    .rsp_credit(rsp1_credit)
+  );
+
+  // SCAN
+  // Chains are stitched into the netlist after the floorplan.
+  assign scan_out = '0;
+
 endmodule

@@ -1,0 +1,239 @@
+// Transaction bank: 256 entries in two register files, one read-modify-write per cycle.
+module entry_bank
+  import ltm_pkg::*;
+#(
+  parameter logic [1:0] BANK = 2'd0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic clearing,                       // clearing sweep writes zero entries
+  input  logic [6:0] clear_row,
+
+  input  logic issue_valid,
+  input  logic [64:0] issue_event,             // input number, kind, mode, tag, timestamp, txn[9:2]
+  output logic reserve,                        // the issued event may answer, so it holds a lane slot
+
+  output logic response_valid,
+  output logic response_dropped,               // reserved slot given back, a stale wound
+  output logic [42:0] response                 // response word without tile: waits, bank, wounded, mode, status, txn, tag
+);
+
+  // Row mapping: txn[2] picks the register file and txn[9:3] the row, so each entry is one row.
+  localparam int ENTRY_BITS = 42;
+
+  // ISSUED EVENT
+  logic [1:0] issue_input;
+  logic [3:0] issue_kind;
+  logic [2:0] issue_mode;
+  logic [15:0] issue_tag;
+  logic [31:0] issue_timestamp;
+  logic [7:0] issue_index;
+
+  assign {issue_input, issue_kind, issue_mode, issue_tag, issue_timestamp, issue_index} = issue_event;
+  assign reserve = issue_valid & issue_kind != EVT_WAIT;
+
+  // READ STAGE STATE
+  logic stage_valid;
+  logic [7:0] stage_index;
+  logic [1:0] stage_input;
+  logic [15:0] stage_tag;
+  logic [2:0] stage_mode;
+  logic [31:0] stage_timestamp;
+  logic [2:0] stage_status;
+  logic stage_own;                             // grant, wait, die or overflow
+  logic stage_wait;
+  logic stage_decrement;                       // late grant or cancelled
+  logic stage_wound;
+  logic stage_answers;                         // answers whatever the entry holds
+  logic [3:0] stage_source;                    // one-hot: file 0, file 1, write register, last write
+
+  // WRITE STAGE STATE
+  logic write_valid;
+  logic [7:0] write_index;
+  logic [ENTRY_BITS-1:0] write_entry;
+  logic [ENTRY_BITS-1:0] last_entry;           // entry written at the previous edge
+
+  // READ ISSUE
+  // A read of the row that the write register writes at the same edge is not issued and the entry is forwarded
+  // from the last write a cycle later, because the files' read-during-write result is never used.
+  logic collide;
+  logic ahead;                                 // the event in the read stage has the same entry
+  logic [1:0] read_enable;
+
+  assign collide = write_valid && issue_index == write_index;
+  assign ahead = stage_valid && issue_index == stage_index;
+  assign read_enable[0] = issue_valid & ~issue_index[0] & ~collide;
+  assign read_enable[1] = issue_valid & issue_index[0] & ~collide;
+
+  // KIND DECODE
+  logic [2:0] issue_status;
+  logic issue_answers;
+
+  always_comb begin
+    issue_status = RSP_ERROR;
+    issue_answers = 1'b1;
+    case (issue_kind)
+      EVT_GRANT: issue_status = RSP_GRANTED;
+      EVT_DIE: issue_status = RSP_DIED;
+      EVT_OVERFLOW: issue_status = RSP_OVERFLOW;
+      EVT_LATE_GRANT: issue_status = RSP_GRANTED;
+      EVT_CANCELLED: issue_status = RSP_CANCELLED;
+      EVT_WOUND: begin
+        issue_status = RSP_WOUNDED;
+        issue_answers = 1'b0;
+      end
+      EVT_WAIT: issue_answers = 1'b0;
+      default: issue_status = RSP_ERROR;
+    endcase
+  end
+
+  // READ STAGE REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      stage_index <= issue_index;
+      stage_input <= issue_input;
+      stage_timestamp <= issue_timestamp;
+      stage_status <= issue_status;
+      stage_own <= issue_kind[3:2] == 2'b00;
+      stage_wait <= issue_kind == EVT_WAIT;
+      stage_decrement <= issue_kind == EVT_LATE_GRANT || issue_kind == EVT_CANCELLED;
+      stage_wound <= issue_kind == EVT_WOUND;
+      stage_answers <= issue_answers;
+      stage_source[0] <= ~ahead & ~collide & ~issue_index[0];
+      stage_source[1] <= ~ahead & ~collide & issue_index[0];
+      stage_source[2] <= ahead;
+      stage_source[3] <= ~ahead & collide;
+      if (issue_kind == EVT_WOUND) begin
+        stage_tag <= '0;
+        stage_mode <= '0;
+      end else begin
+        stage_tag <= issue_tag;
+        stage_mode <= issue_mode;
+      end
+    end
+  end
+
+  // REGISTER FILES
+  logic [1:0][63:0] read_data;
+  logic [1:0] write_enable;
+  logic [6:0] write_row;
+  logic [63:0] write_data;
+
+  assign write_enable[0] = clearing | (write_valid & ~write_index[0]);
+  assign write_enable[1] = clearing | (write_valid & write_index[0]);
+  assign write_row = clearing ? clear_row : write_index[7:1];
+  assign write_data = clearing ? '0 : {22'b0, write_entry};
+
+  for (genvar file = 0; file < 2; file++) begin : g_file
+    sram_2p_128x64 u_file (
+      .clk(clk),
+      .scan_en(scan_en),
+      .rd_en(read_enable[file]),
+      .rd_addr(issue_index[7:1]),
+      .rd_data(read_data[file]),
+      .wr_en(write_enable[file]),
+      .wr_addr(write_row),
+      .wr_data(write_data)
+    );
+  end
+
+  // Reserved entry bits are written as zero and never read back.
+  logic unused_reserved;
+  assign unused_reserved = ^{read_data[0][63:ENTRY_BITS], read_data[1][63:ENTRY_BITS]};
+
+  // ENTRY UPDATE
+  logic [ENTRY_BITS-1:0] old_entry;
+  logic [31:0] old_timestamp;
+  logic old_active;
+  logic old_wounded;
+  logic [7:0] old_waits;
+  logic match;
+  logic fresh;
+  logic [7:0] waits_up;
+  logic [7:0] waits_down;
+  logic [31:0] new_timestamp;
+  logic new_active;
+  logic new_wounded;
+  logic [7:0] new_waits;
+
+  assign old_entry = ({ENTRY_BITS{stage_source[0]}} & read_data[0][ENTRY_BITS-1:0])
+                   | ({ENTRY_BITS{stage_source[1]}} & read_data[1][ENTRY_BITS-1:0])
+                   | ({ENTRY_BITS{stage_source[2]}} & write_entry)
+                   | ({ENTRY_BITS{stage_source[3]}} & last_entry);
+  assign {old_waits, old_wounded, old_active, old_timestamp} = old_entry;
+
+  assign match = stage_timestamp == old_timestamp;
+  assign fresh = stage_own & ~match;
+  assign waits_up = old_waits == 8'd255 ? old_waits : old_waits + 8'd1;
+  assign waits_down = old_waits == 8'd0 ? old_waits : old_waits - 8'd1;
+
+  always_comb begin
+    new_timestamp = old_timestamp;
+    new_active = old_active;
+    new_wounded = old_wounded;
+    new_waits = old_waits;
+    if (fresh) begin
+      new_timestamp = stage_timestamp;
+      new_active = 1'b1;
+      new_wounded = 1'b0;
+      new_waits = stage_wait ? 8'd1 : 8'd0;
+    end else if (stage_wait) begin
+      new_waits = waits_up;
+    end else if (stage_decrement) begin
+      new_waits = waits_down;
+    end else if (stage_wound && match) begin
+      new_wounded = 1'b1;
+    end
+  end
+
+  // WRITE REGISTER AND LAST WRITE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      write_index <= stage_index;
+      write_entry <= {new_waits, new_wounded, new_active, new_timestamp};
+    end
+    if (write_valid) begin
+      last_entry <= write_entry;
+    end
+  end
+
+  // RESPONSE REGISTER
+  logic answer;
+
+  assign answer = stage_answers | (stage_wound & match);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_dropped <= 1'b0;
+    end else begin
+      response_valid <= stage_valid & answer;
+      response_dropped <= stage_valid & stage_wound & ~match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      response <= {new_waits, stage_input, new_wounded, stage_mode, stage_status, stage_index, BANK, stage_tag};
+    end
+  end
+
+endmodule
