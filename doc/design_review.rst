@@ -45,8 +45,8 @@ Plan review
        acquires outstanding.
      - ``+test=contention`` (two waiting acquires of one transaction), ``make model`` (``model/lock_protocol.m``)
    * - 4
-     - A response lane with a single output register behind its credit has a four-cycle loop, so the two lanes
-       together carry half a response per cycle.
+     - A response lane with a single output register behind its credit has a four-cycle credit loop, so the
+       credits allow only half a response per cycle, far below the rate that two requests a cycle need.
      - serious
      - Every credit queue is at least as deep as its round trip (6 entries a response lane).
      - ``+test=workload`` (``bench_requests_per_cycle``), ``+test=backpressure``

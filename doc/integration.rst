@@ -1,14 +1,13 @@
 Integration notes
 =================
 
-The lock-table tile (``lock_tile``) is a hard block in ASAP7, planned at about 491 x 306 um. The accelerator carries four of
-them, each owning a quarter of the lock keys. It connects to the chip through two request and two response lanes of
-the network at its south edge, a configuration ring at its west edge, two clocks, two resets, the scan ports and a
-power mesh on M9.
+The lock-table tile (``lock_tile``) is a hard block in ASAP7, planned at about 491 x 306 um. The accelerator
+carries four of them, each owning a quarter of the lock keys. A tile connects to the chip through two request and two
+response lanes of the network at its south edge, a configuration ring at its west edge, two clocks, two resets, the
+scan ports and a power mesh on M9.
 
-The design has not been signed off yet. The outline, the clock arrival and every other figure below are planned or
-derived in Lock-table tile plan, and the measured figures will come from the sign-off runs of each level, which
-record them. Where a figure is still planned, it is marked so.
+The design has not been signed off yet, and no figure in these notes is measured. The figures are planned or derived
+in Lock-table tile plan, and the measured ones will come from the sign-off runs of each level.
 
 Ports
 -----

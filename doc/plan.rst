@@ -36,16 +36,17 @@ Clocks and modes:
 
 * ``clk`` is the core clock, 0.952 ns.
 * ``ring_clk`` is the ring clock, 5.0 ns, asynchronous to ``clk``.
-* Mode ``func`` runs both clocks at speed. Mode ``shift`` runs every clock at 10 ns (100 MHz) with ``scan_en`` held at 1.
+* Mode ``func`` runs both clocks at speed.
+* Mode ``shift`` runs every clock at 10 ns (100 MHz) with ``scan_en`` held at 1.
 
 Resets are ``rst_n`` for the core and ``ring_rst_n`` for the ring, both active low.
 
 Data flow
 ---------
 
-A request is taken into the top's input register and hashed by CRC-32 of its key. Bits 1:0 of the CRC select the
-engine and bits 8:2 the bucket. A 2-to-4 switch passes the request, with its bucket, to a relay register placed
-beside its bank and on into the bank's ingress queue.
+A request is taken into the top's input register and hashed by CRC-32 of its key (Interface, section Hash and
+placement of a key). Bits 1:0 of the CRC select the engine and bits 8:2 the bucket. A 2-to-4 switch passes the
+request, with its bucket, to a relay register placed beside its bank and on into the bank's ingress queue.
 
 The engine reads the bucket, resolves the request and writes the bucket back. It then sends one event (96 bits) to
 the transaction partition through a second relay beside the bank. The transaction partition updates the entry of
@@ -118,7 +119,7 @@ waiter and an empty tail). The grant walk reads the next node speculatively from
 waiter per cycle and loses one cycle at its end. A walk or a cancel stalls only its own engine.
 
 A wound needs a second event, in the cycle after the first, because it updates another transaction's entry. The
-event port carries one event per cycle, so the engine holds its next request back for that cycle.
+event port carries one event per cycle, so a wound costs its engine one event slot.
 
 After the core reset ends, the engine writes an empty head into every bucket row (128 cycles) with its requests
 stopped, because the macros hold no reset state.
@@ -230,7 +231,7 @@ macro area over core area.
   bank, event queues and bank pipelines in the transaction partition).
 * A macro has 80 timed inputs (64 write data, 7 write address, write enable, 7 read address, read enable). The write
   mask is tied, since whole rows are always written. Each input gets one hold buffer of 0.073 um2, because the macro
-  asks for 50 ps of hold.
+  asks for 50 ps of hold (in its typical view, so this is an estimate).
 * Tap and end cells (0.029 um2) are counted from the rows, at 25 um spacing and an end cell at each end of every row
   segment.
 
@@ -266,7 +267,8 @@ The top's own cells come to about 4,900 um2 on the same basis (3,750 for 25,000 
 flops, and 15% growth). They are placed in the south part of the central column (91 x 159 um) and in the channels,
 so the top has room to spare and no utilization target of its own.
 
-The tile has three columns, with 12 um channels between them and between the two banks of each side.
+The tile has three columns, with 12 um channels (the specification's maximum) between them and between the two
+banks of each side.
 
 =================== ======================================== ===================
 Dimension           Sum                                      um
@@ -374,7 +376,8 @@ ring domain     1      the ring node's flops, on ``scan_ring_in`` and ``scan_rin
 
 Chains 0 to 3 of the tile pass one chain each of the two west banks, and chains 4 to 7 one chain each of the two east
 banks and of the transaction partition. The top's flops are shared out to even the lengths. From the flop estimates
-above (about 4,700 a bank, 5,200 in the transaction partition and 7,300 in the top, 31,300 in all) a tile chain is about 3,900 flops long, or 39 us a load at 100 MHz.
+above (about 4,700 a bank, 5,200 in the transaction partition and 7,300 in the top, 31,300 in all) a tile chain
+is about 3,900 flops long, or 39 us a load at 100 MHz.
 
 Resets
 ------
