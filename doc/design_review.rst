@@ -160,8 +160,8 @@ Second review
        number was reused with a new timestamp. Its differing timestamp starts a fresh entry and overwrites the new
        transaction's.
      - serious
-     - Only an acquire's own event starts a fresh entry. Release, cancel and wound events whose timestamp differs
-       are ignored.
+     - Only an acquire's own event starts a fresh entry. Release, cancel and wound events never start one, and a
+       wound event whose timestamp differs from the entry's is ignored.
      - ``+test=txn_entries``, ``tests/test_ltm_ref.py``
    * - 20
      - The network budget of 620 ps each way seemed to leave out the tile's clock insertion delay of about 600 ps,

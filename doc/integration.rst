@@ -71,8 +71,9 @@ The ring is a daisy chain through every tile's ring node. It carries frames of t
 header format, the hop count and the registers are given in Interface, section Configuration ring.
 
 ``ring_clk`` runs at 200 MHz, asynchronous to ``clk``. The ring ports are budgeted at 2.0 ns each way in the 5.0 ns
-period, counted from the mean arrival of ``ring_clk`` at the ring node's registers, so the previous node's output
-register and the next node's input register must be clocked at that arrival too.
+period. As for the network, the budgets count from the mean arrival of ``ring_clk`` at the ring node's registers,
+and the neighbouring nodes' registers are assumed clocked at that arrival. The margin is wide at this period, but the
+skew of ``ring_clk`` between neighbouring tiles counts against the 2.0 ns.
 
 Resets
 ------

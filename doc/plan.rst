@@ -180,8 +180,8 @@ These rules were settled after the plan and are already in Interface, section Ru
 * The transaction partition sends a wound notice for every wound event whose timestamp matches the entry, not only
   the first, so a restarted transaction that is wounded again is told.
 * Only an acquire's own event (grant, wait, die or overflow) with a new timestamp starts a fresh transaction entry.
-  A release, cancel or wound event whose timestamp differs from the entry's is ignored, so a late event of a finished
-  transaction cannot overwrite the entry of the next one.
+  Release, cancel and wound events never start one, and a wound event whose timestamp differs from the entry's is
+  ignored, so a late event of a finished transaction cannot overwrite the entry of the next one.
 * The network port budgets are constrained against the mean clock arrival at the tile's registers. The network's own
   registers must be clocked at that arrival, and this condition is handed over in Integration notes, section Network
   ports.
@@ -256,16 +256,18 @@ The planned outlines are 188 x 147 um for a bank and 91 x 147 um for the transac
 
 * The bank's width follows from its macro columns. From the outer edge inward there are a 15 um strip, three
   back-to-back pairs of columns with a 15 um strip after each, the node column and 70 um of logic, which gives
-  15 + 3 x 16.72 + 3 x 15 + 8.36 + 70 = 188.5 um. Its height follows from four macros in a column (134.4 um) and the
-  row segments above them.
+  15 + 3 x 16.72 + 3 x 15 + 8.36 + 70 = 188.5 um. Its height is four macros in a column (134.4 um) and 12.6 um of
+  rows beside them.
 * At these outlines the table above gives 62.6% in a bank (17,311 over 27,636 um2) and 66.6% in the transaction
-  partition (8,911 over 13,377 um2). The transaction partition is flop-heavy because of its 32 event queue entries.
+  partition (8,911 over 13,377 um2). The transaction partition is flop-heavy, since its 32 event queue entries
+  alone take 3,072 flops.
 * If the trial synthesis confirms these areas, the outlines become 188.5 x 149 um (61.6%) and 95 x 149 um (63.0%),
   and the tile 496 x 310 um, which keeps the 1.6 : 1 ratio.
 
 The top's own cells come to about 4,900 um2 on the same basis (3,750 for 25,000 cells, 530 for about 7,300 scan
-flops, and 15% growth). They are placed in the south part of the central column (91 x 159 um) and in the channels,
-so the top has room to spare and no utilization target of its own.
+flops, and 15% growth). Most of those flops are in the switch queues (4 x 8 x 126 bits). The top's cells are placed
+in the south part of the central column (91 x 159 um) and in the channels, so the top has room to spare and no
+utilization target of its own.
 
 The tile has three columns, with 12 um channels (the specification's maximum) between them and between the two
 banks of each side.
@@ -310,10 +312,10 @@ edge facing the column. The top's tree reaches each partition pin at about 300 p
 about 300 ps.
 
 Every register's clock, in the top and in the partitions, must arrive between 560 and 640 ps after the edge at the
-``clk`` pin. That keeps insertion
-at most 650 ps and skew at most 80 ps, measured flat, against the specification's 650 ps and 120 ps. The bank
-constraint set assumes the same source latency (the top's 300 ps) in all four placements. The network port registers
-sit at the south end, close to the mean arrival, because the port budgets are counted from it.
+``clk`` pin. That keeps insertion at most 650 ps and skew at most 80 ps, measured flat, against the specification's
+650 ps and 120 ps. The bank constraint set assumes the same source latency (the top's 300 ps) in all four
+placements. The network port registers sit at the south end, close to the mean arrival, because the port budgets are
+counted from it.
 
 The two clocks meet only in the ring node's handshake, where the data is held stable while the request and
 acknowledge pass their synchronizers. Those paths are bounded by a maximum delay in the constraints, each with its
