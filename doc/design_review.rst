@@ -193,3 +193,7 @@ These were found by reasoning after both reviews, have no fix yet and have not b
   ring node needs to see it. Interface, section Resets, does not say whether STATUS bit 2 must show such a reset, or
   what becomes of a configuration transfer that a core reset cuts off. Covered by ``+test=reset_min`` once the
   specification states the outcome.
+* Late-grant and cancelled events carry no timestamp and lower the entry's waits whatever its timestamp. If the host
+  reuses a transaction number while an acquire of the earlier transaction still waits, that acquire's grant is
+  charged to the new transaction. Interface, section Events and responses, does not yet forbid the reuse. Covered by
+  ``+test=txn_entries`` once the rule is stated.
