@@ -115,7 +115,7 @@ values, since the ring node sends its registers again each time.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The hand-off holds the following views, each built by make from a clean checkout.
 
 ========================== =============================================================================
 View                       Content
@@ -173,4 +173,5 @@ No level of the tile has been signed off. The following will come from the runs 
 * the bank budgets after the rebudget, and the budget table
 * the static IR drop at each level
 * the scan chain lengths
+* the hand-off views themselves, which no run has built yet
 * timing at every corner with extracted parasitics, and every sign-off check at each level
