@@ -251,7 +251,8 @@ error (8)     invalid request, release  none                        error
 ============= ========================= =========================== ===================================
 
 A late grant or cancelled event carries the waiter's transaction, tag and mode, and a zero timestamp, since a waiter
-node keeps no timestamp. Waits never count below zero.
+node keeps no timestamp. Waits never count below zero. Because such an event finds its entry by number alone, the
+host must not reuse a transaction number while an acquire of it is still waiting.
 
 Every acquire gets exactly one final response (granted, died, overflow or cancelled). A release or a cancel gets a
 response only when it is in error. Responses of transaction numbers with bit 0 clear leave on lane 0, the others on
@@ -280,8 +281,10 @@ Latency and rate
 ----------------
 
 An uncontended acquire granted at once is answered on the response pins 15 cycles after the edge at which it was
-taken (at most 16). With both lanes offered a request every cycle, keys uniform over the key space and the responses
-taken at once, the tile takes at least 1.98 requests per cycle.
+taken (at most 16). With both lanes offered a request every cycle, keys uniform over the key space, half of the
+requests acquires and half releases of locks held, and the responses taken at once, the tile takes at least 1.98
+requests per cycle. Acquires alone would give each response lane one response per cycle on average, which the
+lanes can carry only without any stall.
 
 Resets
 ------
@@ -296,11 +299,15 @@ at the top and in the partitions (2) and a margin for the asynchronous edge.
 
 ``ring_rst_n`` is synchronized in the ring domain. While it is low the ring node passes no word (``ring_out_frame``
 and ``ring_out_data`` are zero), its configuration copies return to their reset values, and the core keeps the
-configuration that it has. Its minimum length is 4 ``ring_clk`` cycles.
+configuration that it has. Reads of CONTROL and LANE_ENABLE then return the reset values, while the core runs on
+its own copies until the next write of LANE_ENABLE or the next core reset, so the host rewrites the configuration
+after a ring reset. Its minimum length is 4 ``ring_clk`` cycles.
 
 A reset of one domain alone leaves the other running. When the core leaves reset it asks the ring node for the
 configuration, and the ring node sends every configuration register again, so a core reset alone never runs on
-reset values. A ring reset during that transfer delays it until the ring leaves reset.
+reset values. A ring reset during that transfer delays it until the ring leaves reset. A core reset that cuts a
+transfer off is harmless, since the core asks again until every register has arrived. STATUS bit 2 is the core's
+reset sampled in the ring domain, so a core reset shorter than two ``ring_clk`` cycles may not show there.
 
 Configuration ring
 ------------------
