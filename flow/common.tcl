@@ -1,0 +1,63 @@
+# LEVEL AND SETTINGS
+set level $::env(LEVEL)
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(LEVEL_BUILD)
+set platform $::env(PLATFORM_DIR)
+source $flow_dir/settings/$level.tcl
+set_thread_count $::env(THREADS)
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach lef $::env(EXTRA_LEFS) {
+  read_lef $lef
+}
+
+# SLOW CORNER LIBRARIES
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                   OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
+                   SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+foreach lib $::env(EXTRA_LIBS) {
+  read_liberty $lib
+}
+
+proc load_timing {} {
+  global platform
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  # The platform's clock wire value is M3-like; the tree is routed on M5 and above.
+  set_wire_rc -clock -layer M5
+
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx*DC*}
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+proc cell_area {{filter {}}} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {$filter ne {} && ![string match $filter [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}

@@ -1,0 +1,58 @@
+# PLACE AND ROUTE
+# PNR names the place-and-route program (tools/tools.mk); any program that takes OpenROAD's
+# command line and Tcl will do.
+PNR ?= openroad
+PNR_ARGS ?= -exit -no_init
+IMAGE_TOOL ?= openroad
+PYTHON ?= python3
+FLOW_BUILD ?= build
+FLOW_THREADS ?= $(or $(THREADS),4)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_LEVELS := lock_bank txn_table lock_tile
+FLOW_STAGES := floorplan pdn scan place
+
+SDC_lock_bank ?= constraints/lock_bank.func.sdc
+SDC_txn_table ?= constraints/txn_table.func.sdc
+SDC_lock_tile ?= constraints/lock_tile.func.sdc
+
+# Partition views that the top reads.
+EXTRA_LEFS_lock_tile = $(FLOW_BUILD)/lock_bank/lock_bank.lef $(FLOW_BUILD)/txn_table/txn_table.lef
+EXTRA_LIBS_lock_tile = $(FLOW_BUILD)/lock_bank/lock_bank_ss.lib $(FLOW_BUILD)/txn_table/txn_table_ss.lib
+
+flow_env = LEVEL=$(1) LEVEL_BUILD=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_$(1)) \
+  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))"
+flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
+  || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
+flow_settings = flow/common.tcl flow/settings/$(1).tcl
+
+.PHONY: place $(foreach s,$(FLOW_STAGES),$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images
+
+# STAGES
+define level_rules
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) \
+    flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl $(call flow_settings,$(1))
+	$$(call flow_run,$(1),floorplan,2_floorplan)
+$(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(call flow_settings,$(1))
+	$$(call flow_run,$(1),pdn,3_pdn)
+$(FLOW_BUILD)/$(1)/4_scan.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scan.tcl $(call flow_settings,$(1))
+	$$(call flow_run,$(1),scan,4_scan)
+$(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl $(call flow_settings,$(1))
+	$$(call flow_run,$(1),place,5_place)
+floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(FLOW_BUILD)/$(1)/3_pdn.odb
+scan-$(1): $(FLOW_BUILD)/$(1)/4_scan.odb
+place-$(1): $(FLOW_BUILD)/$(1)/5_place.odb
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+place: $(addprefix place-,$(FLOW_LEVELS))
+
+# PICTURES
+# The router's own databases can't be read by the open-source tool, so the picture comes from the DEF.
+doc/layout/%.png: $(FLOW_BUILD)/%/5_place.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(EXTRA_LEFS_$*)" \
+	  IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1200 $(IMAGE_TOOL) -exit -no_init flow/image.tcl \
+	  > $(FLOW_BUILD)/$*/image.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*/image.log; exit 1; }
+
+layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)))

@@ -1,0 +1,202 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build_dir/3_pdn.odb
+load_timing
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return [$bterm getNet]
+}
+set scan_enable [port_net scan_en]
+
+# SCAN FLOPS
+# The kit's scan flops have QN only, like the plain DFFHQN flops that synthesis maps to, so the swap
+# keeps the polarity and only adds SE and SI.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $name -> drive flavour]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  if {$scan_master eq "NULL"} {
+    error "scan: no scan flop for $name"
+  }
+  set connections {}
+  foreach pin {D CLK QN} {
+    lappend connections $pin [[$inst findITerm $pin] getNet]
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  foreach {pin net} $connections {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    error "scan: [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+  }
+}
+puts "scan: $swapped flops swapped to scan flops"
+
+# CLOCK GATE TEST ENABLES
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    puts "scan: [$inst getName] test enable moved to scan_en"
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+  }
+  incr gates
+}
+puts "scan: $gates clock gates on scan_en"
+
+# FIRST PLACEMENT
+global_placement -density $::env(PLACE_DENSITY)
+
+# CLOCK DOMAINS
+# A register's domain is the port reached by tracing its clock back through gates and buffers.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# CHAINS BY LOCATION
+# Registers are ordered in a serpentine over bands of BAND um and cut into chains of equal length.
+set band 5.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_domain {}
+set ring_domain {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set location [$inst getLocation]
+  set row [expr {int([lindex $location 1] / ($band * $dbu))}]
+  set x [lindex $location 0]
+  set key [expr {$row % 2 ? -$x : $x}]
+  set entry [list $row $key [$inst getName]]
+  switch -- $root {
+    clk {lappend core_domain $entry}
+    ring_clk {lappend ring_domain $entry}
+    default {error "scan: [$inst getName] is clocked from '$root'"}
+  }
+}
+
+proc order {entries} {
+  set names {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $entries]] {
+    lappend names [lindex $entry 2]
+  }
+  return $names
+}
+
+proc first_stage {name} {
+  return [string match $::env(SCAN_SYNC_FIRST_STAGE) $name]
+}
+
+proc stitch {names scan_in scan_out} {
+  set block [ord::get_db_block]
+  # A chain must not end on a synchronizer's first stage.
+  set last [expr {[llength $names] - 1}]
+  while {$last > 0 && [first_stage [lindex $names $last]]} {
+    set names [linsert [lreplace $names $last $last] 0 [lindex $names $last]]
+  }
+  if {[first_stage [lindex $names end]]} {
+    error "scan: chain $scan_out can only end on a synchronizer"
+  }
+
+  set previous [port_net $scan_in]
+  foreach name $names {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block ${name}_scan]
+      $output connect $previous
+    }
+  }
+
+  # The output port leaves its tied driver for the chain's last register.
+  set bterm [$block findBTerm $scan_out]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $previous
+  remove_dead_logic $old
+  puts "scan: $scan_in to $scan_out, [llength $names] registers"
+}
+
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    remove_dead_logic $input
+  }
+}
+
+set core_names [order $core_domain]
+set chains $::env(SCAN_CHAINS)
+set length [expr {int(ceil([llength $core_names] / double($chains)))}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set piece [lrange $core_names [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  stitch $piece "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+if {$::env(SCAN_RING_CHAIN)} {
+  stitch [order $ring_domain] scan_ring_in scan_ring_out
+} elseif {[llength $ring_domain] > 0} {
+  error "scan: [llength $ring_domain] ring-clock registers and no ring chain"
+}
+
+save_stage 4_scan

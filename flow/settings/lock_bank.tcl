@@ -1,0 +1,48 @@
+# FLOORPLAN
+set ::env(CORE_UTILIZATION) 62
+set ::env(PLACE_GROWTH) 1.15                ;# repair and clock tree, from the scan netlist to routing
+set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
+set ::env(FLOORPLAN_BAND) 3.0               ;# rows above the macro columns, um
+set ::env(ROW_MIN_SEGMENT) 15.0
+set ::env(MACRO_ROWS_HALO_X) 0.54
+set ::env(MACRO_ROWS_HALO_Y) 0.54
+set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_bank.tcl
+set ::env(MACRO_COLUMN_KEY) {g_way\\?\[([0-9]+)\\?\]}
+set ::env(MACRO_COLUMN_WAYS) 2
+set ::env(MACRO_COLUMN_HEIGHT) 4
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+
+# PINS
+set ::env(PIN_EDGE) right
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+set ::env(PIN_PITCH_TRACKS) 4
+
+# ROUTING LAYERS
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M6
+
+# POWER GRID
+set ::env(PDN_TOP_LAYER) M6
+set ::env(PDN_M5_WIDTH) 0.12
+set ::env(PDN_M5_PITCH) 5.4
+set ::env(PDN_M6_WIDTH) 0.288
+set ::env(PDN_M6_PITCH) 5.4
+
+# SCAN
+set ::env(SCAN_CHAINS) 4
+set ::env(SCAN_RING_CHAIN) 0
+set ::env(SCAN_SYNC_FIRST_STAGE) {*.meta*}
+
+# PLACEMENT
+set ::env(PLACE_DENSITY) 0.68
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(TNS_END_PERCENT) 100
+
+# REPORTS
+# label, start points, end points
+set ::env(REPORT_PATHS) {
+  resolve_loop {get_cells loop_head_q*} {get_cells loop_head_q*}
+  candidate {get_cells candidate_q*} {all_registers}
+}
