@@ -65,7 +65,7 @@ module txn_table
   logic [ENGINES-1:0] port_valid;
   logic [ENGINES-1:0][64:0] port_data;
   logic [ENGINES-1:0] port_credit;
-  logic [ENGINES-1:0] head_valid;
+  logic [ENGINES-1:0][TXN_BANKS-1:0] input_request;
   logic [ENGINES-1:0][64:0] head;
   logic [ENGINES-1:0] head_taken;
 
@@ -80,7 +80,7 @@ module txn_table
       .port_valid(port_valid[input_number]),
       .port_data(port_data[input_number]),
       .port_credit(port_credit[input_number]),
-      .head_valid(head_valid[input_number]),
+      .request(input_request[input_number]),
       .head(head[input_number]),
       .head_taken(head_taken[input_number])
     );
@@ -95,15 +95,18 @@ module txn_table
   logic [TXN_BANKS-1:0][ENGINES-1:0] request;
   logic [TXN_BANKS-1:0][ENGINES-1:0] accept;
   logic [ENGINES-1:0][62:0] source;
+  logic unused_bank_bits;
 
   always_comb begin
     for (int i = 0; i < ENGINES; i++) begin
       source[i] = {head[i][64:10], head[i][9:2]};
       for (int b = 0; b < TXN_BANKS; b++) begin
-        request[b][i] = head_valid[i] && head[i][1:0] == 2'(b);
+        request[b][i] = input_request[i][b];
       end
     end
   end
+
+  assign unused_bank_bits = ^{head[0][1:0], head[1][1:0], head[2][1:0], head[3][1:0]};
 
   always_comb begin
     head_taken = '0;
@@ -116,10 +119,12 @@ module txn_table
   // Banks 0 and 2 answer on lane 0, banks 1 and 3 on lane 1, since txn[0] picks the lane.
   logic [TXN_BANKS-1:0] issue_valid;
   logic [TXN_BANKS-1:0][64:0] issue_event;
+  logic [TXN_BANKS-1:0][ENGINES:0] issue_choice;
+  logic [TXN_BANKS-1:0][ENGINES:0][7:0] choice_index;
   logic [TXN_BANKS-1:0] reserve;
   logic [TXN_BANKS-1:0] response_valid;
   logic [TXN_BANKS-1:0] response_dropped;
-  logic [TXN_BANKS-1:0][42:0] response;
+  logic [TXN_BANKS-1:0][40:0] response;
   logic [1:0] space_ready;
 
   for (genvar bank = 0; bank < TXN_BANKS; bank++) begin : g_bank
@@ -131,12 +136,12 @@ module txn_table
       .accept(accept[bank]),
       .issue_ready(ready_q & space_ready[bank % 2]),
       .issue_valid(issue_valid[bank]),
-      .issue_event(issue_event[bank])
+      .issue_event(issue_event[bank]),
+      .issue_choice(issue_choice[bank]),
+      .choice_index(choice_index[bank])
     );
 
-    entry_bank #(
-      .BANK(2'(bank))
-    ) u_entries (
+    entry_bank u_entries (
       .clk(clk),
       .rst_n(reset_n_q),
       .scan_en(scan_en),
@@ -144,6 +149,8 @@ module txn_table
       .clear_row(clear_row),
       .issue_valid(issue_valid[bank]),
       .issue_event(issue_event[bank]),
+      .issue_choice(issue_choice[bank]),
+      .choice_index(choice_index[bank]),
       .reserve(reserve[bank]),
       .response_valid(response_valid[bank]),
       .response_dropped(response_dropped[bank]),
@@ -152,7 +159,9 @@ module txn_table
   end
 
   // RESPONSE LANES
-  response_lane u_lane0 (
+  response_lane #(
+    .LANE(1'b0)
+  ) u_lane0 (
     .clk(clk),
     .rst_n(reset_n_q),
     .tile(tile_q),
@@ -166,7 +175,9 @@ module txn_table
     .rsp_credit(rsp0_credit)
   );
 
-  response_lane u_lane1 (
+  response_lane #(
+    .LANE(1'b1)
+  ) u_lane1 (
     .clk(clk),
     .rst_n(reset_n_q),
     .tile(tile_q),

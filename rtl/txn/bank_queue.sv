@@ -13,7 +13,9 @@ module bank_queue
 
   input  logic issue_ready,
   output logic issue_valid,
-  output logic [64:0] issue_event              // input number, kind, mode, tag, timestamp, txn[9:2]
+  output logic [64:0] issue_event,             // input number, kind, mode, tag, timestamp, txn[9:2]
+  output logic [ENGINES:0] issue_choice,       // one-hot: the queue head (top bit) or an input head
+  output logic [ENGINES:0][7:0] choice_index   // txn[9:2] of each choice
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -74,6 +76,14 @@ module bank_queue
 
   assign issue_valid = issue_ready & (queued | (|request));
   assign issue_event = queued ? entries[read_pointer] : winner_event;
+  assign issue_choice = queued ? {1'b1, {ENGINES{1'b0}}} : {1'b0, winner};
+
+  always_comb begin
+    choice_index[ENGINES] = entries[read_pointer][7:0];
+    for (int i = 0; i < ENGINES; i++) begin
+      choice_index[i] = source[i][7:0];
+    end
+  end
 
   // QUEUE UPDATE
   logic [2:0] push_count;

@@ -1,9 +1,7 @@
 // Transaction bank: 256 entries in two register files, one read-modify-write per cycle.
 module entry_bank
   import ltm_pkg::*;
-#(
-  parameter logic [1:0] BANK = 2'd0
-) (
+(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -13,11 +11,13 @@ module entry_bank
 
   input  logic issue_valid,
   input  logic [64:0] issue_event,             // input number, kind, mode, tag, timestamp, txn[9:2]
+  input  logic [ENGINES:0] issue_choice,
+  input  logic [ENGINES:0][7:0] choice_index,
   output logic reserve,                        // the issued event may answer, so it holds a lane slot
 
   output logic response_valid,
   output logic response_dropped,               // reserved slot given back, a stale wound
-  output logic [42:0] response                 // response word without tile: waits, bank, wounded, mode, status, txn, tag
+  output logic [40:0] response                 // waits, input, wounded, mode, status, txn[9:2], tag
 );
 
   // Row mapping: txn[2] picks the register file and txn[9:3] the row, so each entry is one row.
@@ -57,13 +57,23 @@ module entry_bank
 
   // READ ISSUE
   // A read of the row that the write register writes at the same edge is not issued and the entry is forwarded
-  // from the last write a cycle later, because the files' read-during-write result is never used.
-  logic collide;
+  // from the last write a cycle later, because the files' read-during-write result is never used. Each choice
+  // is compared before the choice is made, to keep the compare off the path through the crossbar.
+  logic [ENGINES:0] ahead_each;
+  logic [ENGINES:0] collide_each;
   logic ahead;                                 // the event in the read stage has the same entry
+  logic collide;
   logic [1:0] read_enable;
 
-  assign collide = write_valid && issue_index == write_index;
-  assign ahead = stage_valid && issue_index == stage_index;
+  always_comb begin
+    for (int k = 0; k <= ENGINES; k++) begin
+      ahead_each[k] = choice_index[k] == stage_index;
+      collide_each[k] = choice_index[k] == write_index;
+    end
+  end
+
+  assign ahead = stage_valid && (issue_choice & ahead_each) != '0;
+  assign collide = write_valid && (issue_choice & collide_each) != '0;
   assign read_enable[0] = issue_valid & ~issue_index[0] & ~collide;
   assign read_enable[1] = issue_valid & issue_index[0] & ~collide;
 
@@ -151,20 +161,12 @@ module entry_bank
   logic unused_reserved;
   assign unused_reserved = ^{read_data[0][63:ENTRY_BITS], read_data[1][63:ENTRY_BITS]};
 
-  // ENTRY UPDATE
+  // OLD ENTRY
   logic [ENTRY_BITS-1:0] old_entry;
   logic [31:0] old_timestamp;
   logic old_active;
   logic old_wounded;
   logic [7:0] old_waits;
-  logic match;
-  logic fresh;
-  logic [7:0] waits_up;
-  logic [7:0] waits_down;
-  logic [31:0] new_timestamp;
-  logic new_active;
-  logic new_wounded;
-  logic [7:0] new_waits;
 
   assign old_entry = ({ENTRY_BITS{stage_source[0]}} & read_data[0][ENTRY_BITS-1:0])
                    | ({ENTRY_BITS{stage_source[1]}} & read_data[1][ENTRY_BITS-1:0])
@@ -172,29 +174,41 @@ module entry_bank
                    | ({ENTRY_BITS{stage_source[3]}} & last_entry);
   assign {old_waits, old_wounded, old_active, old_timestamp} = old_entry;
 
-  assign match = stage_timestamp == old_timestamp;
+  // TIMESTAMP MATCH
+  // Each source is compared on its own, so the late read data meet one compare and a select.
+  logic [3:0] match_each;
+  logic match;
+
+  assign match_each[0] = stage_timestamp == read_data[0][31:0];
+  assign match_each[1] = stage_timestamp == read_data[1][31:0];
+  assign match_each[2] = stage_timestamp == write_entry[31:0];
+  assign match_each[3] = stage_timestamp == last_entry[31:0];
+  assign match = (stage_source & match_each) != '0;
+
+  // ENTRY UPDATE
+  // An own event with a matching timestamp leaves the timestamp as it is, so the written timestamp needs no match.
+  logic fresh;
+  logic [7:0] waits_kept;
+  logic [7:0] new_waits;
+  logic new_wounded;
+  logic new_active;
+  logic [31:0] new_timestamp;
+
   assign fresh = stage_own & ~match;
-  assign waits_up = old_waits == 8'd255 ? old_waits : old_waits + 8'd1;
-  assign waits_down = old_waits == 8'd0 ? old_waits : old_waits - 8'd1;
+  assign new_timestamp = stage_own ? stage_timestamp : old_timestamp;
+  assign new_active = fresh | old_active;
+  assign new_wounded = ~fresh & (old_wounded | (stage_wound & match));
 
   always_comb begin
-    new_timestamp = old_timestamp;
-    new_active = old_active;
-    new_wounded = old_wounded;
-    new_waits = old_waits;
-    if (fresh) begin
-      new_timestamp = stage_timestamp;
-      new_active = 1'b1;
-      new_wounded = 1'b0;
-      new_waits = stage_wait ? 8'd1 : 8'd0;
-    end else if (stage_wait) begin
-      new_waits = waits_up;
-    end else if (stage_decrement) begin
-      new_waits = waits_down;
-    end else if (stage_wound && match) begin
-      new_wounded = 1'b1;
+    waits_kept = old_waits;
+    if (stage_wait && old_waits != 8'd255) begin
+      waits_kept = old_waits + 8'd1;
+    end else if (stage_decrement && old_waits != 8'd0) begin
+      waits_kept = old_waits - 8'd1;
     end
   end
+
+  assign new_waits = fresh ? {7'b0, stage_wait} : waits_kept;
 
   // WRITE REGISTER AND LAST WRITE
   always_ff @(posedge clk) begin
@@ -232,7 +246,7 @@ module entry_bank
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      response <= {new_waits, stage_input, new_wounded, stage_mode, stage_status, stage_index, BANK, stage_tag};
+      response <= {new_waits, stage_input, new_wounded, stage_mode, stage_status, stage_index, stage_tag};
     end
   end
 

@@ -2,6 +2,7 @@
 module response_lane
   import ltm_pkg::*;
 #(
+  parameter logic LANE = 1'b0,
   parameter int DEPTH = 8
 ) (
   input  logic clk,
@@ -11,7 +12,7 @@ module response_lane
   input  logic [1:0] reserve,
   input  logic [1:0] response_valid,
   input  logic [1:0] response_dropped,
-  input  logic [1:0][42:0] response,
+  input  logic [1:0][40:0] response,         // from the banks with txn[1] clear and set
   output logic space_ready,                    // both banks may issue an answering event
 
   output logic rsp_valid,
@@ -34,7 +35,8 @@ module response_lane
   end
 
   // QUEUE STATE
-  logic [42:0] entries [DEPTH];
+  // A queued response keeps txn[1] beside the bank's word.
+  logic [41:0] entries [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0] count;
@@ -48,7 +50,7 @@ module response_lane
   logic send;
   logic [1:0] direct;
   logic [1:0] push;
-  logic [42:0] chosen;
+  logic [41:0] chosen;
 
   assign send = host_credits != '0 && (queued || response_valid != 2'b00);
   assign direct[0] = send & ~queued & response_valid[0];
@@ -59,13 +61,16 @@ module response_lane
     if (queued) begin
       chosen = entries[read_pointer];
     end else if (response_valid[0]) begin
-      chosen = response[0];
+      chosen = {1'b0, response[0]};
     end else begin
-      chosen = response[1];
+      chosen = {1'b1, response[1]};
     end
   end
 
   // OUTPUT REGISTER
+  // The tile number comes from its own register and txn[0] is the lane, so neither is stored per response.
+  logic [41:0] word;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
@@ -76,9 +81,11 @@ module response_lane
 
   always_ff @(posedge clk) begin
     if (send) begin
-      rsp_data <= {19'b0, chosen[42:33], tile, chosen[32:0]};
+      word <= chosen;
     end
   end
+
+  assign rsp_data = {19'b0, word[40:31], tile, word[30:16], word[41], LANE, word[15:0]};
 
   // QUEUE UPDATE
   logic pop;
@@ -101,10 +108,10 @@ module response_lane
 
   always_ff @(posedge clk) begin
     if (push[0]) begin
-      entries[write_pointer] <= response[0];
+      entries[write_pointer] <= {1'b0, response[0]};
     end
     if (push[1]) begin
-      entries[write_pointer + POINTER_BITS'(push[0])] <= response[1];
+      entries[write_pointer + POINTER_BITS'(push[0])] <= {1'b1, response[1]};
     end
   end
 
