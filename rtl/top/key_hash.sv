@@ -7,24 +7,44 @@ module key_hash
   output logic [BUCKET_BITS-1:0] bucket
 );
 
-  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+  localparam int HASH_BITS = 2 + BUCKET_BITS;
 
-  logic [31:0] state;
-  logic [8:0] crc;
-  logic feedback;
-
-  // Reflected CRC-32, key bytes least significant first
-  always_comb begin
+  // Reflected CRC-32 (polynomial 0xEDB88320, start and final value all ones) over the key bytes, least
+  // significant first. It is affine in the key, so each kept bit is a constant XOR a parity of key bits.
+  function automatic logic [31:0] crc_of(input logic [KEY_BITS-1:0] value);
+    logic [31:0] state;
+    logic feedback;
     state = 32'hFFFFFFFF;
-    feedback = 1'b0;
     for (int i = 0; i < KEY_BITS; i++) begin
-      feedback = state[0] ^ key[i];
-      state = (state >> 1) ^ ({32{feedback}} & POLYNOMIAL);
+      feedback = state[0] ^ value[i];
+      state = (state >> 1) ^ ({32{feedback}} & 32'hEDB88320);
     end
-    crc = ~state[8:0];
+    return ~state;
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] mask_of(input logic [4:0] position);
+    logic [KEY_BITS-1:0] mask;
+    logic [31:0] base;
+    logic [31:0] single;
+    base = crc_of('0);
+    for (int i = 0; i < KEY_BITS; i++) begin
+      single = crc_of(KEY_BITS'(1) << i);
+      mask[i] = single[position] ^ base[position];
+    end
+    return mask;
+  endfunction
+
+  localparam logic [31:0] BASE = crc_of('0);
+
+  // PARITY TREES
+  logic [HASH_BITS-1:0] hash;
+
+  for (genvar position = 0; position < HASH_BITS; position++) begin : g_bit
+    localparam logic [KEY_BITS-1:0] MASK = mask_of(5'(position));
+    assign hash[position] = BASE[position] ^ (^(key & MASK));
   end
 
-  assign engine = crc[1:0];
-  assign bucket = crc[8:2];
+  assign engine = hash[1:0];
+  assign bucket = hash[HASH_BITS-1:2];
 
 endmodule

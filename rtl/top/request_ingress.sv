@@ -38,11 +38,28 @@ module request_ingress
 
   assign accepted = valid_seen & ready_seen;
 
+  // KEY HASH
+  // The hash is taken at the pin registers, so the skid buffer holds hashed words.
+  logic [1:0][1:0] engine;
+  logic [1:0][BUCKET_BITS-1:0] bucket;
+  logic [1:0][BANK_REQ_BITS-1:0] hashed_word;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    key_hash u_hash (
+      .key(word_seen[lane][KEY_BITS-1:0]),
+      .engine(engine[lane]),
+      .bucket(bucket[lane])
+    );
+
+    assign hashed_word[lane] = {bucket[lane], word_seen[lane]};
+  end
+
   // SKID BUFFER
   // The two lanes share one pointer pair, so requests taken in one cycle stay together and lane 0 is
   // written to the bank queues first.
   logic [1:0] skid_valid [2];
-  logic [1:0][118:0] skid_word [2];
+  logic [1:0][1:0] skid_engine [2];
+  logic [1:0][BANK_REQ_BITS-1:0] skid_word [2];
   logic skid_read;
   logic skid_write;
   logic [1:0] skid_count;
@@ -84,7 +101,8 @@ module request_ingress
   always_ff @(posedge clk) begin
     if (skid_push) begin
       skid_valid[skid_write] <= accepted;
-      skid_word[skid_write] <= word_seen;
+      skid_engine[skid_write] <= engine;
+      skid_word[skid_write] <= hashed_word;
     end
   end
 
@@ -102,20 +120,12 @@ module request_ingress
 
   // HASH
   logic [1:0] source_valid;
-  logic [1:0][118:0] source_word;
-  logic [1:0][1:0] engine;
-  logic [1:0][BUCKET_BITS-1:0] bucket;
+  logic [1:0][1:0] source_engine;
+  logic [1:0][BANK_REQ_BITS-1:0] source_word;
 
   assign source_valid = (skid_count != 2'd0) ? skid_valid[skid_read] : accepted;
-  assign source_word = (skid_count != 2'd0) ? skid_word[skid_read] : word_seen;
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    key_hash u_hash (
-      .key(source_word[lane][KEY_BITS-1:0]),
-      .engine(engine[lane]),
-      .bucket(bucket[lane])
-    );
-  end
+  assign source_engine = (skid_count != 2'd0) ? skid_engine[skid_read] : engine;
+  assign source_word = (skid_count != 2'd0) ? skid_word[skid_read] : hashed_word;
 
   // HASH REGISTERS
   always_ff @(posedge clk) begin
@@ -128,10 +138,8 @@ module request_ingress
 
   always_ff @(posedge clk) begin
     if (hash_load) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        hash_engine[lane] <= engine[lane];
-        hash_word[lane] <= {bucket[lane], source_word[lane]};
-      end
+      hash_engine <= source_engine;
+      hash_word <= source_word;
     end
   end
 

@@ -32,12 +32,13 @@ module request_switch
     switch_queue u_queue (
       .clk(clk),
       .reset_n(reset_n),
-      .first_valid(first_target[bank] & hash_taken),
+      .first_valid(first_target[bank]),
       .first_word(hash_word[0]),
-      .second_valid(second_target[bank] & hash_taken),
+      .second_valid(second_target[bank]),
       .second_word(hash_word[1]),
       .room_one(room_one[bank]),
       .room_two(room_two[bank]),
+      .commit(hash_taken),
       .send_valid(bank_valid[bank]),
       .send_word(bank_word[bank]),
       .credit(bank_credit[bank])

@@ -25,28 +25,22 @@ module response_port
   logic [USED_BITS-1:0] entry [RSP_QUEUE_DEPTH];
   logic [USED_BITS-1:0] pin_used;
   logic [2:0] head;
+  logic [2:0] head_next;
   logic [2:0] tail;
   logic [2:0] count;
-  logic empty;
-  logic load;
-  logic bypass;
-  logic push;
-  logic pop;
+  logic consumed;
+  logic [USED_BITS-1:0] first_word;
+  logic [USED_BITS-1:0] second_word;
   logic next_valid;
   logic [USED_BITS-1:0] next_word;
-
-  // OUTPUT SELECT
-  // pin_ready reaches only the load enable, to keep the path from the pin short.
-  assign empty = count == 3'd0;
-  assign load = ~pin_valid | pin_ready;
-  assign next_valid = ~empty | port_valid;
-  assign next_word = empty ? port_word[USED_BITS-1:0] : entry[head];
-  assign bypass = load & empty;
-  assign push = port_valid & ~bypass;
-  assign pop = load & ~empty;
+  logic load;
 
   // QUEUE
-  // The credits never let the partition send into a full queue, so the tail entry is always free.
+  // Every word from the partition is written at the tail, also one that goes to the pins at once. A word
+  // loaded into the pin registers leaves the queue one cycle later (consumed), so that pin_ready only
+  // enables the pin registers. The credits never let the partition send into a full queue.
+  assign head_next = (head == 3'(RSP_QUEUE_DEPTH - 1)) ? 3'd0 : head + 3'd1;
+
   always_ff @(posedge clk) begin
     if (port_valid) begin
       entry[tail] <= port_word[USED_BITS-1:0];
@@ -59,17 +53,44 @@ module response_port
       tail <= 3'd0;
       count <= 3'd0;
     end else begin
-      if (push) begin
+      if (port_valid) begin
         tail <= (tail == 3'(RSP_QUEUE_DEPTH - 1)) ? 3'd0 : tail + 3'd1;
       end
-      if (pop) begin
-        head <= (head == 3'(RSP_QUEUE_DEPTH - 1)) ? 3'd0 : head + 3'd1;
+      if (consumed) begin
+        head <= head_next;
       end
-      count <= count + {2'd0, push} - {2'd0, pop};
+      count <= count + {2'd0, port_valid} - {2'd0, consumed};
+    end
+  end
+
+  // NEXT WORD
+  // The word after the one already consumed, from the queue or else straight from the port.
+  always_comb begin
+    first_word = '0;
+    second_word = '0;
+    for (int slot = 0; slot < RSP_QUEUE_DEPTH; slot++) begin
+      if (head == 3'(slot)) begin
+        first_word = entry[slot];
+      end
+      if (head_next == 3'(slot)) begin
+        second_word = entry[slot];
+      end
+    end
+  end
+
+  always_comb begin
+    if (consumed) begin
+      next_valid = (count > 3'd1) | port_valid;
+      next_word = (count > 3'd1) ? second_word : port_word[USED_BITS-1:0];
+    end else begin
+      next_valid = (count != 3'd0) | port_valid;
+      next_word = (count != 3'd0) ? first_word : port_word[USED_BITS-1:0];
     end
   end
 
   // PIN REGISTERS
+  assign load = ~pin_valid | pin_ready;
+
   always_ff @(posedge clk) begin
     if (!reset_n | !reset_sync_n) begin
       pin_valid <= 1'b0;
@@ -89,13 +110,15 @@ module response_port
   // CREDIT AND COUNT
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      port_credit <= 1'b0;
+      consumed <= 1'b0;
       sent <= 1'b0;
     end else begin
-      port_credit <= load & next_valid;
+      consumed <= load & next_valid;
       sent <= pin_valid & pin_ready;
     end
   end
+
+  assign port_credit = consumed;
 
   always_ff @(posedge clk) begin
     sent_status <= pin_used[28:26];

@@ -145,8 +145,10 @@ module ring_node (
       ADDRESS_SNAPSHOT: read_value[0] = snapshot_wanted | snapshot_request;
       ADDRESS_STATUS: read_value[2:0] = {~core_reset_n_seen, sweeps_done_seen, arrived_seen};
       default: begin
-        if ((address[7:4] == 4'h1) & (address[3:1] != 3'd7)) begin
-          read_value = address[0] ? counter[address[3:1]][31:16] : counter[address[3:1]][15:0];
+        for (int index = 0; index < 7; index++) begin
+          if (address[7:1] == 7'(8 + index)) begin
+            read_value = address[0] ? counter[index][31:16] : counter[index][15:0];
+          end
         end
       end
     endcase

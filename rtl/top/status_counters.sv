@@ -12,8 +12,10 @@ module status_counters (
   output logic [6:0][31:0] snapshot            // accepted, then one per response status
 );
 
-  logic [6:0][31:0] count;
   logic [6:0][1:0] step;
+  logic [6:0][15:0] count_low;
+  logic [6:0][15:0] count_high;
+  logic [6:0] carry;
 
   // INCREMENTS
   assign step[0] = {1'b0, accepted[0]} + {1'b0, accepted[1]};
@@ -23,12 +25,17 @@ module status_counters (
                               {1'b0, sent[1] & (sent_status[1] == 3'(status))};
   end
 
+  // Each counter is two halves with the carry between them registered, to halve the adder.
+  // The count is {count_high + carry, count_low}.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      carry <= '0;
     end else begin
       for (int index = 0; index < 7; index++) begin
-        count[index] <= count[index] + {30'd0, step[index]};
+        {carry[index], count_low[index]} <= {1'b0, count_low[index]} + {15'd0, step[index]};
+        count_high[index] <= count_high[index] + {15'd0, carry[index]};
       end
     end
   end
@@ -50,7 +57,9 @@ module status_counters (
   always_ff @(posedge clk) begin
     snapshot_ack <= request_seen;
     if (capture) begin
-      snapshot <= count;
+      for (int index = 0; index < 7; index++) begin
+        snapshot[index] <= {count_high[index] + {15'd0, carry[index]}, count_low[index]};
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module switch_queue
   input  logic [BANK_REQ_BITS-1:0] second_word,
   output logic room_one,
   output logic room_two,
+  input  logic commit,                         // the switch takes the pair
 
   output logic send_valid,
   output logic [BANK_REQ_BITS-1:0] send_word,
@@ -24,6 +25,8 @@ module switch_queue
   logic [3:0] credits;
   logic [3:0] free;
   logic [2:0] second_slot;
+  logic first_write;
+  logic second_write;
   logic [1:0] writes;
 
   // SEND
@@ -36,14 +39,18 @@ module switch_queue
   assign room_two = free >= 4'd2;
 
   // WRITE
+  // Words are written into free entries whether or not the switch takes the pair, so that only the
+  // pointers wait for the decision of all four queues.
   assign second_slot = first_valid ? tail + 3'd1 : tail;
-  assign writes = {1'b0, first_valid} + {1'b0, second_valid};
+  assign first_write = first_valid & room_one;
+  assign second_write = second_valid & (first_valid ? room_two : room_one);
+  assign writes = commit ? {1'b0, first_valid} + {1'b0, second_valid} : 2'd0;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < BANK_QUEUE_DEPTH; slot++) begin
-      if (first_valid & (tail == 3'(slot))) begin
+      if (first_write & (tail == 3'(slot))) begin
         entry[slot] <= first_word;
-      end else if (second_valid & (second_slot == 3'(slot))) begin
+      end else if (second_write & (second_slot == 3'(slot))) begin
         entry[slot] <= second_word;
       end
     end
