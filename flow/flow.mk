@@ -26,7 +26,8 @@ flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD
   || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
 flow_settings = flow/common.tcl flow/settings/$(1).tcl
 
-.PHONY: place $(foreach s,$(FLOW_STAGES),$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images
+.PHONY: place $(foreach s,$(FLOW_STAGES),$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images \
+  check-floorplan $(addprefix check-floorplan-,$(FLOW_LEVELS)) check-floorplan-selftest
 
 # STAGES
 define level_rules
@@ -56,3 +57,23 @@ doc/layout/%.png: $(FLOW_BUILD)/%/5_place.def flow/image.tcl
 	  > $(FLOW_BUILD)/$*/image.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*/image.log; exit 1; }
 
 layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)))
+
+# FLOORPLAN CHECK
+check-floorplan-%: $(FLOW_BUILD)/%/5_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $* $< $(addprefix --lef ,$(EXTRA_LEFS_$*))
+
+check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
+
+# The bad bank must fail on each planted fault, and on nothing it can't read.
+FLOORPLAN_BAD_ITEMS := utilization "macro keep-outs" "row segments" "pin sides" "macro orientation" \
+  "signal layers" "supply layers" "scan flops" "chain scan_in\[1\]" "scan chains"
+check-floorplan-selftest:
+	@mkdir -p $(FLOW_BUILD)/pnr_scratch
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py lock_bank tests/cases/floorplan_bad_bank.def \
+	  > $(FLOW_BUILD)/pnr_scratch/floorplan_selftest.log; test $$? -eq 1
+	@cat $(FLOW_BUILD)/pnr_scratch/floorplan_selftest.log
+	@for item in $(FLOORPLAN_BAD_ITEMS); do \
+	  grep -q "^FAIL $$item:" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest.log \
+	    || { echo "check-floorplan-selftest: no failure on $$item"; exit 1; }; done
+	@! grep -q "^FAIL read:" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest.log
+	@echo "check-floorplan-selftest: the bad bank failed on every planted fault"

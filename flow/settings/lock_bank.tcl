@@ -3,6 +3,8 @@ set ::env(CORE_UTILIZATION) 62
 set ::env(PLACE_GROWTH) 1.15                ;# repair and clock tree, from the scan netlist to routing
 set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
 set ::env(FLOORPLAN_BAND) 3.0               ;# rows above the macro columns, um
+# Placed utilization reads lower, since hold buffers and the clock tree come later.
+set ::env(UTILIZATION_TOLERANCE) 4
 set ::env(ROW_MIN_SEGMENT) 15.0
 set ::env(MACRO_ROWS_HALO_X) 0.54
 set ::env(MACRO_ROWS_HALO_Y) 0.54
