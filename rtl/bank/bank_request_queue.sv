@@ -1,0 +1,92 @@
+// Input registers and credit queue of bank requests, with the issue register.
+module bank_request_queue
+  import ltm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic req_valid,
+  input  logic [BANK_REQ_BITS-1:0] req_data,
+  output logic req_credit,
+
+  input  logic issue_enable,
+  input  logic issue_hold,                     // the issue register waits this cycle
+  input  logic squash,                         // requests after the oldest are issued again
+  input  logic retire,                         // the oldest request is resolved
+  output logic issue_valid,
+  output bank_request_t issue_request
+);
+
+  localparam int POINTER_BITS = 4;             // eight entries and a wrap bit
+
+  logic in_valid_q;
+  bank_request_t in_data_q;
+  bank_request_t entries [BANK_QUEUE_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer_q;
+  logic [POINTER_BITS-1:0] issue_pointer_q;
+  logic [POINTER_BITS-1:0] retire_pointer_q;
+  logic pending;
+  logic load;
+  bank_request_t next_request;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data_q <= bank_request_t'(req_data);
+  end
+
+  // STORAGE
+  // Every request is kept until it resolves, so that a squash can issue it again.
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      entries[write_pointer_q[POINTER_BITS-2:0]] <= in_data_q;
+    end
+  end
+
+  assign pending = issue_pointer_q != write_pointer_q;
+  assign next_request = pending ? entries[issue_pointer_q[POINTER_BITS-2:0]] : in_data_q;
+  assign load = issue_enable && (pending || in_valid_q) && !(issue_valid && issue_hold);
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      issue_pointer_q <= '0;
+      retire_pointer_q <= '0;
+      issue_valid <= 1'b0;
+      req_credit <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q + POINTER_BITS'(in_valid_q);
+      retire_pointer_q <= retire_pointer_q + POINTER_BITS'(retire);
+      req_credit <= retire;
+      if (squash) begin
+        issue_valid <= 1'b0;
+        issue_pointer_q <= retire_pointer_q + 1'b1;
+      end else if (!(issue_valid && issue_hold)) begin
+        issue_valid <= load;
+        issue_pointer_q <= issue_pointer_q + POINTER_BITS'(load);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && !squash) begin
+      issue_request <= next_request;
+    end
+  end
+
+  // The sender holds one credit per entry, so the queue never holds more than its depth.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (POINTER_BITS'(write_pointer_q - retire_pointer_q) <= POINTER_BITS'(BANK_QUEUE_DEPTH));
+    end
+  end
+
+endmodule
