@@ -24,13 +24,29 @@ module bank_queue
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0] count;
-  logic [1:0] first_input;                     // input with the highest priority this cycle
+  logic [ENGINES-1:0] last_winner;             // one-hot, goes last in this cycle's order
+  logic [ENGINES-1:0][ENGINES-1:0] ahead_of;   // bit j of row i: input j goes before input i
   logic queued;
 
   assign queued = count != '0;
 
+  // PRIORITY ORDER
+  // Input j goes before input i when it comes earlier after the last winner, so each bit is an OR of register bits.
+  always_comb begin
+    for (int i = 0; i < ENGINES; i++) begin
+      for (int j = 0; j < ENGINES; j++) begin
+        ahead_of[i][j] = 1'b0;
+        for (int last = 0; last < ENGINES; last++) begin
+          if (2'(j - last - 1) < 2'(i - last - 1)) begin
+            ahead_of[i][j] = ahead_of[i][j] | last_winner[last];
+          end
+        end
+      end
+    end
+  end
+
   // RANK OF EACH REQUEST
-  // Rank counts the requests ahead of an input, in the order that starts at first_input.
+  // Rank counts the requests ahead of an input in the round-robin order.
   logic [ENGINES-1:0][1:0] rank;
   logic [ENGINES-1:0] winner;
 
@@ -38,11 +54,11 @@ module bank_queue
     for (int i = 0; i < ENGINES; i++) begin
       rank[i] = '0;
       for (int j = 0; j < ENGINES; j++) begin
-        if (j != i && request[j] && 2'(j - int'(first_input)) < 2'(i - int'(first_input))) begin
+        if (request[j] && ahead_of[i][j]) begin
           rank[i] = rank[i] + 2'd1;
         end
       end
-      winner[i] = request[i] && rank[i] == 2'd0;
+      winner[i] = request[i] && (request & ahead_of[i]) == '0;
     end
   end
 
@@ -121,16 +137,12 @@ module bank_queue
     end
   end
 
-  // ROUND-ROBIN POINTER
+  // ROUND-ROBIN ORDER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_input <= '0;
-    end else begin
-      for (int i = 0; i < ENGINES; i++) begin
-        if (winner[i]) begin
-          first_input <= 2'(i + 1);
-        end
-      end
+      last_winner <= ENGINES'(1) << (ENGINES - 1);
+    end else if (request != '0) begin
+      last_winner <= winner;
     end
   end
 
