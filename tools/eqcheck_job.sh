@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Writes the job for one level and runs the equivalence checker in the real folder $1,
+# whose subfolder in/ holds ref.v, ref.v.boxes, net.v and the synthesis stages.
+set -euo pipefail
+folder=$(readlink -f "$1")
+cd "$folder"
+
+# Scan outputs differ by design once chains are stitched, so they leave the netlist as well.
+if [ "$SCAN" = 1 ]; then
+  sed -i -E -e 's/^(\s*)output(\s.*\bscan_out\b.*;)/\1wire\2/' \
+    -e '/^module /,/\);/ s/\bscan_out\b,?//' in/net.v
+fi
+
+libs=""
+for lib in $LIBS; do
+  libs="$libs'$(readlink -f "$OLDPWD/$lib")', "
+done
+clocks=""
+for clock in $CLOCKS; do
+  clocks="$clocks'$clock', "
+done
+
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$TOP'"
+  echo "verilog_design2_top: '$TOP'"
+  echo "liberty_files: [${libs%, }]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: [${clocks%, }]"
+  echo "hints: ['in/stages']"
+  echo "threads: $THREADS"
+  echo "budget_wall_s: $WALL"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  # With two clocks the pulse rule is off, so glitches and crossings stay unchecked here.
+  if [ "$(echo $CLOCKS | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
+  if [ "$SCAN" = 1 ]; then
+    echo "constants: {scan_en: 0}"
+  fi
+} > job.yaml
+
+status=0
+"$EQUIV" --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+case $status in
+  0) echo "equivalence: PASS ($TOP)" ;;
+  1) echo "equivalence: FAIL, not equivalent ($TOP)" ;;
+  2) echo "equivalence: FAIL, no answer ($TOP)" ;;
+  *) echo "equivalence: FAIL, exit $status ($TOP)" ;;
+esac
+exit $status

@@ -1,0 +1,85 @@
+# PROGRAMS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+THREADS ?= 4
+
+# LIBRARIES
+# The slow corner's Liberty is unpacked into the build folder at run time. The first
+# flavour gives the flops and sets the time unit, and the register file comes last.
+SYNTH_VTS ?= RVT LVT
+SYNTH_LIB_SRC := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_SCRATCH := build/synth_scratch
+SYNTH_LIB_DIR := $(SYNTH_SCRATCH)/lib
+synth_lib_names = asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+  asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib \
+  asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib \
+  asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib \
+  asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib
+SYNTH_LIBS := $(addprefix $(SYNTH_LIB_DIR)/,$(foreach vt,$(SYNTH_VTS),$(call synth_lib_names,$(vt))) \
+  fakeregfile_128x64.lib)
+
+$(SYNTH_LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(SYNTH_LIB_SRC)/$*.lib.gz ]; then gunzip -c $(SYNTH_LIB_SRC)/$*.lib.gz > $@.part; \
+	else cp $(SYNTH_LIB_SRC)/$*.lib $@.part; fi
+	mv $@.part $@
+
+SYNTH_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+SYNTH_LEFS := $(SYNTH_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VTS),$(SYNTH_LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+  $(SYNTH_LEF_DIR)/fakeregfile_128x64.lef
+
+# SOURCES BY LEVEL
+SYNTH_COMMON := rtl/ltm_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+SYNTH_SOURCES_lock_bank := $(SYNTH_COMMON) $(sort $(wildcard rtl/bank/*.sv)) rtl/lock_bank.sv
+SYNTH_SOURCES_txn_table := $(SYNTH_COMMON) $(sort $(wildcard rtl/txn/*.sv)) rtl/txn_table.sv
+SYNTH_SOURCES_lock_tile := $(SYNTH_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/lock_tile.sv \
+  rtl/lock_bank.sv rtl/txn_table.sv
+SYNTH_BOXES_lock_tile := lock_bank txn_table
+SYNTH_CLOCKS_lock_bank := clk
+SYNTH_CLOCKS_txn_table := clk
+SYNTH_CLOCKS_lock_tile := clk ring_clk
+SYNTH_LEVELS := lock_bank txn_table lock_tile
+
+# SYNTHESIS
+# The netlist goes to build/LEVEL, the stages for the equivalence job to the scratch folder.
+define synth_rules
+build/$(1)/1_synth.v: $$(SYNTH_SOURCES_$(1)) constraints/$(1).func.sdc tools/synth.tcl $$(SYNTH_LIBS)
+	@mkdir -p build/$(1) $(SYNTH_SCRATCH)/eq_$(1)/in
+	LEVEL=$(1) SOURCES="$$(SYNTH_SOURCES_$(1))" BOXES="$$(SYNTH_BOXES_$(1))" LIBS="$$(SYNTH_LIBS)" LEFS="$$(SYNTH_LEFS)" \
+	  SDC=constraints/$(1).func.sdc OUT=build/$(1) STAGES=$(SYNTH_SCRATCH)/eq_$(1)/in/stages \
+	  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > build/$(1)/1_synth.log 2>&1 \
+	  || { tail -30 build/$(1)/1_synth.log; exit 1; }
+	cp constraints/$(1).func.sdc build/$(1)/1_synth.sdc
+	grep -h "FLOW-040" build/$(1)/1_synth.log || true
+
+synth-$(1): build/$(1)/1_synth.v
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
+
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# scratch folder with every input one folder below. Only exit 0 passes.
+EQ_SCAN ?= 0
+EQ_WALL_S ?= 3600
+define eq_rules
+eqcheck-$(1): build/$(1)/1_synth.v $$(SYNTH_LIBS) tools/eqcheck_job.sh
+	@mkdir -p $(SYNTH_SCRATCH)/eq_$(1)/in
+	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(SYNTH_LIBS)) $$(addprefix --blackbox ,$$(SYNTH_BOXES_$(1))) \
+	  --threads $(THREADS) --findings $(SYNTH_SCRATCH)/eq_$(1)/in/ref.findings \
+	  $$(if $$(filter 1,$$(EQ_SCAN)),--remove-port scan_out) \
+	  -o $(SYNTH_SCRATCH)/eq_$(1)/in/ref.v $$(SYNTH_SOURCES_$(1)) > $(SYNTH_SCRATCH)/eq_$(1)/ref.log 2>&1 \
+	  || { tail -20 $(SYNTH_SCRATCH)/eq_$(1)/ref.log; exit 1; }
+	cp build/$(1)/1_synth.v $(SYNTH_SCRATCH)/eq_$(1)/in/net.v
+	TOP=$(1) CLOCKS="$$(SYNTH_CLOCKS_$(1))" LIBS="$$(SYNTH_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
+	  THREADS=$(THREADS) EQUIV=$(EQUIV) bash tools/eqcheck_job.sh $(SYNTH_SCRATCH)/eq_$(1)
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_rules,$(level))))
+
+eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+
+.PHONY: synth eqcheck $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
