@@ -7,8 +7,20 @@ cd "$folder"
 
 # Scan outputs differ by design once chains are stitched, so they leave the netlist as well.
 if [ "$SCAN" = 1 ]; then
-  sed -i -E -e 's/^(\s*)output(\s.*\bscan_out\b.*;)/\1wire\2/' \
-    -e '/^module /,/\);/ s/\bscan_out\b,?//' in/net.v
+  python3 - in/net.v $SCAN_OUTS <<'PY'
+import re, sys
+path, ports = sys.argv[1], sys.argv[2:]
+text = open(path).read()
+header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+names = [name.strip() for name in header.group(1).split(",")]
+kept = ", ".join(name for name in names if name not in ports)
+text = text[:header.start(1)] + kept + text[header.end(1):]
+for port in ports:
+    text, count = re.subn(r"^(\s*)output(\s[^;]*?\b" + port + r"\s*;)", r"\1wire\2", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"no output {port} in {path}")
+open(path, "w").write(text)
+PY
 fi
 
 libs=""

@@ -41,6 +41,9 @@ SYNTH_BOXES_lock_tile := lock_bank txn_table
 SYNTH_CLOCKS_lock_bank := clk
 SYNTH_CLOCKS_txn_table := clk
 SYNTH_CLOCKS_lock_tile := clk ring_clk
+SYNTH_SCAN_OUTS_lock_bank := scan_out
+SYNTH_SCAN_OUTS_txn_table := scan_out
+SYNTH_SCAN_OUTS_lock_tile := scan_out scan_ring_out
 SYNTH_LEVELS := lock_bank txn_table lock_tile
 
 # SYNTHESIS
@@ -63,19 +66,23 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# scratch folder with every input one folder below. Only exit 0 passes.
+# scratch folder with every input one folder below. Only exit 0 passes. A later netlist of
+# the flow is checked with EQ_NETLIST_LEVEL=FILE, and after scan stitching with EQ_SCAN=1.
 EQ_SCAN ?= 0
+EQ_NETLIST_lock_bank ?= build/lock_bank/1_synth.v
+EQ_NETLIST_txn_table ?= build/txn_table/1_synth.v
+EQ_NETLIST_lock_tile ?= build/lock_tile/1_synth.v
 EQ_WALL_S ?= 3600
 define eq_rules
-eqcheck-$(1): build/$(1)/1_synth.v $$(SYNTH_LIBS) tools/eqcheck_job.sh
+eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(SYNTH_LIBS) tools/eqcheck_job.sh
 	@mkdir -p $(SYNTH_SCRATCH)/eq_$(1)/in
 	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(SYNTH_LIBS)) $$(addprefix --blackbox ,$$(SYNTH_BOXES_$(1))) \
 	  --threads $(THREADS) --findings $(SYNTH_SCRATCH)/eq_$(1)/in/ref.findings \
-	  $$(if $$(filter 1,$$(EQ_SCAN)),--remove-port scan_out) \
+	  $$(if $$(filter 1,$$(EQ_SCAN)),$$(addprefix --remove-port ,$$(SYNTH_SCAN_OUTS_$(1)))) \
 	  -o $(SYNTH_SCRATCH)/eq_$(1)/in/ref.v $$(SYNTH_SOURCES_$(1)) > $(SYNTH_SCRATCH)/eq_$(1)/ref.log 2>&1 \
 	  || { tail -20 $(SYNTH_SCRATCH)/eq_$(1)/ref.log; exit 1; }
-	cp build/$(1)/1_synth.v $(SYNTH_SCRATCH)/eq_$(1)/in/net.v
-	TOP=$(1) CLOCKS="$$(SYNTH_CLOCKS_$(1))" LIBS="$$(SYNTH_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
+	cp $$(EQ_NETLIST_$(1)) $(SYNTH_SCRATCH)/eq_$(1)/in/net.v
+	TOP=$(1) CLOCKS="$$(SYNTH_CLOCKS_$(1))" SCAN_OUTS="$$(SYNTH_SCAN_OUTS_$(1))" LIBS="$$(SYNTH_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
 	  THREADS=$(THREADS) EQUIV=$(EQUIV) bash tools/eqcheck_job.sh $(SYNTH_SCRATCH)/eq_$(1)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_rules,$(level))))
