@@ -1,0 +1,37 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+# The top's tree reaches the partition pin at about 300 ps. One value serves all four placements.
+set_clock_latency -source 300 [get_clocks clk]
+set_clock_uncertainty -setup 29 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register file has only a typical view, so it carries twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Scan shift holds the scan enable high.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# Timing views are written without the driver, which would count into every arc (SDC_VIEWS=1).
+set inputs [all_inputs]
+if {![info exists ::env(SDC_VIEWS)] || $::env(SDC_VIEWS) != 1} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Inputs get 40% of the cycle inside and outputs 30%, as in functional mode.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set data_inputs [delete_from_list $inputs [get_ports {clk scan_en}]]
+set_input_delay {*}$outside -max 6000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 7000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
