@@ -36,6 +36,9 @@ set_design_rules -same_polarity
 # Port budgets count from the registers' mean clock arrival, so the estimate keeps ideal clocks.
 set_layout_estimate -figures {latency 0}
 read_sdc -read_dir /opt/signoff $::env(SDC)
+# Synthesis keeps no margin of its own, so it builds for a late derate above the layout's
+# (1.10 against 1.05 by default) to leave room for placement and scan.
+set_timing_derate -late $::env(LATE_DERATE) -cell_delay
 
 # BUILD
 synthesize -stages $::env(STAGES)
