@@ -118,7 +118,7 @@ module request_ingress
     end
   end
 
-  // HASH
+  // HASH REGISTER SOURCE
   logic [1:0] source_valid;
   logic [1:0][1:0] source_engine;
   logic [1:0][BANK_REQ_BITS-1:0] source_word;

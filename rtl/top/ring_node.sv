@@ -155,8 +155,8 @@ module ring_node (
   end
 
   // CONFIGURATION TRANSFER
-  // The ring sends both registers after every write to them and again and again while the core has
-  // not got them. config_data changes only when no transfer is open, and is left out of the reset.
+  // Both registers are sent after every write to them, and repeatedly while the core has not got them.
+  // config_data changes only when no transfer is open, and is left out of the reset.
   logic config_start;
   logic config_done;
 
