@@ -59,7 +59,14 @@ module txn_table
     end
   end
 
-  assign cfg_ready = ready_q;
+  // The port has a register of its own, a cycle behind ready_q, so the sweep's fanout stays off the port.
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      cfg_ready <= 1'b0;
+    end else begin
+      cfg_ready <= ready_q;
+    end
+  end
 
   // EVENT INPUTS
   logic [ENGINES-1:0] port_valid;

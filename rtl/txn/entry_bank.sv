@@ -61,6 +61,7 @@ module entry_bank
   // is compared before the choice is made, to keep the compare off the path through the crossbar.
   logic [ENGINES:0] ahead_each;
   logic [ENGINES:0] collide_each;
+  logic [1:0][ENGINES:0] read_each;            // per file: the choice would read it
   logic ahead;                                 // the event in the read stage has the same entry
   logic collide;
   logic [1:0] read_enable;
@@ -69,13 +70,15 @@ module entry_bank
     for (int k = 0; k <= ENGINES; k++) begin
       ahead_each[k] = choice_index[k] == stage_index;
       collide_each[k] = choice_index[k] == write_index;
+      read_each[0][k] = ~choice_index[k][0] & ~(write_valid & collide_each[k]);
+      read_each[1][k] = choice_index[k][0] & ~(write_valid & collide_each[k]);
     end
   end
 
   assign ahead = stage_valid && (issue_choice & ahead_each) != '0;
   assign collide = write_valid && (issue_choice & collide_each) != '0;
-  assign read_enable[0] = issue_valid & ~issue_index[0] & ~collide;
-  assign read_enable[1] = issue_valid & issue_index[0] & ~collide;
+  assign read_enable[0] = issue_valid && (issue_choice & read_each[0]) != '0;
+  assign read_enable[1] = issue_valid && (issue_choice & read_each[1]) != '0;
 
   // KIND DECODE
   logic [2:0] issue_status;
@@ -142,7 +145,7 @@ module entry_bank
   assign write_enable[0] = clearing | (write_valid & ~write_index[0]);
   assign write_enable[1] = clearing | (write_valid & write_index[0]);
   assign write_row = clearing ? clear_row : write_index[7:1];
-  assign write_data = clearing ? '0 : {22'b0, write_entry};
+  assign write_data = {22'b0, write_entry};
 
   for (genvar file = 0; file < 2; file++) begin : g_file
     sram_2p_128x64 u_file (
@@ -162,17 +165,16 @@ module entry_bank
   assign unused_reserved = ^{read_data[0][63:ENTRY_BITS], read_data[1][63:ENTRY_BITS]};
 
   // OLD ENTRY
-  logic [ENTRY_BITS-1:0] old_entry;
+  logic [33:0] old_entry;                      // wounded, active and timestamp; the waits follow below
   logic [31:0] old_timestamp;
   logic old_active;
   logic old_wounded;
-  logic [7:0] old_waits;
 
-  assign old_entry = ({ENTRY_BITS{stage_source[0]}} & read_data[0][ENTRY_BITS-1:0])
-                   | ({ENTRY_BITS{stage_source[1]}} & read_data[1][ENTRY_BITS-1:0])
-                   | ({ENTRY_BITS{stage_source[2]}} & write_entry)
-                   | ({ENTRY_BITS{stage_source[3]}} & last_entry);
-  assign {old_waits, old_wounded, old_active, old_timestamp} = old_entry;
+  assign old_entry = ({34{stage_source[0]}} & read_data[0][33:0])
+                   | ({34{stage_source[1]}} & read_data[1][33:0])
+                   | ({34{stage_source[2]}} & write_entry[33:0])
+                   | ({34{stage_source[3]}} & last_entry[33:0]);
+  assign {old_wounded, old_active, old_timestamp} = old_entry;
 
   // TIMESTAMP MATCH
   // Each source is compared on its own, so the late read data meet one compare and a select.
@@ -187,7 +189,19 @@ module entry_bank
 
   // ENTRY UPDATE
   // An own event with a matching timestamp leaves the timestamp as it is, so the written timestamp needs no match.
+  // The waits count is stepped on each file's read data before the source is chosen, to keep the carry chain
+  // next to the late read data rather than behind the select.
+  function automatic logic [7:0] step_waits(input logic [7:0] waits, input logic up, input logic down);
+    step_waits = waits;
+    if (up && waits != 8'd255) begin
+      step_waits = waits + 8'd1;
+    end else if (down && waits != 8'd0) begin
+      step_waits = waits - 8'd1;
+    end
+  endfunction
+
   logic fresh;
+  logic [7:0] forwarded_waits;
   logic [7:0] waits_kept;
   logic [7:0] new_waits;
   logic new_wounded;
@@ -198,16 +212,11 @@ module entry_bank
   assign new_timestamp = stage_own ? stage_timestamp : old_timestamp;
   assign new_active = fresh | old_active;
   assign new_wounded = ~fresh & (old_wounded | (stage_wound & match));
+  assign forwarded_waits = stage_source[2] ? write_entry[41:34] : last_entry[41:34];
 
-  always_comb begin
-    waits_kept = old_waits;
-    if (stage_wait && old_waits != 8'd255) begin
-      waits_kept = old_waits + 8'd1;
-    end else if (stage_decrement && old_waits != 8'd0) begin
-      waits_kept = old_waits - 8'd1;
-    end
-  end
-
+  assign waits_kept = ({8{stage_source[0]}} & step_waits(read_data[0][41:34], stage_wait, stage_decrement))
+                    | ({8{stage_source[1]}} & step_waits(read_data[1][41:34], stage_wait, stage_decrement))
+                    | ({8{stage_source[2] | stage_source[3]}} & step_waits(forwarded_waits, stage_wait, stage_decrement));
   assign new_waits = fresh ? {7'b0, stage_wait} : waits_kept;
 
   // WRITE REGISTER AND LAST WRITE
@@ -219,10 +228,19 @@ module entry_bank
     end
   end
 
+  // The write register is cleared by reset and holds zero through the clearing sweep, which writes it to
+  // every row, so the sweep needs no data select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_entry <= '0;
+    end else if (stage_valid) begin
+      write_entry <= {new_waits, new_wounded, new_active, new_timestamp};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       write_index <= stage_index;
-      write_entry <= {new_waits, new_wounded, new_active, new_timestamp};
     end
     if (write_valid) begin
       last_entry <= write_entry;

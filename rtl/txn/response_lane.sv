@@ -68,8 +68,9 @@ module response_lane
   end
 
   // OUTPUT REGISTER
-  // The tile number comes from its own register and txn[0] is the lane, so neither is stored per response.
+  // txn[0] is the lane and the tile number joins at this register, so neither is stored per response.
   logic [41:0] word;
+  logic [1:0] word_tile;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,10 +83,11 @@ module response_lane
   always_ff @(posedge clk) begin
     if (send) begin
       word <= chosen;
+      word_tile <= tile;
     end
   end
 
-  assign rsp_data = {19'b0, word[40:31], tile, word[30:16], word[41], LANE, word[15:0]};
+  assign rsp_data = {19'b0, word[40:31], word_tile, word[30:16], word[41], LANE, word[15:0]};
 
   // QUEUE UPDATE
   logic pop;
