@@ -83,12 +83,12 @@ module event_input
   logic ring_push;
   logic ring_pop;
   logic head_load;
+  logic [64:0] ring_head;
   logic [64:0] head_next;
 
   assign ring_pop = queued & pop & ringed;
   assign ring_push = push & queued & (ringed | ~pop);
   assign head_load = ring_pop | (push & ~ring_push);
-  logic [64:0] ring_head;
 
   always_comb begin
     ring_head = entries[0];

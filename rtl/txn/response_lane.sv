@@ -12,7 +12,7 @@ module response_lane
   input  logic [1:0] reserve,
   input  logic [1:0] response_valid,
   input  logic [1:0] response_dropped,
-  input  logic [1:0][40:0] response,         // from the banks with txn[1] clear and set
+  input  logic [1:0][40:0] response,           // from the banks with txn[1] clear and set
   output logic space_ready,                    // both banks may issue an answering event
 
   output logic rsp_valid,
