@@ -71,6 +71,11 @@ scheme = "qualified"
 from = ["u_counters.snapshot"]
 reason = "counter snapshot held stable while acknowledged, taken in the ring after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["u_txn.rsp0_data[16]", "u_txn.rsp1_data[16]"]
+reason = "transaction bit 0 of the response word is constant on each lane (even numbers on lane 0, odd on lane 1), so the partition ties these pins and its timing view has no arc for them"
+
 # POWER
 # Bumps sit on a 50 um pitch for each rail, VDD from (25, 25) and VSS from (50, 50) um. Each bump
 # feeds its rail's M9 strap at three points across its 16 um pad.
