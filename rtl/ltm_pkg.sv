@@ -2,7 +2,7 @@
 package ltm_pkg;
 
   // SIZES
-  localparam int WAYS = 12;                    // lock heads per bucket, accepted 4 to 16
+  localparam int WAYS = 16;                    // lock heads per bucket, accepted 4 to 16
   localparam int BUCKETS = 128;
   localparam int BUCKET_BITS = 7;
   localparam int HEAD_BITS = 128;
