@@ -16,12 +16,14 @@ foreach lef $::env(EXTRA_LEFS) {
   read_lef $lef
 }
 
-# SLOW CORNER LIBRARIES
+# LIBRARIES
+# The slow corner unless CORNER names another (TT, FF); the register file has one typical view.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
-  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                   OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
-                   SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+  foreach lib [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                   OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                   SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
     read_liberty $lib_dir/asap7sc7p5t_$lib
   }
 }
@@ -36,6 +38,9 @@ proc load_timing {} {
   source $platform/setRC.tcl
   # The platform's clock wire value is M3-like; the tree is routed on M5 and above.
   set_wire_rc -clock -layer M5
+  # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx*DC*}
 }

@@ -57,7 +57,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
-  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width $::env(ROW_MIN_SEGMENT)
 
 # TRACKS
 source $platform/openRoad/make_tracks.tcl

@@ -12,7 +12,8 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 set macro_step [snap_up $macro_width $site_width]
-set strip [snap_up [expr {$segment + 2 * $halo_x}] $site_width]
+# Two spare sites, since the macro edges are off the site grid and each row end can lose one.
+set strip [snap_up [expr {$segment + 2 * $halo_x + 2 * $site_width}] $site_width]
 set field_width [expr {7 * $macro_step + 3 * $strip}]
 
 set rows [expr {int(ceil(($::env(MACRO_COLUMN_HEIGHT) * $macro_height + $::env(FLOORPLAN_BAND)) / $row_height))}]

@@ -19,20 +19,24 @@ SDC_lock_tile ?= constraints/lock_tile.func.sdc
 EXTRA_LEFS_lock_tile = $(FLOW_BUILD)/lock_bank/lock_bank.lef $(FLOW_BUILD)/txn_table/txn_table.lef
 EXTRA_LIBS_lock_tile = $(FLOW_BUILD)/lock_bank/lock_bank_ss.lib $(FLOW_BUILD)/txn_table/txn_table_ss.lib
 
-flow_env = LEVEL=$(1) LEVEL_BUILD=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+# The transaction partition's outline follows from the bank's.
+FLOORPLAN_DEPS_txn_table = $(FLOW_BUILD)/lock_bank/2_floorplan.def
+
+flow_env = BANK_DEF=$(FLOW_BUILD)/lock_bank/2_floorplan.def TXN_DEF=$(FLOW_BUILD)/txn_table/2_floorplan.def \
+  LEVEL=$(1) LEVEL_BUILD=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_$(1)) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))"
 flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
 flow_settings = flow/common.tcl flow/settings/$(1).tcl
 
-.PHONY: place $(foreach s,$(FLOW_STAGES),$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images \
+.PHONY: place $(foreach s,$(FLOW_STAGES) abstract,$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images \
   check-floorplan $(addprefix check-floorplan-,$(FLOW_LEVELS)) check-floorplan-selftest
 
 # STAGES
 define level_rules
 $(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) \
-    flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl $(call flow_settings,$(1))
+    $(FLOORPLAN_DEPS_$(1)) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),floorplan,2_floorplan)
 $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),pdn,3_pdn)
@@ -40,6 +44,13 @@ $(FLOW_BUILD)/$(1)/4_scan.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scan.tcl $(call
 	$$(call flow_run,$(1),scan,4_scan)
 $(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),place,5_place)
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
+	$$(call flow_run,$(1),abstract,abstract_ss)
+$(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
+	CORNER=TT $$(call flow_run,$(1),abstract,abstract_tt)
+$(FLOW_BUILD)/$(1)/$(1)_ff.lib: $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
+	CORNER=FF $$(call flow_run,$(1),abstract,abstract_ff)
+abstract-$(1): $(addprefix $(FLOW_BUILD)/$(1)/$(1),.lef _ss.lib _tt.lib _ff.lib)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(FLOW_BUILD)/$(1)/3_pdn.odb
 scan-$(1): $(FLOW_BUILD)/$(1)/4_scan.odb
@@ -50,22 +61,28 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 place: $(addprefix place-,$(FLOW_LEVELS))
 
 # PICTURES
+IMAGE_WIDTH_lock_bank = 1200
+IMAGE_WIDTH_txn_table = 1200
+IMAGE_WIDTH_lock_tile = 2400
 # The router's own databases can't be read by the open-source tool, so the picture comes from the DEF.
-doc/layout/%.png: $(FLOW_BUILD)/%/5_place.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(EXTRA_LEFS_$*)" \
-	  IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1200 $(IMAGE_TOOL) -exit -no_init flow/image.tcl \
-	  > $(FLOW_BUILD)/$*/image.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*/image.log; exit 1; }
+.SECONDEXPANSION:
+doc/layout/%.png: $(FLOW_BUILD)/%/5_place.def flow/image.tcl scripts/layout_image.py $$(EXTRA_LEFS_$$*)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_image.py $< $@ --width $(IMAGE_WIDTH_$*) \
+	  --tool $(IMAGE_TOOL) --log $(FLOW_BUILD)/$*/image.log $(addprefix --lef ,$(EXTRA_LEFS_$*))
 
 layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)))
 
 # FLOORPLAN CHECK
-check-floorplan-%: $(FLOW_BUILD)/%/5_place.def
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $* $< $(addprefix --lef ,$(EXTRA_LEFS_$*))
+define check_rules
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/5_place.def $(EXTRA_LEFS_$(1))
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(1) $$< $(addprefix --lef ,$(EXTRA_LEFS_$(1)))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call check_rules,$(level))))
 
 check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
 
 # The bad bank must fail on each planted fault, and on nothing it can't read.
-FLOORPLAN_BAD_ITEMS := utilization "macro keep-outs" "row segments" "pin sides" "macro orientation" \
+FLOORPLAN_BAD_ITEMS := utilization "macro keep-outs" "row coverage" "row segments" "pin sides" "macro orientation" \
   "signal layers" "supply layers" "scan flops" "chain scan_in\[1\]" "scan chains"
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_BUILD)/pnr_scratch
@@ -77,3 +94,6 @@ check-floorplan-selftest:
 	    || { echo "check-floorplan-selftest: no failure on $$item"; exit 1; }; done
 	@! grep -q "^FAIL read:" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest.log
 	@echo "check-floorplan-selftest: the bad bank failed on every planted fault"
+
+# Each stage writes its DEF beside its database.
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;

@@ -10,7 +10,8 @@ foreach lef $::env(EXTRA_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # VIEW
-# Supply nets and routing layers are hidden, so cells, macros and pins stay readable.
+# Upper layers and supply nets are hidden, so cells, macros and pins stay readable. Cells of under a pixel
+# are not drawn, so a large die needs a wide picture.
 set options {}
 foreach {control value} {
   "Nets/Power" false "Nets/Ground" false "Layers/M5" false "Layers/M6" false

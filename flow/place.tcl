@@ -31,7 +31,8 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports.paths.rpt
+report_checks -path_delay max -format full_clock_expanded > $reports.worst.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 > $reports.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.rpt
 foreach {label from to} $::env(REPORT_PATHS) {
   report_checks -path_delay max -from [eval $from] -to [eval $to] -format full_clock_expanded > $reports.$label.rpt
@@ -59,4 +60,4 @@ set scan_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts "scan_en: $scan_loads loads on the port's own net"
 
 # CONGESTION
-global_route -allow_congestion -congestion_report_file $reports.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports.congestion.rpt

@@ -127,18 +127,22 @@ proc first_stage {name} {
   return [string match $::env(SCAN_SYNC_FIRST_STAGE) $name]
 }
 
-proc stitch {names scan_in scan_out} {
-  set block [ord::get_db_block]
-  # A chain must not end on a synchronizer's first stage.
+# A chain must not end on a synchronizer's first stage, so such a register moves to the front.
+proc settle_end {names label} {
   set last [expr {[llength $names] - 1}]
   while {$last > 0 && [first_stage [lindex $names $last]]} {
     set names [linsert [lreplace $names $last $last] 0 [lindex $names $last]]
   }
-  if {[first_stage [lindex $names end]]} {
-    error "scan: chain $scan_out can only end on a synchronizer"
+  if {[llength $names] > 0 && [first_stage [lindex $names end]]} {
+    error "scan: $label can only end on a synchronizer"
   }
+  return $names
+}
 
-  set previous [port_net $scan_in]
+# Links the registers from head_net onwards and returns the net of the last one's output.
+proc link_chain {names head_net} {
+  set block [ord::get_db_block]
+  set previous $head_net
   foreach name $names {
     set inst [$block findInst $name]
     [$inst findITerm SI] connect $previous
@@ -149,14 +153,86 @@ proc stitch {names scan_in scan_out} {
       $output connect $previous
     }
   }
+  return $previous
+}
+
+proc stitch {names scan_in scan_out} {
+  set block [ord::get_db_block]
+  set names [settle_end $names $scan_out]
+  set tail [link_chain $names [port_net $scan_in]]
 
   # The output port leaves its tied driver for the chain's last register.
   set bterm [$block findBTerm $scan_out]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  $bterm connect $tail
   remove_dead_logic $old
   puts "scan: $scan_in to $scan_out, [llength $names] registers"
+}
+
+# Puts the registers between a scan input port and the partition chains that it feeds.
+proc insert_after_port {names scan_in} {
+  set head [port_net $scan_in]
+  set sinks {}
+  foreach iterm [$head getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set tail [link_chain $names $head]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tail
+  }
+}
+
+# Puts the registers between the partition chains and a scan output port.
+proc insert_before_port {names scan_out} {
+  set block [ord::get_db_block]
+  set names [settle_end $names $scan_out]
+  set bterm [$block findBTerm $scan_out]
+  set head [$bterm getNet]
+  $bterm disconnect
+  set tail [link_chain $names $head]
+  $bterm connect $tail
+}
+
+# Registers on the partition chains between two ports, from each partition's own chain lengths.
+proc partition_length {scan_in scan_out} {
+  global build_root
+  set block [ord::get_db_block]
+  set net [port_net $scan_in]
+  set length 0
+  for {set hop 0} {$hop < 16} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $scan_out} {
+        return $length
+      }
+    }
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+        set chains [open $build_root/$master/4_scan.chains]
+        set lengths [read $chains]
+        close $chains
+        incr length [dict get $lengths "scan_in\[$index\]"]
+        set next [[$inst findITerm "scan_out\[$index\]"] getNet]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq {} || $next eq "NULL"} {
+      error "scan: the chain from $scan_in stops at [$net getName]"
+    }
+    set net $next
+  }
+  error "scan: the chain from $scan_in does not reach $scan_out"
 }
 
 proc remove_dead_logic {net} {
@@ -188,15 +264,65 @@ proc remove_dead_logic {net} {
 
 set core_names [order $core_domain]
 set chains $::env(SCAN_CHAINS)
-set length [expr {int(ceil([llength $core_names] / double($chains)))}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set piece [lrange $core_names [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  stitch $piece "scan_in\[$chain\]" "scan_out\[$chain\]"
+set partitions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    incr partitions
+  }
+}
+set chain_file [open $build_dir/4_scan.chains w]
+if {$partitions == 0} {
+  set length [expr {int(ceil([llength $core_names] / double($chains)))}]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set piece [lrange $core_names [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    stitch $piece "scan_in\[$chain\]" "scan_out\[$chain\]"
+    puts $chain_file "scan_in\[$chain\] [llength $piece]"
+  }
+} else {
+  # The top's registers even out the chains, which the RTL runs through the partitions.
+  set build_root [file dirname $build_dir]
+  set through {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend through [partition_length "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
+  # Water filling: chains already longer than the level stay without top registers.
+  set open [lsort -integer [lsearch -all -regexp $through .]]
+  while {1} {
+    set sum [llength $core_names]
+    foreach chain $open {
+      incr sum [lindex $through $chain]
+    }
+    set target [expr {$sum / double([llength $open])}]
+    set kept [lmap chain $open {expr {[lindex $through $chain] < $target ? $chain : [continue]}}]
+    if {[llength $kept] == [llength $open]} {
+      break
+    }
+    set open $kept
+  }
+  set shares [lmap length $through {expr {max(0, int(round($target - $length)))}}]
+  set residue [expr {[llength $core_names] - [tcl::mathop::+ {*}$shares]}]
+  lset shares [lindex $open end] [expr {[lindex $shares [lindex $open end]] + $residue}]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set share [lindex $shares $chain]
+    set piece [lrange $core_names $start [expr {$start + $share - 1}]]
+    incr start $share
+    # Half of them follow the input port and half lead to the output, so no partition chain ends
+    # at a port across the tile.
+    set half [expr {[llength $piece] / 2}]
+    insert_after_port [lrange $piece 0 [expr {$half - 1}]] "scan_in\[$chain\]"
+    insert_before_port [lrange $piece $half end] "scan_out\[$chain\]"
+    puts $chain_file "scan_in\[$chain\] [expr {[llength $piece] + [lindex $through $chain]}]"
+    puts "scan: chain $chain, [lindex $through $chain] partition and [llength $piece] top registers"
+  }
 }
 if {$::env(SCAN_RING_CHAIN)} {
-  stitch [order $ring_domain] scan_ring_in scan_ring_out
+  set ring_names [order $ring_domain]
+  stitch $ring_names scan_ring_in scan_ring_out
+  puts $chain_file "scan_ring_in [llength $ring_names]"
 } elseif {[llength $ring_domain] > 0} {
   error "scan: [llength $ring_domain] ring-clock registers and no ring chain"
 }
+close $chain_file
 
 save_stage 4_scan

@@ -110,12 +110,14 @@ def read_def(path):
             design["components"][name] = {"master": master, "place": place}
         elif section == "PINS":
             name = statement[0]
-            pin = {"net": None, "layer": None, "rect": None, "place": None, "direction": None}
+            pin = {"net": None, "layer": None, "rect": None, "place": None, "direction": None, "use": None}
             for at, item in enumerate(statement):
                 if item == "NET":
                     pin["net"] = statement[at + 1]
                 elif item == "DIRECTION":
                     pin["direction"] = statement[at + 1]
+                elif item == "USE":
+                    pin["use"] = statement[at + 1]
                 elif item == "LAYER" and pin["layer"] is None:
                     pin["layer"] = statement[at + 1]
                     pin["rect"] = (int(statement[at + 3]), int(statement[at + 4]),
@@ -208,19 +210,28 @@ class Report:
 
 
 def check_utilization(report, design, macros, settings):
+    # The outline is sized for the cells at routing, so the growth allowance still to come is added
+    # to the placed cells.
     units = design["units"]
     die = design["die"]
     core = (die[2] - die[0]) * (die[3] - die[1]) / units / units
-    area = 0.0
-    for name, component in design["components"].items():
+    fixed = 0.0
+    cells = 0.0
+    for component in design["components"].values():
         master = macros[component["master"]]
-        if master["class"] in ("BLOCK", "CORE") or master["class"] is None:
-            area += master["size"][0] * master["size"][1]
-    measured = 100.0 * area / core
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK" or component["master"].startswith("TAPCELL"):
+            fixed += area
+        else:
+            cells += area
+    growth = float(settings["PLACE_GROWTH"])
+    placed = 100.0 * (fixed + cells) / core
+    projected = 100.0 * (fixed + cells * growth) / core
     target = float(settings["CORE_UTILIZATION"])
     tolerance = float(settings["UTILIZATION_TOLERANCE"])
-    report.item("utilization", abs(measured - target) <= tolerance,
-                f"{measured:.1f}% of {core:.0f} um2, target {target:.0f}% within {tolerance:.0f} points")
+    report.item("utilization", abs(projected - target) <= tolerance,
+                f"{placed:.1f}% of {core:.0f} um2 placed, {projected:.1f}% with the {growth:.2f} growth allowance, "
+                f"target {target:.0f}% within {tolerance:.0f} points")
 
 
 def check_channels(report, design, macros, settings, partitions):
@@ -261,6 +272,15 @@ def check_channels(report, design, macros, settings, partitions):
             widest = max(widest, gap / units)
             report.item(f"channel {first} {second}", gap / units <= limit, f"{gap / units:.2f} um, limit {limit:.0f} um")
     report.item("channels", pairs > 0, f"{pairs} channels, widest {widest:.2f} um")
+
+
+def check_aspect(report, design, settings):
+    die = design["die"]
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    target = float(settings["TILE_ASPECT"])
+    report.item("aspect ratio", abs(ratio - target) <= 0.01 * target,
+                f"{(die[2] - die[0]) / design['units']:.2f} x {(die[3] - die[1]) / design['units']:.2f} um, "
+                f"{ratio:.3f} : 1, target {target} within 1%")
 
 
 def check_keepouts(report, design, macros, settings):
@@ -311,8 +331,32 @@ def check_keepouts(report, design, macros, settings):
                 + (f", such as {intruders[0]}" if intruders else ""))
 
 
-def check_rows(report, design, settings):
+def check_rows(report, design, macros, settings):
     units = design["units"]
+    die = design["die"]
+    core = (die[2] - die[0]) * (die[3] - die[1])
+    halo_x = float(settings["MACRO_ROWS_HALO_X"]) * units
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"]) * units
+    zones = []
+    for component in design["components"].values():
+        if macros[component["master"]]["class"] == "BLOCK":
+            extent = box(component, macros, units)
+            zones.append((max(die[0], extent[0] - halo_x), max(die[1], extent[1] - halo_y),
+                          min(die[2], extent[2] + halo_x), min(die[3], extent[3] + halo_y)))
+    xs = sorted({z[0] for z in zones} | {z[2] for z in zones})
+    ys = sorted({z[1] for z in zones} | {z[3] for z in zones})
+    blocked = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(z[0] <= x0 and x1 <= z[2] and z[1] <= y0 and y1 <= z[3] for z in zones):
+                blocked += (x1 - x0) * (y1 - y0)
+    row_height = 270
+    covered = sum(row[3] * row[5] * row_height for row in design["rows"])
+    coverage = covered / (core - blocked)
+    minimum_coverage = float(settings["ROW_COVERAGE_MIN"])
+    report.item("row coverage", coverage >= minimum_coverage,
+                f"rows cover {100 * coverage:.1f}% of the core outside the macro halos, "
+                f"at least {100 * minimum_coverage:.0f}% wanted")
     minimum = float(settings["ROW_MIN_SEGMENT"])
     short = [row for row in design["rows"] if row[3] * row[5] / units < minimum - 1e-6]
     report.item("row segments", design["rows"] and not short,
@@ -328,12 +372,13 @@ def pin_edge(pin, die):
 
 
 def check_pins(report, design, settings):
-    rules = tcl_list(settings.get("PIN_SIDES", "* " + settings["PIN_EDGE"]))
+    rules = tcl_list(settings["PIN_SIDES"])
     if len(rules) % 2:
         raise ValueError("PIN_SIDES holds pattern and edge pairs")
     rules = list(zip(rules[0::2], rules[1::2]))
     misplaced = []
-    for name, pin in design["pins"].items():
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signal_pins.items():
         if pin["place"] is None:
             misplaced.append(f"{name} unplaced")
             continue
@@ -343,8 +388,8 @@ def check_pins(report, design, settings):
             misplaced.append(f"{name} has no rule")
         elif edge != wanted:
             misplaced.append(f"{name} on {edge}, wanted {wanted}")
-    report.item("pin sides", design["pins"] and not misplaced,
-                f"{len(design['pins'])} pins, {len(misplaced)} off their edge"
+    report.item("pin sides", signal_pins and not misplaced,
+                f"{len(signal_pins)} signal pins, {len(misplaced)} off their edge"
                 + (f", such as {misplaced[0]}" if misplaced else ""))
 
 
@@ -376,9 +421,12 @@ def check_orientations(report, design, macros, settings, partitions):
                                     if other != name and b[0] >= edge and b[1] < extent[3] and extent[1] < b[3]]) - edge
         if space < minimum:
             faults.append(f"{name} pins face {space / units:.2f} um")
-    report.item("macro orientation", blocks and not faults,
-                f"{len(blocks)} register files in R0 or MY, pins facing at least {minimum / units:.0f} um, "
-                f"{len(faults)} faults" + (f", such as {faults[0]}" if faults else ""))
+    if not blocks and partitions:
+        report.item("macro orientation", True, "no register file at this level")
+    else:
+        report.item("macro orientation", blocks and not faults,
+                    f"{len(blocks)} register files in R0 or MY, pins facing at least {minimum / units:.0f} um, "
+                    f"{len(faults)} faults" + (f", such as {faults[0]}" if faults else ""))
     if partitions:
         centre = (die[0] + die[2]) / 2
         wrong = []
@@ -399,7 +447,7 @@ def check_layers(report, design, settings, limits):
     setting = settings["MAX_ROUTING_LAYER"]
     report.item("routing layer setting", layer_number(setting) <= layer_number(top),
                 f"signals {settings['MIN_ROUTING_LAYER']} to {setting}, limit {top}")
-    pin_layers = {pin["layer"] for pin in design["pins"].values() if pin["layer"]}
+    pin_layers = {pin["layer"] for pin in design["pins"].values() if pin["layer"] and pin["use"] not in ("POWER", "GROUND")}
     high = sorted(layer for layer in pin_layers | design["wire_layers"] if layer_number(layer) > layer_number(top))
     report.item("signal layers", not high,
                 f"pins on {', '.join(sorted(pin_layers))}, wires on {', '.join(sorted(design['wire_layers'])) or 'none yet'}")
@@ -534,8 +582,9 @@ def main():
             check_utilization(report, design, macros, settings)
         if "CHANNEL_MAX" in settings:
             check_channels(report, design, macros, settings, partitions)
+            check_aspect(report, design, settings)
         check_keepouts(report, design, macros, settings)
-        check_rows(report, design, settings)
+        check_rows(report, design, macros, settings)
         check_pins(report, design, settings)
         check_orientations(report, design, macros, settings, partitions)
         check_layers(report, design, settings, limits)

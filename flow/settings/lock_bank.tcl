@@ -3,9 +3,9 @@ set ::env(CORE_UTILIZATION) 62
 set ::env(PLACE_GROWTH) 1.15                ;# repair and clock tree, from the scan netlist to routing
 set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
 set ::env(FLOORPLAN_BAND) 3.0               ;# rows above the macro columns, um
-# Placed utilization reads lower, since hold buffers and the clock tree come later.
-set ::env(UTILIZATION_TOLERANCE) 4
+set ::env(UTILIZATION_TOLERANCE) 2
 set ::env(ROW_MIN_SEGMENT) 15.0
+set ::env(ROW_COVERAGE_MIN) 0.95          ;# share of the core outside macro halos that holds rows
 set ::env(MACRO_ROWS_HALO_X) 0.54
 set ::env(MACRO_ROWS_HALO_Y) 0.54
 set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_bank.tcl
@@ -16,7 +16,7 @@ set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAP_DISTANCE) 25
 
 # PINS
-set ::env(PIN_EDGE) right
+set ::env(PIN_SIDES) {* right}
 set ::env(IO_PLACER_H) M4
 set ::env(IO_PLACER_V) M5
 set ::env(PIN_PITCH_TRACKS) 4

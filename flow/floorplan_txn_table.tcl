@@ -1,0 +1,85 @@
+# TRANSACTION PARTITION OUTLINE
+# The partition fills the central column between the banks' 12 um channels, so its width follows from
+# the bank outline and the tile's 1.6 : 1 ratio, and its height from its area.
+set bank_def [open $::env(BANK_DEF)]
+set bank_die {}
+while {[gets $bank_def line] >= 0} {
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+    set bank_die [list $x0 $y0 $x1 $y1]
+    break
+  }
+}
+close $bank_def
+if {$bank_die eq {}} {
+  error "floorplan: no die area in $::env(BANK_DEF)"
+}
+lassign $bank_die x0 y0 x1 y1
+set bank_width [expr {($x1 - $x0) / double($dbu)}]
+set bank_height [expr {($y1 - $y0) / double($dbu)}]
+set channel $::env(CHANNEL_WIDTH)
+set tile_height [expr {2 * $bank_height + $channel}]
+set tile_width [expr {$::env(TILE_ASPECT) * $tile_height}]
+set sites [expr {int(floor(($tile_width - 2 * $bank_width - 2 * $channel) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set core_height [expr {($cell_budget + $macro_area) / $utilization / $core_width}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set taps [expr {$core_height / $row_height * ($core_width / $::env(TAP_DISTANCE) + 6)}]
+  set tap_budget [expr {$taps * [master_area $tap_master]}]
+  set core_height [expr {($cell_budget + $macro_area + $tap_budget) / $utilization / $core_width}]
+}
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: bank %.2f x %.2f um, tile %.1f x %.1f um, %d rows, %d sites" \
+  $bank_width $bank_height $tile_width $tile_height $rows $sites]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+
+# MACRO ROW
+# The two register files of each entry bank stand face to face across a strip, flush with the north
+# edge. Banks 0 and 1 take the west half and 2 and 3 the east half, with the spare width between them.
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set macro_step [snap_up $macro_width $site_width]
+set halo_x $::env(MACRO_ROWS_HALO_X)
+# Two spare sites, since the macro edges are off the site grid and each row end can lose one.
+set strip [snap_up [expr {$::env(ROW_MIN_SEGMENT) + 2 * $halo_x + 2 * $site_width}] $site_width]
+set pair_width [expr {2 * $macro_step + $strip}]
+set pairs [dict create]
+foreach inst $macros {
+  if {![regexp $::env(MACRO_PAIR_KEY) [$inst getName] -> pair]} {
+    error "floorplan: [$inst getName] belongs to no macro pair"
+  }
+  dict lappend pairs $pair [$inst getName]
+}
+set pair_count [dict size $pairs]
+set spare [expr {$core_width - $pair_count * $pair_width}]
+if {$spare < $strip} {
+  error "floorplan: [format %.1f $spare] um between the macro pairs, under a $strip um strip"
+}
+set y [expr {$core_height - $macro_height}]
+set y [expr {floor($y / 0.048) * 0.048}]
+set index 0
+foreach pair [lsort -integer [dict keys $pairs]] {
+  set names [lsort -dictionary [dict get $pairs $pair]]
+  if {[llength $names] != 2} {
+    error "floorplan: macro pair $pair holds $names"
+  }
+  set x [expr {$index * $pair_width + ($index >= $pair_count / 2 ? $spare : 0)}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name [lindex $names 0] -location [list $x $y] -orientation MY -exact
+  place_macro -macro_name [lindex $names 1] -location [list [expr {$x + $macro_step + $strip}] $y] \
+    -orientation R0 -exact
+  foreach name $names {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  incr index
+}

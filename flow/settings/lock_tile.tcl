@@ -1,0 +1,57 @@
+# FLOORPLAN
+set ::env(PLACE_GROWTH) 1.15
+set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
+set ::env(TILE_ASPECT) 1.6
+set ::env(CHANNEL_WIDTH) 12.0
+set ::env(CHANNEL_MAX) 12.0
+set ::env(ROW_MIN_SEGMENT) 15.0
+# The channels beside the transaction partition are too narrow for rows.
+set ::env(ROW_COVERAGE_MIN) 0.90
+set ::env(MACRO_ROWS_HALO_X) 0.54
+set ::env(MACRO_ROWS_HALO_Y) 0.54
+set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_tile.tcl
+set ::env(RELAY_DEPTH) 20.0                ;# um of the central column in front of a bank's ports
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+
+# PINS
+# The network, clock, reset and core scan ports sit on the south edge under the central column; the
+# ring and its scan chain enter the west channel at mid-height.
+set ::env(PIN_SIDES) {ring_* left scan_ring_* left * bottom}
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+set ::env(PIN_PITCH_TRACKS) 4
+
+# ROUTING LAYERS
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+
+# POWER GRID
+set ::env(PDN_TOP_LAYER) M9
+set ::env(PDN_M5_WIDTH) 0.12
+set ::env(PDN_M5_PITCH) 5.4
+set ::env(PDN_M6_WIDTH) 0.288
+set ::env(PDN_M6_PITCH) 5.4
+set ::env(PDN_M7_WIDTH) 0.544
+set ::env(PDN_M7_PITCH) 10.8
+set ::env(PDN_M8_WIDTH) 1.6
+set ::env(PDN_M8_PITCH) 25.0
+set ::env(PDN_M9_WIDTH) 1.6
+set ::env(PDN_M9_PITCH) 25.0
+
+# SCAN
+set ::env(SCAN_CHAINS) 8
+set ::env(SCAN_RING_CHAIN) 1
+set ::env(SCAN_SYNC_FIRST_STAGE) {*.meta*}
+
+# PLACEMENT
+set ::env(PLACE_DENSITY) 0.50
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(TNS_END_PERCENT) 100
+
+# REPORTS
+# label, start points, end points
+set ::env(REPORT_PATHS) {
+  network_in {get_ports {req0_valid req0_data[*] req1_valid req1_data[*] rsp0_ready rsp1_ready}} {all_registers}
+  network_out {all_registers} {get_ports {req0_ready req1_ready rsp0_valid rsp0_data[*] rsp1_valid rsp1_data[*]}}
+}

@@ -1,0 +1,51 @@
+# FLOORPLAN
+set ::env(CORE_UTILIZATION) 64
+set ::env(UTILIZATION_TOLERANCE) 2
+set ::env(PLACE_GROWTH) 1.15                ;# repair and clock tree, from the scan netlist to routing
+set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
+set ::env(TILE_ASPECT) 1.6
+set ::env(CHANNEL_WIDTH) 12.0
+set ::env(ROW_MIN_SEGMENT) 15.0
+set ::env(ROW_COVERAGE_MIN) 0.95          ;# share of the core outside macro halos that holds rows
+set ::env(MACRO_ROWS_HALO_X) 0.54
+set ::env(MACRO_ROWS_HALO_Y) 0.54
+set ::env(MACRO_PLACEMENT_TCL) floorplan_txn_table.tcl
+set ::env(MACRO_PAIR_KEY) {g_bank\\?\[([0-9]+)\\?\]}
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+
+# PINS
+# Events of the west banks (nw, sw) enter on the west edge and of the east banks on the east edge;
+# responses, configuration, clock and scan leave on the south edge toward the network logic.
+set ::env(PIN_SIDES) {evt0_* left evt1_* left evt2_* right evt3_* right * bottom}
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+set ::env(PIN_PITCH_TRACKS) 3
+
+# ROUTING LAYERS
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M6
+
+# POWER GRID
+set ::env(PDN_TOP_LAYER) M6
+set ::env(PDN_M5_WIDTH) 0.12
+set ::env(PDN_M5_PITCH) 5.4
+set ::env(PDN_M6_WIDTH) 0.288
+set ::env(PDN_M6_PITCH) 5.4
+
+# SCAN
+set ::env(SCAN_CHAINS) 4
+set ::env(SCAN_RING_CHAIN) 0
+set ::env(SCAN_SYNC_FIRST_STAGE) {*.meta*}
+
+# PLACEMENT
+set ::env(PLACE_DENSITY) 0.70
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(TNS_END_PERCENT) 100
+
+# REPORTS
+# label, start points, end points
+set ::env(REPORT_PATHS) {
+  events {all_inputs} {all_registers}
+  responses {all_registers} {all_outputs}
+}
