@@ -124,4 +124,7 @@ module response_port
     sent_status <= pin_used[28:26];
   end
 
+  // CREDIT CHECK
+  no_overrun: assert property (@(posedge clk) disable iff (!reset_n) port_valid |-> count != 3'(RSP_QUEUE_DEPTH));
+
 endmodule
