@@ -251,7 +251,9 @@ error (8)     invalid request, release  none                        error
 ============= ========================= =========================== ===================================
 
 A late grant or cancelled event carries the waiter's transaction, tag and mode, and a zero timestamp, since a waiter
-node keeps no timestamp. Waits never count below zero. Because such an event finds its entry by number alone, the
+node keeps no timestamp. Waits never count below zero and stop at 255, so a transaction with more than 255 waiting
+acquires reads a count that is too low once they end. Event kinds 9 to 15 are never sent, and the transaction
+partition drops them. Because such an event finds its entry by number alone, the
 host must not reuse a transaction number while an acquire of it is still waiting.
 
 Every acquire gets exactly one final response (granted, died, overflow or cancelled). A release or a cancel gets a
