@@ -303,7 +303,9 @@ at the top and in the partitions (2) and a margin for the asynchronous edge.
 and ``ring_out_data`` are zero), its configuration copies return to their reset values, and the core keeps the
 configuration that it has. Reads of CONTROL and LANE_ENABLE then return the reset values, while the core runs on
 its own copies until the next write of LANE_ENABLE or the next core reset, so the host rewrites the configuration
-after a ring reset. Its minimum length is 4 ``ring_clk`` cycles.
+after a ring reset. Because the ring reset is synchronized, words keep passing for two ``ring_clk`` cycles after
+``ring_rst_n`` falls, and words that arrive in the first two cycles after it rises are dropped. A ring reset also
+clears the counter snapshot and drops a pending snapshot request. Its minimum length is 4 ``ring_clk`` cycles.
 
 A reset of one domain alone leaves the other running. When the core leaves reset it asks the ring node for the
 configuration, and the ring node sends every configuration register again, so a core reset alone never runs on
@@ -328,8 +330,9 @@ Address  Register        Access Fields
 0x00     CONTROL         rw     policy (0), tile number (2:1); reset 0. Taken by the core only after a core
                                 reset, before the first request is accepted.
 0x01     LANE_ENABLE     rw     lane 0 (0), lane 1 (1); reset 3. A disabled lane keeps ``ready`` low.
-0x02     SNAPSHOT        rw     a write asks the core for a snapshot of the counters; a read returns pending (0)
-0x03     STATUS          r      configuration arrived in the core (0), sweeps done (1), core in reset (2)
+0x02     SNAPSHOT        rw     any write asks the core for a snapshot of the counters; a read returns pending (0)
+0x03     STATUS          r      configuration arrived in the core (0), sweeps done (1), core in reset (2), each
+                                up to three ``ring_clk`` cycles behind the core
 0x10     ACCEPTED_LO/HI  r      requests accepted on both lanes (0x10 low half, 0x11 high half)
 0x12     GRANTED_LO/HI   r      granted responses sent
 0x14     DIED_LO/HI      r      died responses sent
