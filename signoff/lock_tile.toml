@@ -76,6 +76,25 @@ scheme = "static"
 from = ["u_txn.rsp0_data[16]", "u_txn.rsp1_data[16]"]
 reason = "transaction bit 0 of the response word is constant on each lane (even numbers on lane 0, odd on lane 1), so the partition ties these pins and its timing view has no arc for them"
 
+# RESERVED BITS
+[[allow]]
+what = "constant_output"
+names = [
+  "rsp0_data[45]", "rsp0_data[46]", "rsp0_data[47]", "rsp0_data[48]", "rsp0_data[49]", "rsp0_data[50]", "rsp0_data[51]", "rsp0_data[52]",
+  "rsp0_data[53]", "rsp0_data[54]", "rsp0_data[55]", "rsp0_data[56]", "rsp0_data[57]", "rsp0_data[58]", "rsp0_data[59]", "rsp0_data[60]",
+  "rsp0_data[61]", "rsp0_data[62]", "rsp0_data[63]", "rsp1_data[45]", "rsp1_data[46]", "rsp1_data[47]", "rsp1_data[48]", "rsp1_data[49]",
+  "rsp1_data[50]", "rsp1_data[51]", "rsp1_data[52]", "rsp1_data[53]", "rsp1_data[54]", "rsp1_data[55]", "rsp1_data[56]", "rsp1_data[57]",
+  "rsp1_data[58]", "rsp1_data[59]", "rsp1_data[60]", "rsp1_data[61]", "rsp1_data[62]", "rsp1_data[63]"]
+reason = "reserved response bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "req0_data[119]", "req0_data[120]", "req0_data[121]", "req0_data[122]", "req0_data[123]", "req0_data[124]", "req0_data[125]", "req0_data[126]",
+  "req0_data[127]", "req1_data[119]", "req1_data[120]", "req1_data[121]", "req1_data[122]", "req1_data[123]", "req1_data[124]", "req1_data[125]",
+  "req1_data[126]", "req1_data[127]"]
+reason = "reserved request bits are ignored"
+
 # POWER
 # Bumps sit on a 50 um pitch for each rail, VDD from (25, 25) and VSS from (50, 50) um. Each bump
 # feeds its rail's M9 strap at three points across its 16 um pad.
