@@ -83,6 +83,20 @@ foreach inst [dict get $partitions lock_bank] {
     set x1 [$bank_box xMin]
     set x0 [expr {$x1 - $depth}]
   }
+  # The part of the box beside another partition is cut off, so the relays stay above or below it.
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x1 && $x0 < [$other_box xMax] && [$other_box yMin] < $pin_high && $pin_low < [$other_box yMax]} {
+      if {[$other_box yMin] - $pin_low > $pin_high - [$other_box yMax]} {
+        set pin_high [expr {[$other_box yMin] - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+      } else {
+        set pin_low [expr {[$other_box yMax] + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+      }
+    }
+  }
   set region [odb::dbRegion_create $block relay_$quadrant]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $pin_low $x1 $pin_high

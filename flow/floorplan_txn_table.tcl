@@ -39,9 +39,10 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 
-# MACRO ROW
-# The two register files of each entry bank stand face to face across a strip, flush with the north
-# edge. Banks 0 and 1 take the west half and 2 and 3 the east half, with the spare width between them.
+# MACRO ROWS
+# The two register files of each entry bank stand face to face across a strip. Rows of these pairs are
+# stacked from the north edge, as many pairs to a row as leave a strip of spare width between the west
+# and east halves of the row.
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
@@ -60,20 +61,22 @@ foreach inst $macros {
   }
   dict lappend pairs $pair [$inst getName]
 }
-set pair_count [dict size $pairs]
-set spare [expr {$core_width - $pair_count * $pair_width}]
-if {$spare < $strip} {
-  error "floorplan: [format %.1f $spare] um between the macro pairs, under a $strip um strip"
+set per_row [expr {int(floor(($core_width - $strip) / $pair_width))}]
+if {$per_row < 1} {
+  error "floorplan: no macro pair fits the [format %.1f $core_width] um width with a strip to spare"
 }
-set y [expr {$core_height - $macro_height}]
-set y [expr {floor($y / 0.048) * 0.048}]
+set per_row [expr {min($per_row, [dict size $pairs])}]
+set spare [expr {$core_width - $per_row * $pair_width}]
 set index 0
 foreach pair [lsort -integer [dict keys $pairs]] {
   set names [lsort -dictionary [dict get $pairs $pair]]
   if {[llength $names] != 2} {
     error "floorplan: macro pair $pair holds $names"
   }
-  set x [expr {$index * $pair_width + ($index >= $pair_count / 2 ? $spare : 0)}]
+  set row [expr {$index / $per_row}]
+  set column [expr {$index % $per_row}]
+  set y [expr {floor(($core_height - ($row + 1) * $macro_height) / 0.048) * 0.048}]
+  set x [expr {$column * $pair_width + ($column >= $per_row / 2 ? $spare : 0)}]
   set x [expr {round($x / $site_width) * $site_width}]
   place_macro -macro_name [lindex $names 0] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [lindex $names 1] -location [list [expr {$x + $macro_step + $strip}] $y] \

@@ -31,7 +31,8 @@ flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD
 flow_settings = flow/common.tcl flow/settings/$(1).tcl
 
 .PHONY: place $(foreach s,$(FLOW_STAGES) abstract,$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images \
-  check-floorplan $(addprefix check-floorplan-,$(FLOW_LEVELS)) check-floorplan-selftest
+  check-floorplan $(addprefix check-floorplan-,$(FLOW_LEVELS)) check-floorplan-selftest \
+  $(addprefix early-placed-,$(FLOW_LEVELS))
 
 # STAGES
 define level_rules
@@ -71,6 +72,13 @@ doc/layout/%.png: $(FLOW_BUILD)/%/5_place.def flow/image.tcl scripts/layout_imag
 	  --tool $(IMAGE_TOOL) --log $(FLOW_BUILD)/$*/image.log $(addprefix --lef ,$(EXTRA_LEFS_$*))
 
 layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)))
+
+# EARLY SIGN-OFF OF THE PLACED LEVELS
+define early_rules
+early-placed-$(1): $(FLOW_BUILD)/$(1)/5_place.def
+	signoff run signoff/$(1).toml --early $$< --out $(FLOW_BUILD)/$(1)/early
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call early_rules,$(level))))
 
 # FLOORPLAN CHECK
 define check_rules

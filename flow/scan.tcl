@@ -223,7 +223,7 @@ proc partition_length {scan_in scan_out} {
         close $chains
         incr length [dict get $lengths "scan_in\[$index\]"]
         set next [[$inst findITerm "scan_out\[$index\]"] getNet]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set next [[$inst findITerm Y] getNet]
       }
     }

@@ -487,7 +487,7 @@ def check_scan(report, design, macros, settings, partitions):
                 master = components[inst]["master"]
                 if direction(inst, pin) != "INPUT":
                     continue
-                if re.match(r"(BUF|HB|INV)\w*_ASAP7", master) and pin == "A":
+                if re.match(r"(BUF|HB|INV|CKINV)\w*_ASAP7", master) and pin == "A":
                     pending.append(pin_nets.get((inst, "Y")))
                 elif (master.startswith("SDFH") and pin == "SI") or (inst in partitions and pin.startswith("scan_in")):
                     stops.append((inst, pin))

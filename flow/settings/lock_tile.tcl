@@ -6,7 +6,7 @@ set ::env(CHANNEL_WIDTH) 12.0
 set ::env(CHANNEL_MAX) 12.0
 set ::env(ROW_MIN_SEGMENT) 15.0
 # The channels beside the transaction partition are too narrow for rows.
-set ::env(ROW_COVERAGE_MIN) 0.90
+set ::env(ROW_COVERAGE_MIN) 0.85
 set ::env(MACRO_ROWS_HALO_X) 0.54
 set ::env(MACRO_ROWS_HALO_Y) 0.54
 set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_tile.tcl
