@@ -49,6 +49,7 @@ SYNTH_LEVELS := lock_bank txn_table lock_tile
 # SYNTHESIS
 SYNTH_LATE_DERATE ?= 1.10
 # The netlist goes to build/LEVEL, the stages for the equivalence job to the scratch folder.
+# A constraint that synthesis could not apply (an SDC message) fails the run.
 define synth_rules
 build/$(1)/1_synth.v: $$(SYNTH_SOURCES_$(1)) constraints/$(1).func.sdc tools/synth.tcl $$(SYNTH_LIBS)
 	@mkdir -p build/$(1) $(SYNTH_SCRATCH)/eq_$(1)/in
@@ -56,6 +57,7 @@ build/$(1)/1_synth.v: $$(SYNTH_SOURCES_$(1)) constraints/$(1).func.sdc tools/syn
 	  SDC=constraints/$(1).func.sdc OUT=build/$(1) STAGES=$(SYNTH_SCRATCH)/eq_$(1)/in/stages \
 	  LATE_DERATE=$(SYNTH_LATE_DERATE) THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > build/$(1)/1_synth.log 2>&1 \
 	  || { tail -30 build/$(1)/1_synth.log; exit 1; }
+	@! grep "\[SDC-" build/$(1)/1_synth.log || { echo "synth-$(1): a constraint was not applied"; rm -f $$@; exit 1; }
 	cp constraints/$(1).func.sdc build/$(1)/1_synth.sdc
 	grep -h "FLOW-040" build/$(1)/1_synth.log || true
 
