@@ -31,7 +31,7 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -format full_clock_expanded > $reports.worst.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -format full_clock_expanded > $reports.worst.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 > $reports.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.rpt
 foreach {label from to} $::env(REPORT_PATHS) {

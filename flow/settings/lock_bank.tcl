@@ -6,7 +6,9 @@ set ::env(FLOORPLAN_BAND) 3.0               ;# rows above the macro columns, um
 set ::env(UTILIZATION_TOLERANCE) 2
 set ::env(ROW_MIN_SEGMENT) 15.0
 set ::env(ROW_COVERAGE_MIN) 0.95          ;# share of the core outside macro halos that holds rows
-set ::env(MACRO_ROWS_HALO_X) 0.54
+# The pin edges take every escape of a 16-way bank; a 1.08 um halo cleared the last global-route
+# overflow there (8 edges at 0.54 um).
+set ::env(MACRO_ROWS_HALO_X) 1.08
 set ::env(MACRO_ROWS_HALO_Y) 0.54
 set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_bank.tcl
 set ::env(MACRO_COLUMN_KEY) {g_way\\?\[([0-9]+)\\?\]}
