@@ -10,11 +10,14 @@ include tools/tools.mk
 -include model/model.mk
 
 # EARLY SIGN-OFF
-# Constraints and taps of each level against its synthesized netlist.
+# Constraints of each level against its synthesized netlist.
 LEVELS := lock_bank txn_table lock_tile
 
-early-%: build/%/1_synth.v
-	signoff run signoff/$*.toml --early build/$*/1_synth.v --out build/synth_scratch/early_$*
+define early_synth_rules
+early-$(1): build/$(1)/1_synth.v
+	signoff run signoff/$(1).toml --early build/$(1)/1_synth.v --out build/synth_scratch/early_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_synth_rules,$(level))))
 
 early: $(addprefix early-,$(LEVELS))
 
