@@ -22,11 +22,17 @@ module lock_bank
 );
 
   // INPUT REGISTERS
+  logic reset_n;                               // rst_n after its input register
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic policy_q;
   logic evt_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       evt_credit_q <= 1'b0;
     end else begin
       evt_credit_q <= evt_credit;
@@ -59,7 +65,7 @@ module lock_bank
 
   bank_request_queue u_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .req_valid(req_valid),
     .req_data(req_data),
     .req_credit(req_credit),
@@ -81,7 +87,7 @@ module lock_bank
   logic forward_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rd_valid_q <= 1'b0;
     end else begin
       rd_valid_q <= read_en && !squash;
@@ -145,7 +151,7 @@ module lock_bank
   assign same_bucket_d = res_valid_q && res_request_q.bucket == rd_request_q.bucket;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       res_valid_q <= 1'b0;
     end else if (!res_stall) begin
       res_valid_q <= rd_valid_q && !squash;
@@ -291,7 +297,7 @@ module lock_bank
 
   bank_walk u_walk (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .start_grant(res_done && start_grant_walk),
     .start_cancel(res_done && start_cancel_walk),
     .start_index(head.queue_head),
@@ -327,7 +333,7 @@ module lock_bank
   // WAITER NODES
   bank_node_memory u_nodes (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .read_en(walk_read_en),
     .read_index(walk_read_index),
@@ -341,7 +347,7 @@ module lock_bank
 
   bank_free_nodes u_free_nodes (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .taken(res_done ? resolve_nodes_taken : 2'd0),
     .release_first(release_first),
     .release_first_index(release_first_index),
@@ -360,7 +366,7 @@ module lock_bank
   assign new_head = walk_active ? walk_head : resolve_head;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       loop_has_way_q <= 1'b0;
       loop_allocate_q <= 1'b0;
       loop_freed_q <= 1'b0;
@@ -389,7 +395,7 @@ module lock_bank
   assign write_bucket_d = sweep_q ? sweep_row_q : (walk_active ? loop_bucket_q : res_request_q.bucket);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_any_q <= 1'b0;
     end else begin
       write_any_q <= write_any_d;
@@ -406,7 +412,7 @@ module lock_bank
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     bank_way_slice u_slice (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .scan_en(scan_en),
       .read_en(read_en),
       .read_bucket(issue_request.bucket),
@@ -460,7 +466,7 @@ module lock_bank
   assign event_load = wound_pending_q || walk_event || (res_done && resolve_event);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       evt_valid <= 1'b0;
       wound_pending_q <= 1'b0;
       credits_q <= 4'(EVT_QUEUE_DEPTH);
@@ -483,7 +489,7 @@ module lock_bank
 
   // CLEARING SWEEP
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sweep_q <= 1'b1;
       sweep_row_q <= '0;
       cfg_ready_q <= 1'b0;
