@@ -1,0 +1,1125 @@
+// CONFIGURATION AT POWER-UP
+function automatic bit [2:0] initial_control();
+  case (test_name)
+    "workload": return 3'b010;
+    "basic": return 3'b100;
+    "policy_wait_die": return 3'b110;
+    "policy_wound_wait": return 3'b011;
+    "txn_entries": return 3'b101;
+    "reset_core": return 3'b111;
+    "reset_ring": return 3'b100;
+    "reset_min": return 3'b011;
+    "backpressure": return 3'b010;
+    default: return 3'b000;
+  endcase
+endfunction
+
+// COMMON STEPS
+task automatic release_all(string where);
+  for (int round = 0; round < 12 && holdings.size() > 0; round++) begin
+    holding_t batch[$];
+    batch = holdings;
+    holdings.delete();
+    foreach (batch[index])
+      send(core_lanes == 2'b10 ? 1 : core_lanes == 2'b01 ? 0 : index % 2,
+           make_request(batch[index].key, batch[index].txn, batch[index].mode, OP_RELEASE));
+    settle(where);
+  end
+  checks++;
+  if (holdings.size() != 0)
+    fail($sformatf("%s: %0d locks still held after clean-up", where, holdings.size()));
+endtask
+
+// a key of the engine that is not held, in a bucket with a free way
+function automatic bit [55:0] fresh_key(int engine);
+  bit [55:0] key;
+  int bucket;
+  do begin
+    key = key_in(engine, -1);
+    bucket = bucket_of(key);
+  end while (engines[engine].find_free(bucket) < 0 || engines[engine].find_key(bucket, key) >= 0);
+  return key;
+endfunction
+
+task automatic wait_probe(string where);
+  longint start;
+  start = cycle;
+  while (probe_latency < 0) begin
+    @(negedge clk);
+    if (cycle - start > 400) begin
+      fail($sformatf("%s: no response within 400 cycles", where));
+      return;
+    end
+  end
+endtask
+
+// WORKLOAD
+task automatic test_workload();
+  int worst;
+  longint start_accepted;
+  longint start_cycle;
+  real rate;
+  worst = 0;
+  for (int probe = 0; probe < 8; probe++) begin
+    request_t request;
+    request = make_request(random_key(), 10'(probe * 37 + probe % 2), random_mode(), OP_ACQUIRE);
+    probe_latency = -1;
+    probe_accept_cycle = -1;
+    probe_tag = request.tag;
+    send(probe % 2, request);
+    wait_probe("idle latency");
+    if (probe_latency > worst)
+      worst = probe_latency;
+    settle("idle latency");
+  end
+  probe_tag = 0;
+  $display("FIGURE idle_latency_cycles %0d", worst);
+
+  generate_traffic = 1;
+  tick(600);
+  start_accepted = accepted;
+  start_cycle = cycle;
+  tick(3000);
+  rate = real'(accepted - start_accepted) / real'(cycle - start_cycle);
+  generate_traffic = 0;
+  settle("workload");
+  $display("FIGURE requests_per_cycle %.3f", rate);
+  $display("FIGURE cycles %0d", cycle);
+  $display("workload model outcomes: grant %0d wait %0d die %0d overflow %0d late-grant %0d",
+           model_count(KIND_GRANT), model_count(KIND_WAIT), model_count(KIND_DIE), model_count(KIND_OVERFLOW),
+           model_count(KIND_LATE_GRANT));
+  release_all("workload clean-up");
+endtask
+
+// BASIC
+task automatic test_basic();
+  bit [55:0] key;
+  int lane;
+  lane = 0;
+
+  // compatibility matrix: an old holder, then a younger requester, which dies on a conflict
+  set_mark();
+  for (int held = 0; held < 5; held++)
+    for (int mode = 0; mode < 5; mode++) begin
+      key = fresh_key(random_below(4));
+      acquire(lane, key, 2, held);
+      acquire(lane, key, 40 + mode, mode);
+      lane = 1 - lane;
+    end
+  settle("compatibility matrix");
+  expect_outcome("compatibility matrix", KIND_GRANT, 34);
+  expect_outcome("compatibility matrix", KIND_DIE, 16);
+  release_all("compatibility matrix");
+
+  // counts up to their maxima, one more dies
+  set_mark();
+  key = fresh_key(1);
+  for (int count = 0; count < 32; count++)
+    acquire(count % 2, key, 100 + count, MODE_IS);
+  settle("IS count");
+  expect_outcome("IS count to 31", KIND_GRANT, 31);
+  expect_outcome("IS count to 31", KIND_DIE, 1);
+  release_all("IS count");
+  for (int mode = MODE_IX; mode <= MODE_X; mode++) begin
+    int limit;
+    set_mark();
+    limit = (mode == MODE_IX || mode == MODE_S) ? 15 : 1;
+    key = fresh_key(mode % 4);
+    for (int count = 0; count <= limit; count++)
+      acquire(count % 2, key, 200 + count, mode);
+    acquire(1, key, 300, MODE_IS);
+    settle("group count");
+    expect_outcome("group count to its maximum", KIND_GRANT, limit);
+    expect_outcome("group count to its maximum", KIND_DIE, 2);
+    release_all("group count");
+  end
+
+  // release of each mode, then of a mode no longer held
+  set_mark();
+  for (int mode = 0; mode < 5; mode++) begin
+    key = fresh_key(2);
+    acquire(0, key, 7, mode);
+    acquire(1, key, 9, MODE_IS == mode ? MODE_S : MODE_IS);
+    release_lock(0, key, 7, mode);
+    release_lock(1, key, 7, mode);
+  end
+  settle("release per mode");
+  expect_outcome("release per mode", KIND_RELEASE, 5);
+  expect_outcome("release per mode", KIND_DIE, 1);
+  expect_outcome("release per mode", KIND_ERROR, 5);
+  release_all("release per mode");
+
+  // release of an absent key, of a mode other than the group's, of IS with none held
+  set_mark();
+  key = fresh_key(3);
+  release_lock(0, key, 11, MODE_X);
+  acquire(0, key, 11, MODE_S);
+  release_lock(1, key, 11, MODE_IX);
+  release_lock(1, key, 11, MODE_IS);
+  release_lock(0, key, 11, MODE_SIX);
+  release_lock(0, key, 11, MODE_S);
+  release_lock(0, key, 11, MODE_S);
+  cancel(1, key, 11, 16'h1234);
+  settle("release errors");
+  expect_outcome("release errors", KIND_ERROR, 6);
+
+  // invalid mode and operation change nothing
+  set_mark();
+  key = fresh_key(0);
+  for (int mode = 5; mode < 8; mode++) begin
+    acquire(mode % 2, key, 13, mode);
+    release_lock(mode % 2, key, 13, mode);
+    send(mode % 2, make_request(key, 13, mode, OP_CANCEL));
+  end
+  for (int mode = 0; mode < 8; mode++)
+    send(mode % 2, make_request(key, 13, mode, 3));
+  acquire(0, key, 13, MODE_X);
+  acquire(1, key, 14, MODE_X);
+  settle("invalid requests");
+  expect_outcome("invalid requests", KIND_ERROR, 17);
+  expect_outcome("invalid requests", KIND_GRANT, 1);
+  release_all("invalid requests");
+endtask
+
+// CONTENTION
+task automatic test_contention();
+  bit [55:0] key;
+  bit [15:0] tags [8];
+  int engine;
+
+  // waiters, oldest last, granted one walk at a time
+  set_mark();
+  key = fresh_key(0);
+  txn_timestamp[20] = 5000;
+  for (int waiter = 0; waiter < 6; waiter++)
+    txn_timestamp[21 + waiter] = 4000 - waiter * 10;
+  acquire(0, key, 20, MODE_X);
+  for (int waiter = 0; waiter < 6; waiter++)
+    acquire(0, key, 21 + waiter, waiter < 2 ? MODE_X : MODE_S);
+  settle("waiters");
+  expect_outcome("waiters", KIND_WAIT, 6);
+  release_lock(1, key, 20, MODE_X);
+  settle("first walk");
+  release_lock(0, key, 21, MODE_X);
+  settle("second walk");
+  expect_outcome("walks", KIND_LATE_GRANT, 2);
+  release_lock(1, key, 22, MODE_X);
+  settle("third walk");
+  expect_outcome("walk of four readers", KIND_LATE_GRANT, 6);
+  release_all("waiters");
+
+  // cancel: a middle waiter, the first waiter, a tag never queued, a granted acquire, the same waiter twice
+  set_mark();
+  key = fresh_key(1);
+  txn_timestamp[30] = 6000;
+  acquire(0, key, 30, MODE_X);
+  for (int waiter = 0; waiter < 4; waiter++) begin
+    request_t request;
+    txn_timestamp[31 + waiter] = 5900 - waiter * 10;
+    request = make_request(key, 10'(31 + waiter), MODE_X, OP_ACQUIRE);
+    tags[waiter] = request.tag;
+    send(0, request);
+  end
+  settle("cancel set-up");
+  cancel(0, key, 33, tags[2]);
+  cancel(1, key, 33, tags[2]);
+  cancel(0, key, 34, 16'hBEEF);
+  settle("cancel middle");
+  expect_outcome("cancel middle", KIND_CANCELLED, 1);
+  expect_outcome("cancel middle", KIND_ERROR, 2);
+  cancel(1, key, 31, tags[0]);
+  settle("cancel first");
+  expect_outcome("cancel first", KIND_CANCELLED, 2);
+  release_lock(0, key, 30, MODE_X);
+  settle("walk past a cancelled waiter");
+  release_lock(0, key, 32, MODE_X);
+  cancel(1, key, 32, tags[1]);
+  settle("cancel after grant");
+  expect_outcome("cancel after grant", KIND_ERROR, 3);
+  expect_outcome("walks after cancels", KIND_LATE_GRANT, 2);
+  release_all("cancel");
+
+  // release and cancel of the first waiter in one cycle, each order
+  for (int order = 0; order < 2; order++) begin
+    request_t holder_release;
+    request_t waiter_cancel;
+    request_t waiter;
+    set_mark();
+    key = fresh_key(2);
+    txn_timestamp[40] = 7000;
+    txn_timestamp[41] = 6900;
+    acquire(0, key, 40, MODE_X);
+    waiter = make_request(key, 41, MODE_X, OP_ACQUIRE);
+    send(1, waiter);
+    settle("race set-up");
+    holder_release = make_request(key, 40, MODE_X, OP_RELEASE);
+    waiter_cancel = make_request(key, 41, MODE_IS, OP_CANCEL);
+    waiter_cancel.tag = waiter.tag;
+    if (order == 0)
+      send_pair(holder_release, waiter_cancel);
+    else
+      send_pair(waiter_cancel, holder_release);
+    settle("release and cancel race");
+    expect_outcome("race", order == 0 ? KIND_LATE_GRANT : KIND_CANCELLED, 1);
+    release_all("race");
+  end
+
+  // full bucket: twelve ways, the thirteenth key overflows, an existing key still grants
+  set_mark();
+  begin
+    bit [55:0] bucket_keys [13];
+    int bucket;
+    bucket_keys[0] = fresh_key(3);
+    bucket = bucket_of(bucket_keys[0]);
+    for (int way = 1; way < 13; way++)
+      bucket_keys[way] = key_in(3, bucket);
+    for (int way = 0; way < 13; way++)
+      acquire(way % 2, bucket_keys[way], 50 + way, MODE_S);
+    acquire(0, bucket_keys[4], 70, MODE_S);
+    settle("full bucket");
+    expect_outcome("full bucket", KIND_OVERFLOW, 1);
+    release_lock(1, bucket_keys[4], 54, MODE_S);
+    release_lock(1, bucket_keys[4], 70, MODE_S);
+    acquire(1, bucket_keys[12], 62, MODE_X);
+    acquire(1, bucket_keys[12], 63, MODE_X);
+    settle("freed way");
+    expect_outcome("full bucket", KIND_GRANT, 14);
+  end
+  release_all("full bucket");
+
+  // node pool: 255 first waits take 510 nodes, one append takes the 511th, then every wait overflows
+  set_mark();
+  engine = 1;
+  begin
+    bit [55:0] pool_keys [258];
+    for (int lock = 0; lock < 200; lock++)
+      txn_timestamp[512 + lock] = 90000 + lock;
+    for (int lock = 0; lock < 258; lock++) begin
+      pool_keys[lock] = fresh_key(engine);
+      acquire(lock % 2, pool_keys[lock], 512 + lock % 200, MODE_X);
+      if (lock % 32 == 31)
+        settle("pool holders");
+    end
+    settle("pool holders");
+    for (int waiter = 0; waiter < 64; waiter++)
+      txn_timestamp[800 + waiter] = 20000 + waiter;
+    for (int lock = 0; lock < 255; lock++)
+      acquire(lock % 2, pool_keys[lock], 800 + lock % 64, MODE_X);
+    settle("pool waits");
+    check_value("free nodes after 255 first waits", 2, engines[engine].free_nodes);
+    txn_timestamp[900] = 100;
+    txn_timestamp[901] = 101;
+    acquire(0, pool_keys[0], 900, MODE_IS);
+    settle("last node");
+    check_value("free nodes after an append", 1, engines[engine].free_nodes);
+    acquire(1, pool_keys[1], 901, MODE_IS);
+    acquire(0, pool_keys[256], 901, MODE_IS);
+    acquire(1, pool_keys[257], 901, MODE_S);
+    settle("pool overflow");
+    expect_outcome("node pool", KIND_WAIT, 256);
+    expect_outcome("node pool", KIND_OVERFLOW, 3);
+  end
+  release_all("node pool");
+  check_value("free nodes after clean-up", NODES, engines[engine].free_nodes);
+
+  // two waiting acquires of one transaction, on one engine and on two
+  set_mark();
+  txn_timestamp[60] = 9000;
+  txn_timestamp[61] = 8000;
+  begin
+    bit [55:0] first_key;
+    bit [55:0] second_key;
+    bit [55:0] third_key;
+    first_key = fresh_key(0);
+    second_key = fresh_key(0);
+    third_key = fresh_key(2);
+    acquire(0, first_key, 60, MODE_X);
+    acquire(0, second_key, 60, MODE_X);
+    acquire(0, third_key, 60, MODE_X);
+    acquire(1, first_key, 61, MODE_S);
+    acquire(1, second_key, 61, MODE_IX);
+    acquire(1, third_key, 61, MODE_X);
+    settle("one transaction waits three times");
+    expect_outcome("three waits", KIND_WAIT, 3);
+    release_lock(0, third_key, 60, MODE_X);
+    release_lock(0, second_key, 60, MODE_X);
+    release_lock(0, first_key, 60, MODE_X);
+    settle("three late grants");
+    expect_outcome("three waits", KIND_LATE_GRANT, 3);
+  end
+  release_all("two waits");
+endtask
+
+// WAIT-DIE
+task automatic test_policy_wait_die();
+  bit [55:0] key;
+  int dies;
+
+  // wait and die
+  set_mark();
+  key = fresh_key(0);
+  txn_timestamp[100] = 500;
+  txn_timestamp[101] = 400;
+  txn_timestamp[102] = 600;
+  acquire(0, key, 100, MODE_X);
+  acquire(1, key, 101, MODE_X);
+  acquire(0, key, 102, MODE_X);
+  settle("wait and die");
+  expect_outcome("wait and die", KIND_WAIT, 1);
+  expect_outcome("wait and die", KIND_DIE, 1);
+  release_all("wait and die");
+
+  // the drain flag: an old released reader's bound stops new grants only until the lock drains
+  set_mark();
+  key = fresh_key(1);
+  txn_timestamp[110] = 100;
+  txn_timestamp[111] = 900;
+  txn_timestamp[112] = 300;
+  txn_timestamp[113] = 950;
+  txn_timestamp[114] = 50;
+  acquire(0, key, 110, MODE_S);
+  acquire(0, key, 111, MODE_S);
+  release_lock(0, key, 110, MODE_S);
+  acquire(0, key, 112, MODE_X);
+  acquire(0, key, 113, MODE_S);
+  acquire(0, key, 113, MODE_IS);
+  settle("drain flag set");
+  expect_outcome("drain flag", KIND_DIE, 3);
+  acquire(1, key, 114, MODE_S);
+  settle("older reader waits while draining");
+  expect_outcome("drain flag", KIND_WAIT, 1);
+  release_lock(1, key, 111, MODE_S);
+  settle("drained");
+  release_lock(1, key, 114, MODE_S);
+  acquire(0, key, 112, MODE_X);
+  acquire(1, key, 113, MODE_S);
+  settle("bound restarted");
+  expect_outcome("oldest live transaction granted after the drain", KIND_GRANT, 3);
+  expect_outcome("drain flag", KIND_DIE, 4);
+  release_all("drain flag");
+
+  // equal timestamps die: an upgrade by the holder, and another number with the same timestamp
+  set_mark();
+  key = fresh_key(2);
+  txn_timestamp[120] = 700;
+  txn_timestamp[121] = 700;
+  acquire(0, key, 120, MODE_S);
+  acquire(0, key, 120, MODE_X);
+  acquire(1, key, 121, MODE_X);
+  settle("equal timestamps");
+  expect_outcome("equal timestamps", KIND_DIE, 2);
+  release_all("equal timestamps");
+
+  // older requests behind a die keep waiting in order
+  set_mark();
+  key = fresh_key(3);
+  dies = 0;
+  txn_timestamp[130] = 3000;
+  for (int waiter = 0; waiter < 5; waiter++)
+    txn_timestamp[131 + waiter] = 2000 - waiter * 100 + (waiter == 2 ? 500 : 0);
+  acquire(0, key, 130, MODE_S);
+  for (int waiter = 0; waiter < 5; waiter++)
+    acquire(0, key, 131 + waiter, waiter % 2 ? MODE_X : MODE_IX);
+  settle("mixed waits");
+  expect_outcome("mixed waits", KIND_DIE, 1);
+  expect_outcome("mixed waits", KIND_WAIT, 4);
+  release_all("mixed waits");
+endtask
+
+// WOUND-WAIT
+task automatic test_policy_wound_wait();
+  bit [55:0] key;
+  int retries;
+
+  // wait behind a younger holder, wound a sole holder, die behind a waiter
+  set_mark();
+  key = fresh_key(0);
+  txn_timestamp[201] = 500;
+  txn_timestamp[202] = 600;
+  txn_timestamp[203] = 400;
+  acquire(0, key, 201, MODE_X);
+  acquire(1, key, 202, MODE_X);
+  acquire(0, key, 203, MODE_X);
+  settle("wait then die");
+  expect_outcome("younger waits", KIND_WAIT, 1);
+  expect_outcome("older dies behind a waiter", KIND_DIE, 1);
+  release_all("wait then die");
+
+  // requester and holder in different transaction banks
+  for (int bank = 0; bank < 4; bank++) begin
+    int holder;
+    int requester;
+    set_mark();
+    key = fresh_key(bank);
+    holder = txn_in_bank(bank, 60);
+    requester = txn_in_bank((bank + 1 + bank / 2) % 4, 70);
+    txn_timestamp[holder] = 5000 + bank;
+    txn_timestamp[requester] = 1000 + bank;
+    acquire(bank % 2, key, holder, MODE_X);
+    settle("wound set-up");
+    acquire(1 - bank % 2, key, requester, MODE_S);
+    settle("wound");
+    expect_outcome("wound", KIND_WOUND, 1);
+    expect_outcome("wound", KIND_WAIT, 1);
+    check_value("wound notices", bank + 1, status_count[STATUS_WOUNDED]);
+    release_lock(0, key, holder, MODE_X);
+    settle("wounded holder releases");
+    expect_outcome("wounded holder releases", KIND_LATE_GRANT, 1);
+    release_all("wound");
+  end
+
+  // a restarted transaction, same number and timestamp, wounded again
+  set_mark();
+  txn_timestamp[290] = 8000;
+  txn_timestamp[291] = 1500;
+  txn_timestamp[292] = 1400;
+  key = fresh_key(1);
+  acquire(0, key, 290, MODE_X);
+  settle("first life");
+  acquire(1, key, 291, MODE_X);
+  settle("first wound");
+  release_lock(0, key, 290, MODE_X);
+  settle("abort");
+  key = fresh_key(2);
+  acquire(0, key, 290, MODE_X);
+  settle("second life");
+  acquire(1, key, 292, MODE_IX);
+  settle("second wound");
+  expect_outcome("wounded twice", KIND_WOUND, 2);
+  release_lock(0, key, 290, MODE_X);
+  settle("second abort");
+  release_all("restart");
+
+  // equal timestamps die
+  set_mark();
+  key = fresh_key(3);
+  txn_timestamp[250] = 3000;
+  txn_timestamp[251] = 3000;
+  acquire(0, key, 250, MODE_S);
+  acquire(0, key, 250, MODE_X);
+  acquire(1, key, 251, MODE_X);
+  settle("equal timestamps");
+  expect_outcome("equal timestamps", KIND_DIE, 2);
+  release_all("equal timestamps");
+
+  // the oldest transaction against overlapping readers dies until they drain
+  set_mark();
+  key = fresh_key(0);
+  retries = 0;
+  txn_timestamp[260] = 10;
+  for (int reader = 0; reader < 4; reader++)
+    txn_timestamp[261 + reader] = 9000 + reader;
+  acquire(0, key, 261, MODE_S);
+  acquire(1, key, 262, MODE_S);
+  settle("readers");
+  for (int round = 0; round < 6; round++) begin
+    int leaving;
+    int joining;
+    leaving = 261 + round % 4;
+    joining = 261 + (round + 2) % 4;
+    acquire(0, key, 260, MODE_X);
+    settle("oldest tries");
+    release_lock(0, key, leaving, MODE_S);
+    acquire(1, key, joining, MODE_S);
+    settle("readers overlap");
+  end
+  retries = since_mark(KIND_DIE);
+  release_all("readers drain");
+  acquire(0, key, 260, MODE_X);
+  settle("oldest after the drain");
+  expect_outcome("oldest granted once the readers drain", KIND_GRANT, 9);
+  $display("wound-wait: the oldest transaction died %0d times against overlapping readers", retries);
+  check_value("oldest transaction retries", 6, retries);
+  release_all("oldest");
+endtask
+
+// HAZARDS
+task automatic test_hazards();
+  bit [55:0] keys [8];
+  int engine;
+
+  // A, then requests to other buckets of the engine, then D to A's key or bucket
+  for (int gap = 0; gap < 6; gap++)
+    for (int same_key = 0; same_key < 2; same_key++) begin
+      set_mark();
+      engine = (gap + same_key) % 4;
+      keys[0] = fresh_key(engine);
+      keys[1] = same_key ? keys[0] : key_in(engine, bucket_of(keys[0]));
+      txn_timestamp[300] = 100;
+      txn_timestamp[301] = 200;
+      acquire(0, keys[0], 300, MODE_X);
+      for (int other = 0; other < gap; other++)
+        acquire(0, fresh_key(engine), 302 + other, MODE_S);
+      acquire(0, keys[1], 301, MODE_X);
+      settle("forwarding distance");
+      expect_outcome("forwarding distance", KIND_GRANT, 1 + gap + (same_key ? 0 : 1));
+      expect_outcome("forwarding distance", KIND_DIE, same_key);
+      release_lock(0, keys[0], 300, MODE_X);
+      release_lock(1, keys[1], 301, MODE_X);
+      settle("forwarding release");
+      expect_outcome("forwarding release", KIND_ERROR, same_key);
+      release_all("forwarding");
+    end
+
+  // a release that starts a walk, then requests to other buckets, then an acquire of the lock
+  for (int gap = 0; gap < 5; gap++) begin
+    set_mark();
+    engine = gap % 4;
+    keys[0] = fresh_key(engine);
+    txn_timestamp[310] = 500;
+    txn_timestamp[311] = 400;
+    txn_timestamp[312] = 900;
+    acquire(0, keys[0], 310, MODE_X);
+    acquire(0, keys[0], 311, MODE_X);
+    settle("walk hazard set-up");
+    release_lock(0, keys[0], 310, MODE_X);
+    for (int other = 0; other < gap; other++)
+      acquire(0, fresh_key(engine), 320 + other, MODE_IX);
+    acquire(0, keys[0], 312, MODE_IS);
+    settle("walk hazard");
+    expect_outcome("walk hazard", KIND_LATE_GRANT, 1);
+    expect_outcome("walk hazard", KIND_DIE, 1);
+    release_all("walk hazard");
+  end
+
+  // back-to-back random requests to one bucket, mostly one way, on both lanes
+  for (int round = 0; round < 8; round++) begin
+    bit [15:0] recent_tags [$];
+    engine = round % 4;
+    keys[0] = fresh_key(engine);
+    keys[1] = key_in(engine, bucket_of(keys[0]));
+    keys[2] = fresh_key(engine);
+    for (int txn = 330; txn < 338; txn++)
+      txn_timestamp[txn] = 1000 + random_below(16) * 8;
+    for (int step = 0; step < 64; step++) begin
+      int pick;
+      int txn;
+      bit [55:0] key;
+      request_t request;
+      pick = random_below(100);
+      txn = 330 + random_below(8);
+      key = keys[random_below(10) < 7 ? 0 : 1 + random_below(2)];
+      if (pick < 55)
+        request = make_request(key, txn[9:0], random_mode(), OP_ACQUIRE);
+      else if (pick < 90)
+        request = make_request(key, txn[9:0], random_mode(), OP_RELEASE);
+      else begin
+        request = make_request(key, txn[9:0], MODE_IS, OP_CANCEL);
+        if (recent_tags.size() > 0)
+          request.tag = recent_tags[random_below(recent_tags.size())];
+      end
+      if (request.op == OP_ACQUIRE)
+        recent_tags.push_back(request.tag);
+      send(random_below(2), request);
+    end
+    settle("one bucket back to back");
+    release_all("one bucket back to back");
+  end
+
+  // both lanes to one bucket in one cycle: lane 0 first
+  for (int order = 0; order < 4; order++) begin
+    request_t first;
+    request_t second;
+    set_mark();
+    keys[0] = fresh_key(order);
+    keys[1] = order < 2 ? keys[0] : key_in(order, bucket_of(keys[0]));
+    txn_timestamp[340] = (order % 2) ? 800 : 200;
+    txn_timestamp[341] = 500;
+    first = make_request(keys[0], 340, MODE_X, OP_ACQUIRE);
+    second = make_request(keys[1], 341, MODE_X, OP_ACQUIRE);
+    send_pair(first, second);
+    settle("both lanes one bucket");
+    if (order < 2)
+      expect_outcome("lane 0 first", order == 0 ? KIND_DIE : KIND_WAIT, 1);
+    else
+      expect_outcome("lane 0 first", KIND_GRANT, 2);
+    release_all("both lanes one bucket");
+  end
+endtask
+
+// TRANSACTION ENTRIES
+task automatic test_txn_entries();
+  bit [55:0] key;
+  bit [55:0] other_key;
+  bit [55:0] keys [3];
+
+  // waits count up and down across engines
+  set_mark();
+  txn_timestamp[400] = 9000;
+  txn_timestamp[401] = 9500;
+  for (int lock = 0; lock < 3; lock++) begin
+    keys[lock] = fresh_key(lock);
+    acquire(0, keys[lock], 400, MODE_X);
+  end
+  settle("holders");
+  for (int lock = 0; lock < 3; lock++)
+    acquire(1, keys[lock], 401, MODE_S);
+  settle("three waits");
+  release_lock(0, keys[1], 400, MODE_X);
+  settle("one late grant");
+  release_lock(0, keys[0], 400, MODE_X);
+  release_lock(0, keys[2], 400, MODE_X);
+  settle("two late grants");
+  expect_outcome("waits counting", KIND_LATE_GRANT, 3);
+  release_all("waits counting");
+
+  // a wound sets the flag in every later response of that life, and a new timestamp starts afresh
+  set_mark();
+  txn_timestamp[410] = 7000;
+  txn_timestamp[411] = 2000;
+  key = fresh_key(3);
+  other_key = fresh_key(0);
+  acquire(0, key, 410, MODE_X);
+  settle("holder");
+  acquire(1, key, 411, MODE_X);
+  settle("wound");
+  acquire(0, other_key, 410, MODE_S);
+  settle("wounded grant");
+  release_lock(0, key, 410, MODE_X);
+  release_lock(0, other_key, 410, MODE_S);
+  settle("abort");
+  restart_txn(410);
+  acquire(0, other_key, 410, MODE_S);
+  settle("fresh entry");
+  expect_outcome("wound flag", KIND_WOUND, 1);
+  release_all("wound flag");
+
+  // a wound event from a finished life leaves the new entry alone
+  set_mark();
+  txn_timestamp[420] = 6000;
+  txn_timestamp[421] = 1000;
+  key = fresh_key(1);
+  other_key = fresh_key(2);
+  acquire(0, key, 420, MODE_X);
+  settle("old life holds");
+  restart_txn(420);
+  acquire(0, other_key, 420, MODE_IX);
+  settle("new life");
+  acquire(1, key, 421, MODE_X);
+  settle("late wound");
+  expect_outcome("late wound", KIND_WOUND, 1);
+  check_value("no notice for a finished life", 0, status_count[STATUS_WOUNDED] - 1);
+  acquire(0, other_key, 420, MODE_IX);
+  settle("new life unchanged");
+  release_all("late wound");
+
+  // a late grant from a finished life, with waits already restarted
+  set_mark();
+  txn_timestamp[430] = 8000;
+  txn_timestamp[431] = 8500;
+  key = fresh_key(2);
+  other_key = fresh_key(3);
+  acquire(0, key, 430, MODE_X);
+  acquire(1, key, 431, MODE_X);
+  settle("old life waits");
+  restart_txn(431);
+  acquire(1, other_key, 431, MODE_S);
+  settle("new life of the waiter");
+  release_lock(0, key, 430, MODE_X);
+  settle("late grant to the old life");
+  expect_outcome("late grant", KIND_LATE_GRANT, 1);
+  acquire(1, other_key, 431, MODE_IS);
+  settle("after the late grant");
+  release_all("late grant");
+
+  // many waits of one transaction on one engine, then granted in turn
+  set_mark();
+  txn_timestamp[440] = 30000;
+  txn_timestamp[441] = 31000;
+  for (int lock = 0; lock < 20; lock++) begin
+    key = fresh_key(lock % 4);
+    acquire(0, key, 440, MODE_S);
+    acquire(1, key, 441, MODE_X);
+  end
+  settle("twenty waits");
+  expect_outcome("twenty waits", KIND_WAIT, 20);
+  release_all("twenty waits");
+endtask
+
+// RESETS
+task automatic run_traffic(int cycles, int ring_frames);
+  generate_traffic = 1;
+  for (int frame = 0; frame < ring_frames; frame++) begin
+    bit [15:0] value;
+    ring_read(8'h00, value);
+  end
+  tick(cycles);
+  generate_traffic = 0;
+endtask
+
+task automatic test_reset_core();
+  longint first_ready;
+  set_mark();
+  run_traffic(400, 0);
+  settle("before reset");
+  release_all("before reset");
+
+  // reset in mid-traffic, with responses stalled on one lane
+  generate_traffic = 1;
+  response_mode = 1;
+  tick(300);
+  core_reset(20);
+  wait_running("mid-traffic reset");
+  first_ready = cycle;
+  check_value("policy kept across a core reset", 1, core_policy);
+  check_value("tile kept across a core reset", 3, core_tile);
+  check_value("recovery includes the clearing sweep", 1, recovery_cycles > 128);
+  check_value("request taken in the first cycle after ready returned", running_cycle, first_accept_cycle);
+  tick(300);
+  generate_traffic = 0;
+  settle("after reset");
+  release_all("after reset");
+
+  // wound-wait still in force after the reset
+  begin
+    bit [55:0] key;
+    set_mark();
+    key = fresh_key(2);
+    txn_timestamp[500] = 9000;
+    txn_timestamp[501] = 100;
+    acquire(0, key, 500, MODE_X);
+    settle("holder");
+    acquire(1, key, 501, MODE_X);
+    settle("wound after reset");
+    expect_outcome("wound after reset", KIND_WOUND, 1);
+    release_all("wound after reset");
+  end
+
+  // a reset while a walk is running
+  for (int offset = 0; offset < 6; offset++) begin
+    bit [55:0] key;
+    key = fresh_key(offset % 4);
+    txn_timestamp[510] = 9000;
+    for (int waiter = 0; waiter < 8; waiter++)
+      txn_timestamp[511 + waiter] = 9100 + waiter * 10;
+    acquire(0, key, 510, MODE_X);
+    for (int waiter = 0; waiter < 8; waiter++)
+      acquire(1, key, 511 + waiter, MODE_S);
+    settle("walk set-up");
+    release_lock(0, key, 510, MODE_X);
+    tick(4 + offset * 3);
+    core_reset(8 + offset);
+    wait_running("reset during a walk");
+    key = fresh_key(offset % 4);
+    acquire(0, key, 520, MODE_X);
+    settle("after reset during a walk");
+    release_all("after reset during a walk");
+  end
+  ring_check(8'h03, 16'h0003, "STATUS after core resets");
+endtask
+
+task automatic test_reset_ring();
+  bit [55:0] key;
+  longint accepted_before;
+  longint responses_before;
+  bit [15:0] value;
+
+  // reset in the middle of frames and core traffic
+  ring_write(8'h01, 16'h0003);
+  generate_traffic = 1;
+  ring_random_idle = 1;
+  tick(200);
+  for (int frame = 0; frame < 2; frame++) begin
+    ring_queue.push_back('{frame: 1, data: 16'h0000});
+    ring_queue.push_back('{frame: 0, data: 16'h1234});
+  end
+  accepted_before = accepted;
+  responses_before = responses_taken;
+  ring_reset(12);
+  check_value("core keeps taking requests during a ring reset", 1, accepted > accepted_before + 50);
+  check_value("core keeps answering during a ring reset", 1, responses_taken > responses_before + 20);
+
+  // first frame after the reset
+  ring_queue.delete();
+  @(negedge ring_clk);
+  ring_check(8'h00, 16'h0000, "CONTROL after ring reset");
+  ring_check(8'h01, 16'h0003, "LANE_ENABLE after ring reset");
+  ring_random_idle = 0;
+  tick(300);
+  generate_traffic = 0;
+  settle("ring reset");
+  release_all("ring reset");
+  check_value("core keeps its tile", 2, core_tile);
+
+  // the core still runs wait-die with its own tile number
+  set_mark();
+  key = fresh_key(1);
+  txn_timestamp[600] = 500;
+  txn_timestamp[601] = 900;
+  acquire(0, key, 600, MODE_X);
+  acquire(1, key, 601, MODE_X);
+  settle("policy after ring reset");
+  expect_outcome("policy after ring reset", KIND_DIE, 1);
+  release_all("policy after ring reset");
+
+  // a core reset now takes the ring's reset values
+  core_reset(10);
+  wait_running("core reset after ring reset");
+  check_value("tile after both resets", 0, core_tile);
+  ring_read(8'h03, value);
+  check_value("STATUS", 3, value);
+endtask
+
+task automatic test_reset_min();
+  bit [15:0] value;
+  bit [55:0] key;
+
+  // core reset alone at its minimum
+  run_traffic(300, 2);
+  core_reset(8);
+  wait_running("minimum core reset");
+  check_value("policy after a minimum core reset", 1, core_policy);
+  settle("minimum core reset");
+  release_all("minimum core reset");
+
+  // ring reset alone at its minimum
+  ring_random_idle = 1;
+  run_traffic(200, 2);
+  ring_reset(4);
+  ring_random_idle = 0;
+  @(negedge ring_clk);
+  ring_check(8'h00, 16'h0000, "CONTROL after a minimum ring reset");
+  settle("minimum ring reset");
+  release_all("minimum ring reset");
+  ring_write(8'h00, 16'h0003);
+
+  // both at once: the core then runs on the ring's reset values
+  generate_traffic = 1;
+  tick(150);
+  core_reset_request = 8;
+  ring_reset(4);
+  wait_running("both resets");
+  generate_traffic = 0;
+  check_value("policy after both resets", 0, core_policy);
+  check_value("tile after both resets", 0, core_tile);
+  settle("both resets");
+  release_all("both resets");
+
+  // core leaving reset while the ring is held: no configuration, so no requests
+  ring_reset_request = 400;
+  @(negedge ring_clk);
+  core_reset(8);
+  tick(300);
+  checks++;
+  if (core_running)
+    fail("req ready returned before the configuration arrived");
+  while (ring_reset_hold > 0)
+    @(negedge ring_clk);
+  wait_running("configuration after the ring reset");
+  ring_write(8'h00, 16'h0003);
+  core_reset(8);
+  wait_running("reconfigure");
+
+  // a core reset at each cycle after the previous one ends, across the configuration transfer
+  for (int offset = 0; offset < 48; offset++) begin
+    chain_reset_offset = offset;
+    core_reset(8);
+    while (chain_reset_offset >= 0 || core_reset_at >= 0 || reset_hold > 0)
+      @(negedge clk);
+    wait_running("reset during transfer");
+    check_value($sformatf("policy after reset at offset %0d", offset), 1, core_policy);
+    key = fresh_key(offset % 4);
+    acquire(offset % 2, key, offset, MODE_S);
+    settle("after reset during transfer");
+    release_all("after reset during transfer");
+  end
+
+  // a core reset at each cycle of a LANE_ENABLE transfer
+  for (int offset = 0; offset < 40; offset++) begin
+    bit [1:0] lanes;
+    lanes = 2'(1 + offset % 3);
+    lane_write_reset_offset = offset;
+    ring_write(8'h01, {14'd0, lanes});
+    while (core_reset_at >= 0 || reset_hold > 0)
+      @(negedge clk);
+    wait_running("reset during a lane transfer");
+    check_value("lanes after reset during transfer", lanes, core_lanes);
+    tick(80);
+    if (trace)
+      $display("lane transfer offset %0d: written %b, ring %b, core %b, unsettled %b, ready %b", offset, lanes, ring_lanes,
+               core_lanes, lanes_unsettled, req_ready);
+    key = fresh_key(offset % 4);
+    acquire(lanes[0] ? 0 : 1, key, offset, MODE_S);
+    settle("after lane transfer");
+    release_all("after lane transfer");
+  end
+  lane_write_reset_offset = -1;
+  ring_write(8'h01, 16'h0003);
+  tick(100);
+
+  // wound-wait in force at the end
+  set_mark();
+  key = fresh_key(0);
+  txn_timestamp[700] = 9000;
+  txn_timestamp[701] = 10;
+  acquire(0, key, 700, MODE_X);
+  settle("holder");
+  acquire(1, key, 701, MODE_X);
+  settle("wound");
+  expect_outcome("wound-wait after the resets", KIND_WOUND, 1);
+  release_all("end");
+  ring_read(8'h03, value);
+  check_value("STATUS", 3, value);
+endtask
+
+// RING
+task automatic test_ring();
+  bit [15:0] value;
+  bit [55:0] key;
+
+  // reset values and the register map
+  ring_check(8'h00, 16'h0000, "CONTROL");
+  ring_check(8'h01, 16'h0003, "LANE_ENABLE");
+  ring_check(8'h02, 16'h0000, "SNAPSHOT");
+  ring_check(8'h03, 16'h0003, "STATUS");
+  for (int address = 8'h10; address < 8'h1E; address++)
+    ring_check(address[7:0], 16'h0000, "counter before any snapshot");
+  for (int index = 0; index < 6; index++) begin
+    bit [7:0] address;
+    bit [7:0] unknown [6];
+    unknown = '{8'h04, 8'h0F, 8'h1E, 8'h20, 8'h80, 8'hFF};
+    address = unknown[index];
+    ring_write(address, 16'hFFFF);
+    ring_check(address, 16'h0000, "unknown address");
+  end
+  ring_write(8'h00, 16'hFFF8);
+  ring_check(8'h00, 16'h0000, "CONTROL reserved bits");
+  ring_write(8'h00, 16'h0000);
+
+  // frames for other nodes pass with the hop count lowered, served frames pass unchanged
+  for (int hop = 1; hop < 16; hop++) begin
+    ring_frame(1, 8'h01, 16'h0000, hop[3:0], 0);
+    ring_frame(0, 8'h00, 16'h5A5A, hop[3:0], 0);
+  end
+  ring_frame(1, 8'h01, 16'h0000, 0, 1);
+  ring_frame(0, 8'h01, 16'h6B6B, 0, 1);
+  ring_frame(1, 8'h01, 16'h0000, 5, 1);
+  ring_check(8'h01, 16'h0003, "LANE_ENABLE after frames for other nodes");
+  ring_random_idle = 1;
+  repeat (40) @(negedge ring_clk);
+  ring_random_idle = 0;
+
+  // LANE_ENABLE
+  generate_traffic = 1;
+  ring_write(8'h01, 16'h0001);
+  tick(300);
+  ring_write(8'h01, 16'h0002);
+  tick(300);
+  ring_write(8'h01, 16'h0000);
+  tick(300);
+  ring_write(8'h01, 16'h0003);
+  tick(300);
+  generate_traffic = 0;
+  settle("lane enable");
+  release_all("lane enable");
+
+  // CONTROL is taken only across a core reset: wound-wait written with a waiter queued
+  set_mark();
+  key = fresh_key(2);
+  txn_timestamp[800] = 700;
+  txn_timestamp[801] = 600;
+  txn_timestamp[802] = 900;
+  acquire(0, key, 800, MODE_X);
+  acquire(1, key, 801, MODE_X);
+  settle("waiter queued");
+  ring_write(8'h00, 16'h0005);
+  ring_check(8'h00, 16'h0005, "CONTROL written");
+  tick(100);
+  acquire(0, key, 802, MODE_X);
+  txn_timestamp[803] = 50;
+  acquire(1, key, 803, MODE_X);
+  settle("policy unchanged");
+  expect_outcome("wait-die until the next core reset", KIND_DIE, 1);
+  expect_outcome("wait-die until the next core reset", KIND_WAIT, 2);
+  release_all("policy unchanged");
+  core_reset(10);
+  wait_running("policy change");
+  check_value("policy after the core reset", 1, core_policy);
+  set_mark();
+  key = fresh_key(1);
+  acquire(0, key, 802, MODE_X);
+  settle("holder");
+  acquire(1, key, 803, MODE_X);
+  settle("wound-wait after the core reset");
+  expect_outcome("wound-wait after the core reset", KIND_WOUND, 1);
+  release_all("wound-wait");
+
+  // STATUS while the core is held in reset
+  core_reset_request = 1200;
+  tick(200);
+  ring_check(8'h03, 16'h0004, "STATUS in core reset");
+  while (reset_hold > 0)
+    @(negedge clk);
+  wait_running("long reset");
+  ring_check(8'h03, 16'h0003, "STATUS after core reset");
+
+  // SNAPSHOT and counters against the bench's counts
+  run_traffic(800, 0);
+  settle("counted traffic");
+  begin
+    bit [15:0] low;
+    bit [15:0] high;
+    longint expected [7];
+    string names [7];
+    expected = '{accepted, status_count[0], status_count[1], status_count[2], status_count[3], status_count[4],
+                 status_count[5]};
+    names = '{"ACCEPTED", "GRANTED", "DIED", "OVERFLOW", "CANCELLED", "WOUNDED", "ERROR"};
+    ring_write(8'h02, 16'h0001);
+    for (int poll = 0; poll < 20; poll++) begin
+      ring_read(8'h02, value);
+      if (value == 0)
+        break;
+    end
+    check_value("SNAPSHOT pending clears", 0, value);
+    for (int counter = 0; counter < 7; counter++) begin
+      ring_read(8'(8'h10 + 2 * counter), low);
+      ring_read(8'(8'h11 + 2 * counter), high);
+      check_value($sformatf("%s counter", names[counter]), expected[counter] & 32'hFFFF_FFFF, {high, low});
+    end
+  end
+  release_all("counters");
+endtask
+
+// BACKPRESSURE
+task automatic test_backpressure();
+  int low_cycles;
+  generate_traffic = 1;
+  response_mode = 1;
+  ready_percent = 50;
+  tick(1500);
+
+  // long stall of one lane, then both: credits must stop the requests
+  response_mode = 2;
+  lane_stall = 2'b01;
+  ready_dropped = 2'b00;
+  tick(600);
+  lane_stall = 2'b11;
+  tick(400);
+  check_value("requests stopped by a full response path", 2'b11, ready_dropped);
+  response_mode = 1;
+  ready_percent = 20;
+  tick(1000);
+  ready_percent = 90;
+  tick(500);
+  generate_traffic = 0;
+  settle("backpressure");
+  release_all("backpressure");
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "basic": test_basic();
+    "contention": test_contention();
+    "policy_wait_die": test_policy_wait_die();
+    "policy_wound_wait": test_policy_wound_wait();
+    "hazards": test_hazards();
+    "txn_entries": test_txn_entries();
+    "reset_core": test_reset_core();
+    "reset_ring": test_reset_ring();
+    "reset_min": test_reset_min();
+    "ring": test_ring();
+    "backpressure": test_backpressure();
+    default: fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
