@@ -96,19 +96,20 @@ names = [
 reason = "reserved request bits are ignored"
 
 # POWER
-# Bumps sit on a 50 um pitch for each rail, VDD from (25, 25) and VSS from (50, 50) um. Each bump
-# feeds its rail's M9 strap at three points across its 16 um pad.
+# Bumps sit on a 50 um grid for each rail: VDD in columns from x = 33.2 and rows from y = 25 um,
+# VSS in columns from x = 55.0 and rows from y = 50 um. Each column lies on one of its rail's M9
+# straps (25 um pitch), and each bump feeds that strap at three points across its 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0], ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0], ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0], ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0], ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0], ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0], ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0], ["M9", 375.0, 19.0], ["M9", 375.0, 25.0], ["M9", 375.0, 31.0], ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0], ["M9", 475.0, 19.0], ["M9", 475.0, 25.0], ["M9", 475.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0], ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0], ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0], ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0], ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0], ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0], ["M9", 325.0, 69.0], ["M9", 325.0, 75.0], ["M9", 325.0, 81.0], ["M9", 375.0, 69.0], ["M9", 375.0, 75.0], ["M9", 375.0, 81.0], ["M9", 425.0, 69.0], ["M9", 425.0, 75.0], ["M9", 425.0, 81.0], ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0],
-  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0], ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0], ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0], ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0], ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0], ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0], ["M9", 325.0, 119.0], ["M9", 325.0, 125.0], ["M9", 325.0, 131.0], ["M9", 375.0, 119.0], ["M9", 375.0, 125.0], ["M9", 375.0, 131.0], ["M9", 425.0, 119.0], ["M9", 425.0, 125.0], ["M9", 425.0, 131.0], ["M9", 475.0, 119.0], ["M9", 475.0, 125.0], ["M9", 475.0, 131.0],
-  ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0], ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0], ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0], ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0], ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0], ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0], ["M9", 325.0, 169.0], ["M9", 325.0, 175.0], ["M9", 325.0, 181.0], ["M9", 375.0, 169.0], ["M9", 375.0, 175.0], ["M9", 375.0, 181.0], ["M9", 425.0, 169.0], ["M9", 425.0, 175.0], ["M9", 425.0, 181.0], ["M9", 475.0, 169.0], ["M9", 475.0, 175.0], ["M9", 475.0, 181.0],
-  ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0], ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0], ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0], ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0], ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0], ["M9", 275.0, 219.0], ["M9", 275.0, 225.0], ["M9", 275.0, 231.0], ["M9", 325.0, 219.0], ["M9", 325.0, 225.0], ["M9", 325.0, 231.0], ["M9", 375.0, 219.0], ["M9", 375.0, 225.0], ["M9", 375.0, 231.0], ["M9", 425.0, 219.0], ["M9", 425.0, 225.0], ["M9", 425.0, 231.0], ["M9", 475.0, 219.0], ["M9", 475.0, 225.0], ["M9", 475.0, 231.0],
-  ["M9", 25.0, 269.0], ["M9", 25.0, 275.0], ["M9", 25.0, 281.0], ["M9", 75.0, 269.0], ["M9", 75.0, 275.0], ["M9", 75.0, 281.0], ["M9", 125.0, 269.0], ["M9", 125.0, 275.0], ["M9", 125.0, 281.0], ["M9", 175.0, 269.0], ["M9", 175.0, 275.0], ["M9", 175.0, 281.0], ["M9", 225.0, 269.0], ["M9", 225.0, 275.0], ["M9", 225.0, 281.0], ["M9", 275.0, 269.0], ["M9", 275.0, 275.0], ["M9", 275.0, 281.0], ["M9", 325.0, 269.0], ["M9", 325.0, 275.0], ["M9", 325.0, 281.0], ["M9", 375.0, 269.0], ["M9", 375.0, 275.0], ["M9", 375.0, 281.0], ["M9", 425.0, 269.0], ["M9", 425.0, 275.0], ["M9", 425.0, 281.0], ["M9", 475.0, 269.0], ["M9", 475.0, 275.0], ["M9", 475.0, 281.0]]
+  ["M9", 33.2, 19.0], ["M9", 33.2, 25.0], ["M9", 33.2, 31.0], ["M9", 83.2, 19.0], ["M9", 83.2, 25.0], ["M9", 83.2, 31.0], ["M9", 133.2, 19.0], ["M9", 133.2, 25.0], ["M9", 133.2, 31.0], ["M9", 183.2, 19.0], ["M9", 183.2, 25.0], ["M9", 183.2, 31.0], ["M9", 233.2, 19.0], ["M9", 233.2, 25.0], ["M9", 233.2, 31.0], ["M9", 283.2, 19.0], ["M9", 283.2, 25.0], ["M9", 283.2, 31.0], ["M9", 333.2, 19.0], ["M9", 333.2, 25.0], ["M9", 333.2, 31.0], ["M9", 383.2, 19.0], ["M9", 383.2, 25.0], ["M9", 383.2, 31.0], ["M9", 433.2, 19.0], ["M9", 433.2, 25.0], ["M9", 433.2, 31.0],
+  ["M9", 33.2, 69.0], ["M9", 33.2, 75.0], ["M9", 33.2, 81.0], ["M9", 83.2, 69.0], ["M9", 83.2, 75.0], ["M9", 83.2, 81.0], ["M9", 133.2, 69.0], ["M9", 133.2, 75.0], ["M9", 133.2, 81.0], ["M9", 183.2, 69.0], ["M9", 183.2, 75.0], ["M9", 183.2, 81.0], ["M9", 233.2, 69.0], ["M9", 233.2, 75.0], ["M9", 233.2, 81.0], ["M9", 283.2, 69.0], ["M9", 283.2, 75.0], ["M9", 283.2, 81.0], ["M9", 333.2, 69.0], ["M9", 333.2, 75.0], ["M9", 333.2, 81.0], ["M9", 383.2, 69.0], ["M9", 383.2, 75.0], ["M9", 383.2, 81.0], ["M9", 433.2, 69.0], ["M9", 433.2, 75.0], ["M9", 433.2, 81.0],
+  ["M9", 33.2, 119.0], ["M9", 33.2, 125.0], ["M9", 33.2, 131.0], ["M9", 83.2, 119.0], ["M9", 83.2, 125.0], ["M9", 83.2, 131.0], ["M9", 133.2, 119.0], ["M9", 133.2, 125.0], ["M9", 133.2, 131.0], ["M9", 183.2, 119.0], ["M9", 183.2, 125.0], ["M9", 183.2, 131.0], ["M9", 233.2, 119.0], ["M9", 233.2, 125.0], ["M9", 233.2, 131.0], ["M9", 283.2, 119.0], ["M9", 283.2, 125.0], ["M9", 283.2, 131.0], ["M9", 333.2, 119.0], ["M9", 333.2, 125.0], ["M9", 333.2, 131.0], ["M9", 383.2, 119.0], ["M9", 383.2, 125.0], ["M9", 383.2, 131.0], ["M9", 433.2, 119.0], ["M9", 433.2, 125.0], ["M9", 433.2, 131.0],
+  ["M9", 33.2, 169.0], ["M9", 33.2, 175.0], ["M9", 33.2, 181.0], ["M9", 83.2, 169.0], ["M9", 83.2, 175.0], ["M9", 83.2, 181.0], ["M9", 133.2, 169.0], ["M9", 133.2, 175.0], ["M9", 133.2, 181.0], ["M9", 183.2, 169.0], ["M9", 183.2, 175.0], ["M9", 183.2, 181.0], ["M9", 233.2, 169.0], ["M9", 233.2, 175.0], ["M9", 233.2, 181.0], ["M9", 283.2, 169.0], ["M9", 283.2, 175.0], ["M9", 283.2, 181.0], ["M9", 333.2, 169.0], ["M9", 333.2, 175.0], ["M9", 333.2, 181.0], ["M9", 383.2, 169.0], ["M9", 383.2, 175.0], ["M9", 383.2, 181.0], ["M9", 433.2, 169.0], ["M9", 433.2, 175.0], ["M9", 433.2, 181.0],
+  ["M9", 33.2, 219.0], ["M9", 33.2, 225.0], ["M9", 33.2, 231.0], ["M9", 83.2, 219.0], ["M9", 83.2, 225.0], ["M9", 83.2, 231.0], ["M9", 133.2, 219.0], ["M9", 133.2, 225.0], ["M9", 133.2, 231.0], ["M9", 183.2, 219.0], ["M9", 183.2, 225.0], ["M9", 183.2, 231.0], ["M9", 233.2, 219.0], ["M9", 233.2, 225.0], ["M9", 233.2, 231.0], ["M9", 283.2, 219.0], ["M9", 283.2, 225.0], ["M9", 283.2, 231.0], ["M9", 333.2, 219.0], ["M9", 333.2, 225.0], ["M9", 333.2, 231.0], ["M9", 383.2, 219.0], ["M9", 383.2, 225.0], ["M9", 383.2, 231.0], ["M9", 433.2, 219.0], ["M9", 433.2, 225.0], ["M9", 433.2, 231.0],
+  ["M9", 33.2, 269.0], ["M9", 33.2, 275.0], ["M9", 33.2, 281.0], ["M9", 83.2, 269.0], ["M9", 83.2, 275.0], ["M9", 83.2, 281.0], ["M9", 133.2, 269.0], ["M9", 133.2, 275.0], ["M9", 133.2, 281.0], ["M9", 183.2, 269.0], ["M9", 183.2, 275.0], ["M9", 183.2, 281.0], ["M9", 233.2, 269.0], ["M9", 233.2, 275.0], ["M9", 233.2, 281.0], ["M9", 283.2, 269.0], ["M9", 283.2, 275.0], ["M9", 283.2, 281.0], ["M9", 333.2, 269.0], ["M9", 333.2, 275.0], ["M9", 333.2, 281.0], ["M9", 383.2, 269.0], ["M9", 383.2, 275.0], ["M9", 383.2, 281.0], ["M9", 433.2, 269.0], ["M9", 433.2, 275.0], ["M9", 433.2, 281.0]]
 sources.VSS = [
-  ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0], ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0], ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0], ["M9", 200.0, 44.0], ["M9", 200.0, 50.0], ["M9", 200.0, 56.0], ["M9", 250.0, 44.0], ["M9", 250.0, 50.0], ["M9", 250.0, 56.0], ["M9", 300.0, 44.0], ["M9", 300.0, 50.0], ["M9", 300.0, 56.0], ["M9", 350.0, 44.0], ["M9", 350.0, 50.0], ["M9", 350.0, 56.0], ["M9", 400.0, 44.0], ["M9", 400.0, 50.0], ["M9", 400.0, 56.0], ["M9", 450.0, 44.0], ["M9", 450.0, 50.0], ["M9", 450.0, 56.0],
-  ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0], ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0], ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0], ["M9", 200.0, 94.0], ["M9", 200.0, 100.0], ["M9", 200.0, 106.0], ["M9", 250.0, 94.0], ["M9", 250.0, 100.0], ["M9", 250.0, 106.0], ["M9", 300.0, 94.0], ["M9", 300.0, 100.0], ["M9", 300.0, 106.0], ["M9", 350.0, 94.0], ["M9", 350.0, 100.0], ["M9", 350.0, 106.0], ["M9", 400.0, 94.0], ["M9", 400.0, 100.0], ["M9", 400.0, 106.0], ["M9", 450.0, 94.0], ["M9", 450.0, 100.0], ["M9", 450.0, 106.0],
-  ["M9", 50.0, 144.0], ["M9", 50.0, 150.0], ["M9", 50.0, 156.0], ["M9", 100.0, 144.0], ["M9", 100.0, 150.0], ["M9", 100.0, 156.0], ["M9", 150.0, 144.0], ["M9", 150.0, 150.0], ["M9", 150.0, 156.0], ["M9", 200.0, 144.0], ["M9", 200.0, 150.0], ["M9", 200.0, 156.0], ["M9", 250.0, 144.0], ["M9", 250.0, 150.0], ["M9", 250.0, 156.0], ["M9", 300.0, 144.0], ["M9", 300.0, 150.0], ["M9", 300.0, 156.0], ["M9", 350.0, 144.0], ["M9", 350.0, 150.0], ["M9", 350.0, 156.0], ["M9", 400.0, 144.0], ["M9", 400.0, 150.0], ["M9", 400.0, 156.0], ["M9", 450.0, 144.0], ["M9", 450.0, 150.0], ["M9", 450.0, 156.0],
-  ["M9", 50.0, 194.0], ["M9", 50.0, 200.0], ["M9", 50.0, 206.0], ["M9", 100.0, 194.0], ["M9", 100.0, 200.0], ["M9", 100.0, 206.0], ["M9", 150.0, 194.0], ["M9", 150.0, 200.0], ["M9", 150.0, 206.0], ["M9", 200.0, 194.0], ["M9", 200.0, 200.0], ["M9", 200.0, 206.0], ["M9", 250.0, 194.0], ["M9", 250.0, 200.0], ["M9", 250.0, 206.0], ["M9", 300.0, 194.0], ["M9", 300.0, 200.0], ["M9", 300.0, 206.0], ["M9", 350.0, 194.0], ["M9", 350.0, 200.0], ["M9", 350.0, 206.0], ["M9", 400.0, 194.0], ["M9", 400.0, 200.0], ["M9", 400.0, 206.0], ["M9", 450.0, 194.0], ["M9", 450.0, 200.0], ["M9", 450.0, 206.0],
-  ["M9", 50.0, 244.0], ["M9", 50.0, 250.0], ["M9", 50.0, 256.0], ["M9", 100.0, 244.0], ["M9", 100.0, 250.0], ["M9", 100.0, 256.0], ["M9", 150.0, 244.0], ["M9", 150.0, 250.0], ["M9", 150.0, 256.0], ["M9", 200.0, 244.0], ["M9", 200.0, 250.0], ["M9", 200.0, 256.0], ["M9", 250.0, 244.0], ["M9", 250.0, 250.0], ["M9", 250.0, 256.0], ["M9", 300.0, 244.0], ["M9", 300.0, 250.0], ["M9", 300.0, 256.0], ["M9", 350.0, 244.0], ["M9", 350.0, 250.0], ["M9", 350.0, 256.0], ["M9", 400.0, 244.0], ["M9", 400.0, 250.0], ["M9", 400.0, 256.0], ["M9", 450.0, 244.0], ["M9", 450.0, 250.0], ["M9", 450.0, 256.0]]
+  ["M9", 55.0, 44.0], ["M9", 55.0, 50.0], ["M9", 55.0, 56.0], ["M9", 105.0, 44.0], ["M9", 105.0, 50.0], ["M9", 105.0, 56.0], ["M9", 155.0, 44.0], ["M9", 155.0, 50.0], ["M9", 155.0, 56.0], ["M9", 205.0, 44.0], ["M9", 205.0, 50.0], ["M9", 205.0, 56.0], ["M9", 255.0, 44.0], ["M9", 255.0, 50.0], ["M9", 255.0, 56.0], ["M9", 305.0, 44.0], ["M9", 305.0, 50.0], ["M9", 305.0, 56.0], ["M9", 355.0, 44.0], ["M9", 355.0, 50.0], ["M9", 355.0, 56.0], ["M9", 405.0, 44.0], ["M9", 405.0, 50.0], ["M9", 405.0, 56.0],
+  ["M9", 55.0, 94.0], ["M9", 55.0, 100.0], ["M9", 55.0, 106.0], ["M9", 105.0, 94.0], ["M9", 105.0, 100.0], ["M9", 105.0, 106.0], ["M9", 155.0, 94.0], ["M9", 155.0, 100.0], ["M9", 155.0, 106.0], ["M9", 205.0, 94.0], ["M9", 205.0, 100.0], ["M9", 205.0, 106.0], ["M9", 255.0, 94.0], ["M9", 255.0, 100.0], ["M9", 255.0, 106.0], ["M9", 305.0, 94.0], ["M9", 305.0, 100.0], ["M9", 305.0, 106.0], ["M9", 355.0, 94.0], ["M9", 355.0, 100.0], ["M9", 355.0, 106.0], ["M9", 405.0, 94.0], ["M9", 405.0, 100.0], ["M9", 405.0, 106.0],
+  ["M9", 55.0, 144.0], ["M9", 55.0, 150.0], ["M9", 55.0, 156.0], ["M9", 105.0, 144.0], ["M9", 105.0, 150.0], ["M9", 105.0, 156.0], ["M9", 155.0, 144.0], ["M9", 155.0, 150.0], ["M9", 155.0, 156.0], ["M9", 205.0, 144.0], ["M9", 205.0, 150.0], ["M9", 205.0, 156.0], ["M9", 255.0, 144.0], ["M9", 255.0, 150.0], ["M9", 255.0, 156.0], ["M9", 305.0, 144.0], ["M9", 305.0, 150.0], ["M9", 305.0, 156.0], ["M9", 355.0, 144.0], ["M9", 355.0, 150.0], ["M9", 355.0, 156.0], ["M9", 405.0, 144.0], ["M9", 405.0, 150.0], ["M9", 405.0, 156.0],
+  ["M9", 55.0, 194.0], ["M9", 55.0, 200.0], ["M9", 55.0, 206.0], ["M9", 105.0, 194.0], ["M9", 105.0, 200.0], ["M9", 105.0, 206.0], ["M9", 155.0, 194.0], ["M9", 155.0, 200.0], ["M9", 155.0, 206.0], ["M9", 205.0, 194.0], ["M9", 205.0, 200.0], ["M9", 205.0, 206.0], ["M9", 255.0, 194.0], ["M9", 255.0, 200.0], ["M9", 255.0, 206.0], ["M9", 305.0, 194.0], ["M9", 305.0, 200.0], ["M9", 305.0, 206.0], ["M9", 355.0, 194.0], ["M9", 355.0, 200.0], ["M9", 355.0, 206.0], ["M9", 405.0, 194.0], ["M9", 405.0, 200.0], ["M9", 405.0, 206.0],
+  ["M9", 55.0, 244.0], ["M9", 55.0, 250.0], ["M9", 55.0, 256.0], ["M9", 105.0, 244.0], ["M9", 105.0, 250.0], ["M9", 105.0, 256.0], ["M9", 155.0, 244.0], ["M9", 155.0, 250.0], ["M9", 155.0, 256.0], ["M9", 205.0, 244.0], ["M9", 205.0, 250.0], ["M9", 205.0, 256.0], ["M9", 255.0, 244.0], ["M9", 255.0, 250.0], ["M9", 255.0, 256.0], ["M9", 305.0, 244.0], ["M9", 305.0, 250.0], ["M9", 305.0, 256.0], ["M9", 355.0, 244.0], ["M9", 355.0, 250.0], ["M9", 355.0, 256.0], ["M9", 405.0, 244.0], ["M9", 405.0, 250.0], ["M9", 405.0, 256.0]]
