@@ -529,6 +529,35 @@ class txn_tracker;
     return 1;
   endfunction
 
+  // after a mismatch, take the response as the expected one so that one fault is reported once
+  function void resynchronize(int engine);
+    entry_state_t state;
+    state = states[0];
+    while (state.applied[engine] < pending[engine].size()) begin
+      event_t item;
+      item = pending[engine][state.applied[engine]];
+      state = apply(item, state);
+      if (answers(item, states[0]) || item.kind == KIND_WOUND)
+        break;
+    end
+    states.delete();
+    states.push_back(state);
+    trim();
+  endfunction
+
+  // forget what a missing response leaves behind
+  function void forget();
+    entry_state_t state;
+    state = states[0];
+    for (int engine = 0; engine < 4; engine++)
+      while (state.applied[engine] < pending[engine].size()) begin
+        state = apply(pending[engine][state.applied[engine]], state);
+      end
+    states.delete();
+    states.push_back(state);
+    trim();
+  endfunction
+
   // drop events that every state has applied
   function void trim();
     for (int engine = 0; engine < 4; engine++) begin

@@ -120,6 +120,8 @@ module lock_tile_tb;
   longint accepted = 0;
   longint status_count [6];
   longint responses_taken = 0;
+  longint total_accepted = 0;
+  longint total_responses = 0;
 
   // HOLDINGS
   // Locks that the model has granted and no request has released yet, for the traffic generator.
@@ -242,6 +244,7 @@ module lock_tile_tb;
     event_t events[$];
     int engine;
     accepted++;
+    total_accepted++;
     last_accept_cycle = cycle;
     if (trace)
       $display("[%0d] lane %0d takes %h", cycle, lane, pack_request(request));
@@ -276,6 +279,7 @@ module lock_tile_tb;
   longint reset_release_cycle = -1;
   int reset_hold = 0;
   bit core_running = 0;
+  bit power_up_done = 0;                       // outputs are judged only once the first reset has acted
   bit model_cleared = 0;
   int core_resets = 0;
   int chain_reset_offset = -1;                 // next reset this many cycles after the current one ends
@@ -290,6 +294,8 @@ module lock_tile_tb;
   bit [1:0] last_ready = 2'b00;
   logic [63:0] last_data [2];
   longint last_response_cycle = 0;
+  longint span_first = -1;                     // first and last response since span_first was cleared
+  longint span_last = -1;
   bit [1:0] ready_dropped = 2'b00;
 
   function automatic void take_response(int lane, bit [63:0] word);
@@ -297,7 +303,11 @@ module lock_tile_tb;
     bit [63:0] expected;
     int result;
     responses_taken++;
+    total_responses++;
     last_response_cycle = cycle;
+    if (span_first < 0)
+      span_first = cycle;
+    span_last = cycle;
     if (trace)
       $display("[%0d] lane %0d response %h", cycle, lane, word);
     if (word[16] != lane[0])
@@ -313,8 +323,10 @@ module lock_tile_tb;
       if (expected == 0)
         fail($sformatf("lane %0d unexpected response %h: nothing pending from engine %0d for transaction %0d",
                        lane, word, word[36:35], word[25:16]));
-      else
+      else begin
         fail($sformatf("lane %0d response mismatch: expected %h, seen %h", lane, expected, word));
+        tracker.resynchronize(int'(word[36:35]));
+      end
     end
     else if (result < 0)
       fail($sformatf("transaction %0d: too many orders to track", word[25:16]));
@@ -363,6 +375,7 @@ module lock_tile_tb;
     if (!core_running && !model_cleared && cycle >= reset_drive_cycle + 4) begin
       clear_model();
       model_cleared = 1;
+      power_up_done = 1;
     end
 
     // port checks while the core is down
@@ -412,7 +425,7 @@ module lock_tile_tb;
     ready_dropped |= ~ready_now & {core_running, core_running};
 
     // requests taken, lane 0 first
-    taken = req_valid & ready_now;
+    taken = req_valid & ready_now & {power_up_done, power_up_done};
     for (int lane = 0; lane < 2; lane++)
       if (taken[lane] === 1'b1)
         accept(lane, lane_current[lane], lane_generated[lane]);
@@ -422,7 +435,7 @@ module lock_tile_tb;
       if (valid_now[lane] === 1'b1 && probe_accept_cycle >= 0 && probe_latency < 0) begin
         probe_latency = int'(cycle - probe_accept_cycle);
       end
-      if (valid_now[lane] === 1'b1 && rsp_ready[lane])
+      if (valid_now[lane] === 1'b1 && rsp_ready[lane] && power_up_done)
         take_response(lane, data_now[lane]);
     end
     last_valid = valid_now;
@@ -703,9 +716,11 @@ module lock_tile_tb;
     for (int txn = 0; txn < 1024; txn++)
       if (!trackers[txn].idle()) begin
         event_t missing;
-        if (!trackers[txn].settles(missing))
+        if (!trackers[txn].settles(missing)) begin
           fail($sformatf("%s: transaction %0d still owes a response for its %s event (engine %0d, tag %h)",
                          where, txn, kind_name(missing.kind), missing.engine, missing.tag));
+          trackers[txn].forget();
+        end
       end
   endtask
 
@@ -770,9 +785,10 @@ module lock_tile_tb;
   endfunction
 
   function automatic void summary(string extra);
-    $display("SUMMARY %s: accepted %0d, responses %0d (granted %0d died %0d overflow %0d cancelled %0d wounded %0d error %0d), checks %0d, errors %0d, cycles %0d %s",
-             test_name, accepted, responses_taken, status_count[0], status_count[1], status_count[2], status_count[3],
-             status_count[4], status_count[5], checks, failures, cycle, extra);
+    $display("SUMMARY %s: accepted %0d in all, %0d since the last core reset, responses %0d in all, %0d since (granted %0d died %0d overflow %0d cancelled %0d wounded %0d error %0d), core resets %0d, ring words %0d, ring words checked zero in reset %0d, checks %0d, errors %0d, cycles %0d %s",
+             test_name, total_accepted, accepted, total_responses, responses_taken, status_count[0], status_count[1], status_count[2], status_count[3],
+             status_count[4], status_count[5], core_resets, ring_words_checked, ring_zero_checked, checks, failures,
+             cycle, extra);
   endfunction
 
   `include "lock_tile_tests.svh"

@@ -203,8 +203,12 @@ task automatic test_contention();
   release_lock(0, key, 21, MODE_X);
   settle("second walk");
   expect_outcome("walks", KIND_LATE_GRANT, 2);
+  settle("second walk");
+  span_first = -1;
   release_lock(1, key, 22, MODE_X);
   settle("third walk");
+  $display("walk of four readers: responses over %0d cycles", span_last - span_first + 1);
+  check_value("four late grants of one walk within 12 cycles", 1, span_first >= 0 && span_last - span_first < 12);
   expect_outcome("walk of four readers", KIND_LATE_GRANT, 6);
   release_all("waiters");
 
@@ -812,6 +816,7 @@ task automatic test_reset_ring();
   bit [55:0] key;
   longint accepted_before;
   longint responses_before;
+  int zero_before;
   bit [15:0] value;
 
   // reset in the middle of frames and core traffic
@@ -825,6 +830,7 @@ task automatic test_reset_ring();
   end
   accepted_before = accepted;
   responses_before = responses_taken;
+  zero_before = ring_zero_checked;
   ring_reset(12);
   check_value("core keeps taking requests during a ring reset", 1, accepted > accepted_before + 50);
   check_value("core keeps answering during a ring reset", 1, responses_taken > responses_before + 20);
@@ -834,6 +840,7 @@ task automatic test_reset_ring();
   @(negedge ring_clk);
   ring_check(8'h00, 16'h0000, "CONTROL after ring reset");
   ring_check(8'h01, 16'h0003, "LANE_ENABLE after ring reset");
+  check_value("ring words checked zero during the ring reset", 1, ring_zero_checked > zero_before + 6);
   ring_random_idle = 0;
   tick(300);
   generate_traffic = 0;
