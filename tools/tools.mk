@@ -19,6 +19,9 @@ synth_lib_names = asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
   asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib
 SYNTH_LIBS := $(addprefix $(SYNTH_LIB_DIR)/,$(foreach vt,$(SYNTH_VTS),$(call synth_lib_names,$(vt))) \
   fakeregfile_128x64.lib)
+# Repair after placement may use every flavour, so the equivalence job reads all three.
+EQ_LIBS := $(addprefix $(SYNTH_LIB_DIR)/,$(foreach vt,RVT LVT SLVT,$(call synth_lib_names,$(vt))) \
+  fakeregfile_128x64.lib)
 
 $(SYNTH_LIB_DIR)/%.lib:
 	@mkdir -p $(@D)
@@ -77,15 +80,15 @@ EQ_NETLIST_txn_table ?= build/txn_table/1_synth.v
 EQ_NETLIST_lock_tile ?= build/lock_tile/1_synth.v
 EQ_WALL_S ?= 3600
 define eq_rules
-eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(SYNTH_LIBS) tools/eqcheck_job.sh
+eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(EQ_LIBS) tools/eqcheck_job.sh
 	@mkdir -p $(SYNTH_SCRATCH)/eq_$(1)/in
-	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(SYNTH_LIBS)) $$(addprefix --blackbox ,$$(SYNTH_BOXES_$(1))) \
+	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS)) $$(addprefix --blackbox ,$$(SYNTH_BOXES_$(1))) \
 	  --threads $(THREADS) --findings $(SYNTH_SCRATCH)/eq_$(1)/in/ref.findings \
 	  $$(if $$(filter 1,$$(EQ_SCAN)),$$(addprefix --remove-port ,$$(SYNTH_SCAN_OUTS_$(1)))) \
 	  -o $(SYNTH_SCRATCH)/eq_$(1)/in/ref.v $$(SYNTH_SOURCES_$(1)) > $(SYNTH_SCRATCH)/eq_$(1)/ref.log 2>&1 \
 	  || { tail -20 $(SYNTH_SCRATCH)/eq_$(1)/ref.log; exit 1; }
 	cp $$(EQ_NETLIST_$(1)) $(SYNTH_SCRATCH)/eq_$(1)/in/net.v
-	TOP=$(1) CLOCKS="$$(SYNTH_CLOCKS_$(1))" SCAN_OUTS="$$(SYNTH_SCAN_OUTS_$(1))" LIBS="$$(SYNTH_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
+	TOP=$(1) CLOCKS="$$(SYNTH_CLOCKS_$(1))" SCAN_OUTS="$$(SYNTH_SCAN_OUTS_$(1))" LIBS="$$(EQ_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
 	  THREADS=$(THREADS) EQUIV=$(EQUIV) bash tools/eqcheck_job.sh $(SYNTH_SCRATCH)/eq_$(1)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_rules,$(level))))
