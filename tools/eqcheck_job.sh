@@ -21,6 +21,26 @@ for port in ports:
         sys.exit(f"no output {port} in {path}")
 open(path, "w").write(text)
 PY
+  # At the top the chains run through the top's flops into the partitions, so the partitions'
+  # scan inputs are left open in both designs rather than compared.
+  if [ -n "$BOXES" ]; then
+    python3 - "$BOXES" in/ref.v in/net.v <<'PY'
+import re, sys
+boxes, paths = sys.argv[1].split(), sys.argv[2:]
+for path in paths:
+    text = open(path).read()
+    found = 0
+    def open_scan_in(match):
+        global found
+        found += 1
+        return re.sub(r"\.scan_in\s*\((\{[^}]*\}|[^()]*)\)\s*,?", "", match.group(0))
+    pattern = r"^\s*(" + "|".join(boxes) + r")\s+\S+\s*\(.*?\);"
+    text = re.sub(pattern, open_scan_in, text, flags=re.M | re.S)
+    if found == 0:
+        sys.exit(f"no instance of {boxes} in {path}")
+    open(path, "w").write(text)
+PY
+  fi
 fi
 
 libs=""

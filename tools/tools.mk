@@ -88,7 +88,7 @@ eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(EQ_LIBS) tools/eqcheck_job.sh
 	  -o $(SYNTH_SCRATCH)/eq_$(1)/in/ref.v $$(SYNTH_SOURCES_$(1)) > $(SYNTH_SCRATCH)/eq_$(1)/ref.log 2>&1 \
 	  || { tail -20 $(SYNTH_SCRATCH)/eq_$(1)/ref.log; exit 1; }
 	cp $$(EQ_NETLIST_$(1)) $(SYNTH_SCRATCH)/eq_$(1)/in/net.v
-	TOP=$(1) CLOCKS="$$(SYNTH_CLOCKS_$(1))" SCAN_OUTS="$$(SYNTH_SCAN_OUTS_$(1))" LIBS="$$(EQ_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
+	TOP=$(1) BOXES="$$(SYNTH_BOXES_$(1))" CLOCKS="$$(SYNTH_CLOCKS_$(1))" SCAN_OUTS="$$(SYNTH_SCAN_OUTS_$(1))" LIBS="$$(EQ_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
 	  THREADS=$(THREADS) EQUIV=$(EQUIV) bash tools/eqcheck_job.sh $(SYNTH_SCRATCH)/eq_$(1)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_rules,$(level))))
