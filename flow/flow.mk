@@ -74,8 +74,11 @@ doc/layout/%.png: $(FLOW_BUILD)/%/5_place.def flow/image.tcl scripts/layout_imag
 layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)))
 
 # EARLY SIGN-OFF OF THE PLACED LEVELS
+# The top's configuration reads the partitions' views at every corner.
+EARLY_DEPS_lock_tile = $(foreach level,lock_bank txn_table,$(addprefix $(FLOW_BUILD)/$(level)/$(level),.lef _ss.lib _tt.lib _ff.lib))
+
 define early_rules
-early-placed-$(1): $(FLOW_BUILD)/$(1)/5_place.def
+early-placed-$(1): $(FLOW_BUILD)/$(1)/5_place.def $(EARLY_DEPS_$(1))
 	signoff run signoff/$(1).toml --early $$< --out $(FLOW_BUILD)/$(1)/early
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call early_rules,$(level))))
