@@ -133,6 +133,15 @@ module lock_tile_tb;
 
   holding_t holdings[$];
 
+  // acquires that the model has queued, for cancels from the traffic generator
+  typedef struct packed {
+    bit [55:0] key;
+    bit [9:0] txn;
+    bit [15:0] tag;
+  } waiting_t;
+
+  waiting_t waiting[$];
+
   function automatic void fail(string message);
     failures++;
     if (failures <= 40)
@@ -159,6 +168,7 @@ module lock_tile_tb;
     for (int txn = 0; txn < 1024; txn++)
       trackers[txn].clear();
     holdings.delete();
+    waiting.delete();
     accepted = 0;
     responses_taken = 0;
     for (int status = 0; status < 6; status++)
@@ -173,6 +183,7 @@ module lock_tile_tb;
   int release_percent = 45;
   int contend_percent = 3;
   int restart_percent = 1;
+  int cancel_percent = 0;
   int holding_target = 600;
   int traffic_txn_limit = 1024;
 
@@ -223,6 +234,16 @@ module lock_tile_tb;
       void'(holdings.pop_back());
       return make_request(chosen.key, chosen.txn, chosen.mode, OP_RELEASE);
     end
+    if (waiting.size() > 0 && random_below(100) < cancel_percent) begin
+      int index;
+      request_t request;
+      index = random_below(waiting.size());
+      request = make_request(waiting[index].key, waiting[index].txn, MODE_IS, OP_CANCEL);
+      request.tag = waiting[index].tag;
+      waiting[index] = waiting[waiting.size() - 1];
+      void'(waiting.pop_back());
+      return request;
+    end
     if (holdings.size() > 0 && random_below(100) < contend_percent)
       return make_request(holdings[random_below(holdings.size())].key, txn, random_mode(), OP_ACQUIRE);
     return make_request(random_key(), txn, random_mode(), OP_ACQUIRE);
@@ -257,6 +278,8 @@ module lock_tile_tb;
       item = events[index];
       if (item.kind == KIND_GRANT || item.kind == KIND_LATE_GRANT)
         holdings.push_back('{key: request.key, mode: item.mode, txn: item.txn});
+      if (item.kind == KIND_WAIT && waiting.size() < 256)
+        waiting.push_back('{key: request.key, txn: item.txn, tag: item.tag});
       if (item.kind == KIND_RELEASE && !generated)
         foreach (holdings[position])
           if (holdings[position].key == request.key && holdings[position].mode == request.mode) begin
@@ -796,6 +819,10 @@ module lock_tile_tb;
   // MAIN
   initial begin
     trace = $test$plusargs("trace");
+    void'($value$plusargs("contend=%d", contend_percent));
+    void'($value$plusargs("restart=%d", restart_percent));
+    void'($value$plusargs("hold=%d", holding_target));
+    void'($value$plusargs("cancel=%d", cancel_percent));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     begin
@@ -818,7 +845,12 @@ module lock_tile_tb;
     core_reset_request = 300;
     ring_reset(6);
     repeat (3) @(negedge ring_clk);
-    ring_write(8'h00, {13'd0, initial_control()});
+    begin
+      int control;
+      control = initial_control();
+      void'($value$plusargs("control=%d", control));
+      ring_write(8'h00, 16'(control));
+    end
     wait_running("power-up");
     run_test();
     summary("");

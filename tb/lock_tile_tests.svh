@@ -705,6 +705,11 @@ task automatic test_txn_entries();
   check_value("no notice for a finished life", 0, status_count[STATUS_WOUNDED] - 1);
   acquire(0, other_key, 420, MODE_IX);
   settle("new life unchanged");
+  release_lock(0, key, 420, MODE_X);
+  settle("late release of the finished life");
+  expect_outcome("late release", KIND_LATE_GRANT, 1);
+  acquire(0, other_key, 420, MODE_IX);
+  settle("new life unchanged after the late release");
   release_all("late wound");
 
   // a late grant from a finished life, with waits already restarted
@@ -758,7 +763,9 @@ task automatic test_reset_core();
   settle("before reset");
   release_all("before reset");
 
-  // reset in mid-traffic, with responses stalled on one lane
+  // reset in mid-traffic under contention, with responses stalled at random
+  contend_percent = 20;
+  cancel_percent = 2;
   generate_traffic = 1;
   response_mode = 1;
   tick(300);
@@ -771,6 +778,8 @@ task automatic test_reset_core();
   check_value("request taken in the first cycle after ready returned", running_cycle, first_accept_cycle);
   tick(300);
   generate_traffic = 0;
+  contend_percent = 3;
+  cancel_percent = 0;
   settle("after reset");
   release_all("after reset");
 
@@ -1089,7 +1098,8 @@ endtask
 
 // BACKPRESSURE
 task automatic test_backpressure();
-  int low_cycles;
+  contend_percent = 10;
+  cancel_percent = 2;
   generate_traffic = 1;
   response_mode = 1;
   ready_percent = 50;
