@@ -93,7 +93,7 @@ proc clock_root {net} {
 }
 
 # CHAINS BY LOCATION
-# Registers are ordered in a serpentine over bands of BAND um and cut into chains of equal length.
+# Registers are ordered in a serpentine over bands 5 um tall and cut into chains of equal length.
 set band 5.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_domain {}
@@ -130,7 +130,7 @@ proc first_stage {name} {
 # A chain must not end on a synchronizer's first stage, so such a register moves to the front.
 proc settle_end {names label} {
   set last [expr {[llength $names] - 1}]
-  while {$last > 0 && [first_stage [lindex $names $last]]} {
+  for {set moves 0} {$moves < $last && [first_stage [lindex $names end]]} {incr moves} {
     set names [linsert [lreplace $names $last $last] 0 [lindex $names $last]]
   }
   if {[llength $names] > 0 && [first_stage [lindex $names end]]} {
