@@ -15,8 +15,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # MODE
-# Functional mode holds the scan enable low.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves the scan enable free (SDC_SCAN_FREE=1), so that hold repair also sees the shift paths.
+if {![info exists ::env(SDC_SCAN_FREE)] || $::env(SDC_SCAN_FREE) != 1} {
+  # Functional mode holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 # Timing views are written without the driver, which would count into every arc (SDC_VIEWS=1).
