@@ -52,11 +52,12 @@ SYNTH_LEVELS := lock_bank txn_table lock_tile
 # SYNTHESIS
 SYNTH_LATE_DERATE ?= 1.10
 # The netlist goes to build/LEVEL, the stages for the equivalence job to the scratch folder.
-# A constraint that synthesis could not apply (an SDC message) fails the run.
+# A constraint that synthesis could not apply (an SDC message) fails the run. The SDC's
+# variants for the flow are switched off, so synthesis reads the sign-off constraints.
 define synth_rules
 build/$(1)/1_synth.v: $$(SYNTH_SOURCES_$(1)) constraints/$(1).func.sdc tools/synth.tcl $$(SYNTH_LIBS)
 	@mkdir -p build/$(1) $(SYNTH_SCRATCH)/eq_$(1)/in
-	LEVEL=$(1) SOURCES="$$(SYNTH_SOURCES_$(1))" BOXES="$$(SYNTH_BOXES_$(1))" LIBS="$$(SYNTH_LIBS)" LEFS="$$(SYNTH_LEFS)" \
+	SDC_VIEWS= SDC_SCAN_FREE= LEVEL=$(1) SOURCES="$$(SYNTH_SOURCES_$(1))" BOXES="$$(SYNTH_BOXES_$(1))" LIBS="$$(SYNTH_LIBS)" LEFS="$$(SYNTH_LEFS)" \
 	  SDC=constraints/$(1).func.sdc OUT=build/$(1) STAGES=$(SYNTH_SCRATCH)/eq_$(1)/in/stages \
 	  LATE_DERATE=$(SYNTH_LATE_DERATE) THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > build/$(1)/1_synth.log 2>&1 \
 	  || { tail -30 build/$(1)/1_synth.log; exit 1; }
