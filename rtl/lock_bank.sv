@@ -52,10 +52,10 @@ module lock_bank
   logic res_stall;
   logic res_done;
   logic walk_start;
-  logic write_any_q;
   logic [BUCKET_BITS-1:0] write_bucket_q;
   logic [BUCKET_BITS-1:0] write_bucket_d;
   logic write_any_d;
+  logic walk_write_q;
 
   // INGRESS AND ISSUE
   logic issue_valid;
@@ -74,11 +74,22 @@ module lock_bank
     .squash(squash),
     .retire(res_done),
     .issue_valid(issue_valid),
-    .issue_request(issue_request)
+    .issue_request(issue_request),
+    .next_bucket(next_bucket)
   );
 
-  // A read on the edge that writes its bucket would miss that write, so the request waits a cycle.
-  assign issue_hazard = write_any_q && write_bucket_q == issue_request.bucket;
+  // A read on the edge that writes its bucket would miss that write, so the request waits a cycle. The
+  // check is made a cycle early, against every completed request, to keep it off the read enables.
+  logic [BUCKET_BITS-1:0] next_bucket;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_hazard <= 1'b0;
+    end else begin
+      issue_hazard <= (sweep_q || walk_write_q || res_done) && write_bucket_d == next_bucket;
+    end
+  end
+
   assign read_en = issue_valid && !issue_hazard;
 
   // READ STAGE
@@ -359,11 +370,19 @@ module lock_bank
   );
 
   // LOOP UPDATE
+  // A walk step keeps its head in the loop register and writes it to the line a cycle later, so the
+  // node data never drives the way slices.
   logic head_write;
-  head_t new_head;
 
-  assign head_write = walk_head_write || (res_done && resolve_head_write && has_way);
-  assign new_head = walk_active ? walk_head : resolve_head;
+  assign head_write = walk_write_q || (res_done && resolve_head_write && has_way);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_write_q <= 1'b0;
+    end else begin
+      walk_write_q <= walk_head_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -379,8 +398,10 @@ module lock_bank
   end
 
   always_ff @(posedge clk) begin
-    if (res_done || walk_head_write) begin
-      loop_head_q <= new_head;
+    if (res_done) begin
+      loop_head_q <= resolve_head;
+    end else if (walk_head_write) begin
+      loop_head_q <= walk_head;
     end
     if (res_done) begin
       loop_bucket_q <= res_request_q.bucket;
@@ -390,17 +411,9 @@ module lock_bank
   // WRITE REGISTER
   head_t line_head;
 
-  assign line_head = sweep_q ? '0 : new_head;
+  assign line_head = sweep_q ? '0 : (walk_write_q ? loop_head_q : resolve_head);
   assign write_any_d = sweep_q || head_write;
-  assign write_bucket_d = sweep_q ? sweep_row_q : (walk_active ? loop_bucket_q : res_request_q.bucket);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_any_q <= 1'b0;
-    end else begin
-      write_any_q <= write_any_d;
-    end
-  end
+  assign write_bucket_d = sweep_q ? sweep_row_q : (walk_write_q ? loop_bucket_q : res_request_q.bucket);
 
   always_ff @(posedge clk) begin
     if (write_any_d) begin
@@ -426,9 +439,9 @@ module lock_bank
       .second_select(second_free[way]),
       .own_on_loop(own_on_loop[way]),
       .write(head_write),
-      .pick_own(pick_own && !walk_active),
-      .pick_second(pick_second && !walk_active),
-      .pick_loop(pick_loop || walk_active),
+      .pick_own(pick_own && !walk_write_q),
+      .pick_second(pick_second && !walk_write_q),
+      .pick_loop(pick_loop || walk_write_q),
       .loop_update(res_done),
       .sweep(sweep_q),
       .new_head(line_head),

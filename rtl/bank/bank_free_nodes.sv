@@ -20,6 +20,10 @@ module bank_free_nodes
   localparam int GROUPS = OCTETS / 8;
 
   logic [NODES-1:0] free_q;
+  logic release_first_q;
+  logic [8:0] release_first_index_q;
+  logic release_second_q;
+  logic [8:0] release_second_index_q;
   logic first_valid_q;
   logic second_valid_q;
 
@@ -42,6 +46,24 @@ module bank_free_nodes
   logic [NODES-1:0] clear_highest;
   logic [NODES-1:0] set_first;
   logic [NODES-1:0] set_second;
+
+  // RELEASE REGISTERS
+  // Released nodes reach the map a cycle late. A walk frees them, and no request resolves within three
+  // cycles of a walk's end, so the prefetched pair is still refilled in time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_first_q <= 1'b0;
+      release_second_q <= 1'b0;
+    end else begin
+      release_first_q <= release_first;
+      release_second_q <= release_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_first_index_q <= release_first_index;
+    release_second_index_q <= release_second_index;
+  end
 
   // SEARCH
   // Three levels of eight keep the priority chains short.
@@ -104,8 +126,8 @@ module bank_free_nodes
     for (int node = 0; node < NODES; node++) begin
       clear_lowest[node] = take_lowest && lowest == 9'(node);
       clear_highest[node] = take_highest && highest == 9'(node);
-      set_first[node] = release_first && release_first_index == 9'(node);
-      set_second[node] = release_second && release_second_index == 9'(node);
+      set_first[node] = release_first_q && release_first_index_q == 9'(node);
+      set_second[node] = release_second_q && release_second_index_q == 9'(node);
     end
   end
 

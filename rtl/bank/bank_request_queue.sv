@@ -14,7 +14,8 @@ module bank_request_queue
   input  logic squash,                         // requests after the oldest are issued again
   input  logic retire,                         // the oldest request is resolved
   output logic issue_valid,
-  output bank_request_t issue_request
+  output bank_request_t issue_request,
+  output logic [6:0] next_bucket               // bucket in the issue register next cycle
 );
 
   localparam int POINTER_BITS = 4;             // eight entries and a wrap bit
@@ -53,6 +54,7 @@ module bank_request_queue
   assign pending = issue_pointer_q != write_pointer_q;
   assign next_request = pending ? entries[issue_pointer_q[POINTER_BITS-2:0]] : in_data_q;
   assign load = issue_enable && (pending || in_valid_q) && !(issue_valid && issue_hold);
+  assign next_bucket = (issue_valid && issue_hold) ? issue_request.bucket : next_request.bucket;
 
   // POINTERS
   always_ff @(posedge clk) begin
