@@ -1,0 +1,20 @@
+# CONTINUOUS INTEGRATION
+# Each step is a make target; scripts/ci_steps.sh runs them in order and counts them.
+CI_FUNCTION := $(addprefix function-,lock_tile lock_bank txn_table)
+CI_EARLY := $(addprefix early-placed-,lock_bank txn_table lock_tile)
+CI_STEPS := test-reference check-floorplan-selftest $(CI_FUNCTION) place check-floorplan $(CI_EARLY) eqcheck
+
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
+
+test-reference:
+	python3 -m pytest -q tests
+
+# Lock, design and bench of one level, in a folder of its own.
+define function_rule
+function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out build/ci/function_$(1)
+endef
+$(foreach level,lock_tile lock_bank txn_table,$(eval $(call function_rule,$(level))))
+
+.PHONY: ci test-reference $(CI_FUNCTION)
