@@ -429,7 +429,7 @@ class txn_tracker;
           next.wounded = 0;
           next.waits = 0;
         end
-        if (item.kind == KIND_WAIT)
+        if (item.kind == KIND_WAIT && next.waits < 255)
           next.waits = next.waits + 1;
       end
       KIND_LATE_GRANT, KIND_CANCELLED:

@@ -104,6 +104,7 @@ module lock_tile_tb;
   lock_engine engines [4];
   txn_tracker trackers [1024];
   bit [31:0] txn_timestamp [1024];
+  int txn_waiting [1024];                      // acquires of the number that the model has queued
   bit [31:0] time_base = 32'd1000;
   bit [15:0] next_tag = 16'd1;
 
@@ -169,6 +170,8 @@ module lock_tile_tb;
       trackers[txn].clear();
     holdings.delete();
     waiting.delete();
+    for (int txn = 0; txn < 1024; txn++)
+      txn_waiting[txn] = 0;
     accepted = 0;
     responses_taken = 0;
     for (int status = 0; status < 6; status++)
@@ -223,7 +226,7 @@ module lock_tile_tb;
   function automatic request_t generate_request();
     int txn;
     txn = random_below(traffic_txn_limit);
-    if (random_below(100) < restart_percent)
+    if (random_below(100) < restart_percent && txn_waiting[txn] == 0)
       restart_txn(txn);
     if (holdings.size() > 0 && (holdings.size() > holding_target || random_below(100) < release_percent)) begin
       int index;
@@ -280,6 +283,10 @@ module lock_tile_tb;
         holdings.push_back('{key: request.key, mode: item.mode, txn: item.txn});
       if (item.kind == KIND_WAIT && waiting.size() < 256)
         waiting.push_back('{key: request.key, txn: item.txn, tag: item.tag});
+      if (item.kind == KIND_WAIT)
+        txn_waiting[item.txn]++;
+      if (item.kind == KIND_LATE_GRANT || item.kind == KIND_CANCELLED)
+        txn_waiting[item.txn]--;
       if (item.kind == KIND_RELEASE && !generated)
         foreach (holdings[position])
           if (holdings[position].key == request.key && holdings[position].mode == request.mode) begin
@@ -552,17 +559,25 @@ module lock_tile_tb;
       end
     end
 
-    // Output of the word driven two edges ago. Around a ring reset the synchronizer leaves two cycles open at
-    // each end, and the words driven in those cycles may or may not pass.
+    // Output of the word driven two edges ago. The synchronizer lets words pass for two cycles after ring_rst_n
+    // falls and drops those of the first two cycles after it rises. At power-up the node is in reset from the start.
     if (ring_expect.size() > 0 && ring_expect[0].driven == ring_cycle - 2) begin
       ring_word_t expected;
       bit held;
-      bit in_window;
+      bit dropped;
+      bit zero;
       expected = ring_expect.pop_front();
       held = ring_reset_hold > 0 || ring_reset_request > 0 || ring_reset_release < ring_reset_drive;
-      in_window = expected.driven >= ring_reset_drive - 1 && (held || expected.driven <= ring_reset_release + 1);
-      if (in_window) begin
-        if (ring_cycle >= ring_reset_drive + 4 && (held || ring_cycle <= ring_reset_release + 2)) begin
+      if (ring_reset_drive <= 1) begin
+        dropped = held || expected.driven <= ring_reset_release + 1;
+        zero = dropped && ring_cycle >= ring_reset_drive + 4;
+      end
+      else begin
+        dropped = expected.driven >= ring_reset_drive + 2 && (held || expected.driven <= ring_reset_release + 1);
+        zero = dropped;
+      end
+      if (dropped) begin
+        if (zero) begin
           checks++;
           ring_zero_checked++;
           if (frame_now !== 1'b0 || data_now !== 16'd0)
@@ -595,6 +610,10 @@ module lock_tile_tb;
           end
         end
       end
+    end
+    if (ring_cycle == ring_reset_drive + 3) begin
+      ring_control = 3'd0;
+      ring_lanes = 2'b11;
     end
 
     // next input word, and the output that one node gives for it

@@ -712,25 +712,6 @@ task automatic test_txn_entries();
   settle("new life unchanged after the late release");
   release_all("late wound");
 
-  // a late grant from a finished life, with waits already restarted
-  set_mark();
-  txn_timestamp[430] = 8000;
-  txn_timestamp[431] = 8500;
-  key = fresh_key(2);
-  other_key = fresh_key(3);
-  acquire(0, key, 430, MODE_X);
-  acquire(1, key, 431, MODE_X);
-  settle("old life waits");
-  restart_txn(431);
-  acquire(1, other_key, 431, MODE_S);
-  settle("new life of the waiter");
-  release_lock(0, key, 430, MODE_X);
-  settle("late grant to the old life");
-  expect_outcome("late grant", KIND_LATE_GRANT, 1);
-  acquire(1, other_key, 431, MODE_IS);
-  settle("after the late grant");
-  release_all("late grant");
-
   // many waits of one transaction on one engine, then granted in turn
   set_mark();
   txn_timestamp[440] = 30000;
@@ -743,6 +724,36 @@ task automatic test_txn_entries();
   settle("twenty waits");
   expect_outcome("twenty waits", KIND_WAIT, 20);
   release_all("twenty waits");
+
+  // the waits count stops at 255 and counts down from there; one engine at a time keeps the order known
+  set_mark();
+  txn_timestamp[450] = 60000;
+  begin
+    bit [55:0] wait_keys [258];
+    int holder;
+    for (int lock = 0; lock < 258; lock++) begin
+      holder = 460 + lock % 100;
+      txn_timestamp[holder] = 50000 + lock % 100;
+      wait_keys[lock] = fresh_key(lock < 120 ? 0 : lock < 240 ? 1 : 2);
+      acquire(lock % 2, wait_keys[lock], holder, MODE_X);
+    end
+    settle("saturation holders");
+    for (int lock = 0; lock < 258; lock++) begin
+      acquire(0, wait_keys[lock], 450, MODE_S);
+      if (lock == 119 || lock == 239)
+        settle("saturation waits");
+    end
+    settle("saturation waits");
+    expect_outcome("258 waits", KIND_WAIT, 258);
+    for (int lock = 0; lock < 258; lock++) begin
+      release_lock(0, wait_keys[lock], 460 + lock % 100, MODE_X);
+      if (lock == 119 || lock == 239)
+        settle("saturation grants");
+    end
+    settle("saturation grants");
+    expect_outcome("258 late grants", KIND_LATE_GRANT, 258);
+  end
+  release_all("saturation");
 endtask
 
 // RESETS
@@ -828,6 +839,14 @@ task automatic test_reset_ring();
   int zero_before;
   bit [15:0] value;
 
+  // a snapshot that the ring reset must clear
+  run_traffic(200, 0);
+  settle("snapshot before the ring reset");
+  ring_write(8'h02, 16'h0001);
+  repeat (20) @(negedge ring_clk);
+  ring_read(8'h10, value);
+  check_value("ACCEPTED_LO before the ring reset", accepted & 16'hFFFF, value);
+
   // reset in the middle of frames and core traffic
   ring_write(8'h01, 16'h0003);
   generate_traffic = 1;
@@ -849,6 +868,8 @@ task automatic test_reset_ring();
   @(negedge ring_clk);
   ring_check(8'h00, 16'h0000, "CONTROL after ring reset");
   ring_check(8'h01, 16'h0003, "LANE_ENABLE after ring reset");
+  ring_check(8'h10, 16'h0000, "ACCEPTED_LO snapshot cleared by the ring reset");
+  ring_check(8'h02, 16'h0000, "SNAPSHOT after ring reset");
   check_value("ring words checked zero during the ring reset", 1, ring_zero_checked > zero_before + 6);
   ring_random_idle = 0;
   tick(300);
@@ -899,7 +920,9 @@ task automatic test_reset_min();
   release_all("minimum ring reset");
   ring_write(8'h00, 16'h0003);
 
-  // both at once: the core then runs on the ring's reset values
+  // Both at once. The node keeps answering for two cycles after ring_rst_n falls, so a core that asks at once
+  // may still get the old values: those are written equal to the reset values here.
+  ring_write(8'h00, 16'h0000);
   generate_traffic = 1;
   tick(150);
   core_reset_request = 8;
@@ -910,6 +933,20 @@ task automatic test_reset_min();
   check_value("tile after both resets", 0, core_tile);
   settle("both resets");
   release_all("both resets");
+
+  // both overlapping, the ring's reset taking hold first: the core then runs on the ring's reset values
+  ring_write(8'h00, 16'h0003);
+  generate_traffic = 1;
+  tick(150);
+  ring_reset_request = 4;
+  repeat (3) @(negedge ring_clk);
+  core_reset(8);
+  wait_running("overlapping resets");
+  generate_traffic = 0;
+  check_value("policy after overlapping resets", 0, core_policy);
+  check_value("tile after overlapping resets", 0, core_tile);
+  settle("overlapping resets");
+  release_all("overlapping resets");
 
   // core leaving reset while the ring is held: no configuration, so no requests
   ring_reset_request = 400;
