@@ -1,6 +1,6 @@
 # MURPHI MODELS
 # A run is NAME:FILE:CONST=VALUE,... and must end with no error inside MODEL_TIMEOUT seconds.
-# A mutant run must end with an error. A time-out, a crash or a missing result line fails either kind.
+# A run in MODEL_MUST_FAIL must end with an error. A time-out, a crash or a missing result line fails either kind.
 
 MODEL_DIR := model
 MODEL_BUILD := build/model
@@ -12,12 +12,16 @@ MODEL_RUNS := \
   protocol_wait_die:lock_protocol.m:POLICY_SET=1 \
   protocol_wound_wait:lock_protocol.m:POLICY_SET=2 \
   pipeline_wait_die:bank_pipeline.m:POLICY_SET=1 \
-  pipeline_wound_wait:bank_pipeline.m:POLICY_SET=2
+  pipeline_wound_wait:bank_pipeline.m:POLICY_SET=2 \
+  pipeline_one_way:bank_pipeline.m:POLICY_SET=1,WAYS=1
 
-MODEL_MUTANTS := \
+# Mutants, and the counterexamples that changed a rule, kept so that each is seen to fail.
+MODEL_MUST_FAIL := \
   protocol_walk_obeys_drain:lock_protocol.m:POLICY_SET=1,MUTATION=1 \
+  protocol_stale_wound_notice:lock_protocol.m:POLICY_SET=2,STRICT_NOTICE=true \
   pipeline_no_three_behind_wait:bank_pipeline.m:POLICY_SET=1,MUTATION=1 \
-  pipeline_merge_without_write_register:bank_pipeline.m:POLICY_SET=1,MUTATION=2
+  pipeline_merge_without_write_register:bank_pipeline.m:POLICY_SET=1,MUTATION=2 \
+  pipeline_no_freed_way:bank_pipeline.m:POLICY_SET=1,WAYS=1,FREED_WAY_FIX=false
 
 .PHONY: model model-tool
 
@@ -28,7 +32,7 @@ model-tool:
 model: model-tool
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $(MODEL_BUILD)/summary.txt
-	@for entry in $(addsuffix :pass,$(MODEL_RUNS)) $(addsuffix :fail,$(MODEL_MUTANTS)); do \
+	@for entry in $(addsuffix :pass,$(MODEL_RUNS)) $(addsuffix :fail,$(MODEL_MUST_FAIL)); do \
 	  name=$$(echo $$entry | cut -d: -f1); file=$$(echo $$entry | cut -d: -f2); \
 	  consts=$$(echo $$entry | cut -d: -f3); expect=$$(echo $$entry | cut -d: -f4); \
 	  variant=$(MODEL_BUILD)/$$name; \
@@ -48,6 +52,7 @@ model: model-tool
 	  elif [ $$status -eq 0 ] && grep -q 'No error found' $$variant.log; then result=pass; \
 	  elif grep -q 'error(s) found' $$variant.log; then result=fail; \
 	  else result=broken; fi; \
-	  echo "$$name expected $$expect got $$result states $${states:-none} seconds $$seconds" | tee -a $(MODEL_BUILD)/summary.txt; \
+	  reason=$$(grep -m1 -A2 'error trace for the error' $$variant.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  echo "$$name expected $$expect got $$result states $${states:-none} seconds $$seconds $$reason" | tee -a $(MODEL_BUILD)/summary.txt; \
 	  [ "$$result" = "$$expect" ] || { echo "model: $$name did not $$expect (see $$variant.log)"; exit 1; }; \
 	done

@@ -82,6 +82,20 @@ write("second05_upgrade_dies", "second review 5: the sole S holder asking X on i
  [acq(0,5,20,A,"S",1), acq(1,5,20,A,"X",2), acq(2,6,30,A,"S",3)],
  [rsp(5,1,"granted","S",0), rsp(5,2,"died","X",0), rsp(6,3,"granted","S",0)])
 
+write("rule_equal_timestamp_wait_die", "interface, Acquire: a timestamp equal to the bound dies under wait-die too", "wait-die",
+ [acq(0,5,20,A,"S",1), acq(1,5,20,A,"X",2), rel(2,5,20,A,"S"), acq(3,5,20,A,"X",3)],
+ [rsp(5,1,"granted","S",0), rsp(5,2,"died","X",0), rsp(5,3,"granted","X",0)])
+
+write("rule_cancel", "interface, Cancel: a middle waiter, a second cancel, and a first waiter whose walk grants the next", "wait-die",
+ [acq(0,9,90,A,"S",1), acq(1,2,20,A,"X",2), acq(2,3,10,A,"S",3), acq(3,4,5,A,"S",4),
+  can(4,3,10,A,3), can(5,3,10,A,3), can(6,2,20,A,2), acq(7,8,95,A,"S",8)],
+ [rsp(9,1,"granted","S",0), rsp(3,3,"cancelled","S",0), rsp(3,3,"error","S",0), rsp(2,2,"cancelled","X",0),
+  rsp(4,4,"granted","S",0), rsp(8,8,"granted","S",0)])
+
+write("rule_lane_order", "interface, Order: both lanes in one cycle on one bucket, lane 0 first", "wait-die",
+ [acq(0,2,20,A,"X",2,lane=0), acq(0,3,30,A,"X",3,lane=1)],
+ [rsp(2,2,"granted","X",0), rsp(3,3,"died","X",0)])
+
 write("model_walk_ignores_drain", "protocol model: a grant walk must grant even while the drain flag is set", "wait-die",
  [acq(0,9,90,A,"X",1), acq(1,2,20,A,"X",2), acq(2,50,50,A,"X",3), rel(3,9,90,A,"X")],
  [rsp(9,1,"granted","X",0), rsp(50,3,"died","X",0), rsp(2,2,"granted","X",0)])
@@ -90,7 +104,7 @@ write("model_walk_ignores_drain", "protocol model: a grant walk must grant even 
 # NODE POOL
 # Holder 1 takes X on 256 keys of engine 0. Transaction 2 waits on the first 254 (two nodes each, 508 in use),
 # transactions 3 and 4 queue on key 255 (three nodes, 511 in use), so one node is left.
-# A first wait and an append then both get overflow, until a walk frees two nodes.
+# A first wait and an append then both get overflow, until walks free their waiter and tail nodes.
 def node_pool():
     keys = []
     per_bucket = {}
@@ -119,6 +133,7 @@ def node_pool():
     requests.append(rel(cycle + 4, 1, 1000, keys[0], "X"))
     requests.append(acq(cycle + 5, 5, 7, keys[255], "X", 2))
     requests.append(rel(cycle + 6, 1, 1000, keys[1], "X"))
+    requests.append(acq(cycle + 7, 6, 5, keys[254], "X", 2))
     expect += [
         rsp(5, 1, "overflow", "X", 0),
         rsp(6, 1, "overflow", "X", 0),
