@@ -61,6 +61,7 @@ module lock_bank
   logic issue_valid;
   bank_request_t issue_request;
   logic issue_hazard;
+  logic [BUCKET_BITS-1:0] next_bucket;
   logic read_en;
 
   bank_request_queue u_queue (
@@ -80,8 +81,6 @@ module lock_bank
 
   // A read on the edge that writes its bucket would miss that write, so the request waits a cycle. The
   // check is made a cycle early, against every completed request, to keep it off the read enables.
-  logic [BUCKET_BITS-1:0] next_bucket;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issue_hazard <= 1'b0;
@@ -229,6 +228,15 @@ module lock_bank
   assign has_way = present || has_free;
   assign head = use_loop ? loop_head_q : candidate_q;
 
+  // The age and queue comparisons start at their registers, and only their results pass the loop select.
+  logic older;
+  logic younger;
+  logic queue_empty;
+
+  assign older = use_loop ? res_request_q.timestamp < loop_head_q.age_bound : res_request_q.timestamp < candidate_q.age_bound;
+  assign younger = use_loop ? res_request_q.timestamp > loop_head_q.age_bound : res_request_q.timestamp > candidate_q.age_bound;
+  assign queue_empty = use_loop ? loop_head_q.queue_head == loop_head_q.queue_tail : candidate_q.queue_head == candidate_q.queue_tail;
+
   // RESOLVE
   logic nodes_ready;
   logic [8:0] free_node_first;
@@ -255,6 +263,9 @@ module lock_bank
     .tag(res_request_q.tag),
     .key(res_request_q.key),
     .head(head),
+    .older(older),
+    .younger(younger),
+    .queue_empty(queue_empty),
     .present(present),
     .has_free(has_free),
     .nodes_ready(nodes_ready),

@@ -10,6 +10,9 @@ module bank_resolve
   input  logic [15:0] tag,
   input  logic [55:0] key,
   input  head_t head,
+  input  logic older,                          // timestamp below the head's age bound
+  input  logic younger,                        // timestamp above the head's age bound
+  input  logic queue_empty,
   input  logic present,                        // key held in a head that is not free
   input  logic has_free,                       // a free head is available for the key
   input  logic nodes_ready,                    // two free waiter nodes prefetched
@@ -31,9 +34,6 @@ module bank_resolve
 );
 
   logic valid_request;
-  logic queue_empty;
-  logic older;
-  logic younger;
   logic grantable;
   head_t raised;
   logic grant_now;
@@ -46,9 +46,6 @@ module bank_resolve
   head_t fresh;
 
   assign valid_request = op != 2'd3 && mode <= MODE_X;
-  assign queue_empty = head.queue_head == head.queue_tail;
-  assign older = timestamp < head.age_bound;
-  assign younger = timestamp > head.age_bound;
   assign group_of_mode = 2'(mode - 3'd1);
 
   bank_grant_check u_grant_check (
