@@ -131,7 +131,7 @@ the seven bytes of the key, least significant byte first, so that it equals Pyth
 Lock heads
 ----------
 
-Each engine keeps 128 buckets of 12 lock heads (``WAYS``). A head holds the key, the age bound, the holder, the head
+Each engine keeps 128 buckets of 16 lock heads (``WAYS``). A head holds the key, the age bound, the holder, the head
 and tail of its waiter queue, the IS count (0 to 31), and a group count (0 to 15) with its group mode (IX, S, SIX or
 X). A head with both counts zero and an empty queue is free, whatever its other fields hold, and a key is present in
 a bucket only in a head that is not free. The queue is empty when its head index equals its tail index.
@@ -203,7 +203,8 @@ Grant walk
 
 A grant walk takes waiters from the queue head in order, one per cycle. A cancelled waiter is removed without a
 grant. A compatible waiter is granted, its count raised and its node freed. The walk ends at the first waiter that
-is incompatible or would pass a count's maximum, or at the empty tail, whose node is then freed too. While a walk
+is incompatible or would pass a count's maximum, or at the empty tail, whose node is then freed too. The drain flag
+stops new requests only, never a walk, so a drained lock with waiters still empties. While a walk
 runs, its engine takes no other request. Each grant leaves a late-grant event and so a granted response.
 
 Cancel
@@ -211,7 +212,7 @@ Cancel
 
 A cancel names key, transaction and tag of a waiting acquire. The engine walks the lock's queue and marks the first
 waiter with that transaction and tag as cancelled, which answers the waiting acquire with cancelled. The cancel
-itself gets no response. If no such waiter is queued (the acquire was granted first, or never waited) the cancel
+itself gets no response. A waiter already cancelled is not found again. If no such waiter is queued (the acquire was granted first, or never waited) the cancel
 gets error with its tag. If the cancelled waiter was the first one, a grant walk follows as after a release.
 
 Wound
@@ -343,4 +344,5 @@ Address  Register        Access Fields
 ======== =============== ====== ============================================================================
 
 Counters are 32 bits, count in the core domain, wrap, and return to zero on a core reset. A read of a counter gives
-the last snapshot.
+the last snapshot, and zero before the first. Reserved register bits read as zero. A write of LANE_ENABLE takes
+effect in the core within 64 ``clk`` cycles after its frame leaves the node.

@@ -27,7 +27,7 @@ localparam int STATUS_CANCELLED = 3;
 localparam int STATUS_WOUNDED = 4;
 localparam int STATUS_ERROR = 5;
 
-localparam int WAYS = 12;
+localparam int WAYS = 16;
 localparam int BUCKETS = 128;
 localparam int NODES = 512;
 localparam int IS_MAX = 31;
