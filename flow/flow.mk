@@ -10,14 +10,18 @@ FLOW_THREADS ?= $(or $(THREADS),4)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LEVELS := lock_bank txn_table lock_tile
 FLOW_STAGES := floorplan pdn scan place
+ROUTE_STAGES := cts grt route final gds
 
 SDC_lock_bank ?= constraints/lock_bank.func.sdc
 SDC_txn_table ?= constraints/txn_table.func.sdc
 SDC_lock_tile ?= constraints/lock_tile.func.sdc
 
-# Partition views that the top reads.
+# Partition views that the top reads. They are written from the routed partitions; with
+# ABSTRACT_SOURCE=5_place they come from the placed ones, a fallback for a partition that doesn't route.
+ABSTRACT_SOURCE ?= 8_final
 EXTRA_LEFS_lock_tile = $(FLOW_BUILD)/lock_bank/lock_bank.lef $(FLOW_BUILD)/txn_table/txn_table.lef
 EXTRA_LIBS_lock_tile = $(FLOW_BUILD)/lock_bank/lock_bank_ss.lib $(FLOW_BUILD)/txn_table/txn_table_ss.lib
+EXTRA_LIBS_FF_lock_tile = $(FLOW_BUILD)/lock_bank/lock_bank_ff.lib $(FLOW_BUILD)/txn_table/txn_table_ff.lib
 
 # The transaction partition's outline follows from the bank's.
 FLOORPLAN_DEPS_txn_table = $(FLOW_BUILD)/lock_bank/2_floorplan.def
@@ -30,7 +34,7 @@ flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD
   || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
 flow_settings = flow/common.tcl flow/settings/$(1).tcl
 
-.PHONY: place $(foreach s,$(FLOW_STAGES) abstract,$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images \
+.PHONY: place route gds $(foreach s,$(FLOW_STAGES) $(ROUTE_STAGES) abstract,$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images \
   check-floorplan $(addprefix check-floorplan-,$(FLOW_LEVELS)) check-floorplan-selftest \
   $(addprefix early-placed-,$(FLOW_LEVELS))
 
@@ -45,12 +49,12 @@ $(FLOW_BUILD)/$(1)/4_scan.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scan.tcl $(call
 	$$(call flow_run,$(1),scan,4_scan)
 $(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),place,5_place)
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
-	$$(call flow_run,$(1),abstract,abstract_ss)
-$(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
-	CORNER=TT $$(call flow_run,$(1),abstract,abstract_tt)
-$(FLOW_BUILD)/$(1)/$(1)_ff.lib: $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
-	CORNER=FF $$(call flow_run,$(1),abstract,abstract_ff)
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 $$(call flow_run,$(1),abstract,abstract_ss)
+$(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 CORNER=TT $$(call flow_run,$(1),abstract,abstract_tt)
+$(FLOW_BUILD)/$(1)/$(1)_ff.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 CORNER=FF $$(call flow_run,$(1),abstract,abstract_ff)
 abstract-$(1): $(addprefix $(FLOW_BUILD)/$(1)/$(1),.lef _ss.lib _tt.lib _ff.lib)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(FLOW_BUILD)/$(1)/3_pdn.odb
@@ -60,6 +64,49 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 place: $(addprefix place-,$(FLOW_LEVELS))
+
+# CLOCK TREE, ROUTING AND GDS
+# These stages run on a pinned thread count, so that a run repeats exactly, and read the constraints
+# with the scan enable free, so that hold repair covers the shift paths too.
+ROUTE_THREADS ?= 8
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_ALLOW_EMPTY ?= fakeregfile_.*
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_lock_tile = $(FLOW_BUILD)/lock_bank/8_final.gds $(FLOW_BUILD)/txn_table/8_final.gds
+route_run = $(call flow_env,$(1)) THREADS=$(ROUTE_THREADS) SDC_SCAN_FREE=1 EXTRA_LIBS_FF="$(EXTRA_LIBS_FF_$(1))" \
+  $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
+route_deps = flow/timing.tcl $(call flow_settings,$(1))
+
+define route_rules
+$(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/5_place.odb flow/cts.tcl $(call route_deps,$(1)) $(EXTRA_LIBS_FF_$(1))
+	$$(call route_run,$(1),cts,6_cts)
+$(FLOW_BUILD)/$(1)/7_grt.odb: $(FLOW_BUILD)/$(1)/6_cts.odb flow/route.tcl $(call route_deps,$(1))
+	ROUTE_STEP=global $$(call route_run,$(1),route,7_grt)
+$(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_grt.odb
+	ROUTE_STEP=detailed $$(call route_run,$(1),route,7_route)
+$(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v: $(FLOW_BUILD)/$(1)/7_route.odb flow/final.tcl
+	FINAL_SOURCE=7_route $$(call route_run,$(1),final,8_final)
+# Sign-off's configuration names the final layout 6_final.
+$(FLOW_BUILD)/$(1)/8_final.gds: $(FLOW_BUILD)/$(1)/8_final.def flow/gds.py $(GDS_BLOCKS_$(1))
+	$(GDS_PYTHON) flow/gds.py $$< $$(@:.gds=.part.gds) --tech $(GDS_TECH) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  $$(addprefix --lef ,$(GDS_LEFS) $(EXTRA_LEFS_$(1))) $$(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$(1))) \
+	  > $(FLOW_BUILD)/$(1)/8_final_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/8_final_gds.log; exit 1; }
+	mv $$(@:.gds=.part.gds) $$@
+	ln -sf 8_final.def $(FLOW_BUILD)/$(1)/6_final.def
+	ln -sf 8_final.gds $(FLOW_BUILD)/$(1)/6_final.gds
+cts-$(1): $(FLOW_BUILD)/$(1)/6_cts.odb
+grt-$(1): $(FLOW_BUILD)/$(1)/7_grt.odb
+route-$(1): $(FLOW_BUILD)/$(1)/7_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/8_final.odb
+gds-$(1): $(FLOW_BUILD)/$(1)/8_final.gds
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
+
+route: $(addprefix route-,$(FLOW_LEVELS))
+gds: $(addprefix gds-,$(FLOW_LEVELS))
 
 # PICTURES
 IMAGE_WIDTH_lock_bank = 1200

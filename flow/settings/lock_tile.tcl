@@ -55,3 +55,6 @@ set ::env(REPORT_PATHS) {
   network_in {get_ports {req0_valid req0_data[*] req1_valid req1_data[*] rsp0_ready rsp1_ready}} {all_registers}
   network_out {all_registers} {get_ports {req0_ready req1_ready rsp0_valid rsp0_data[*] rsp1_valid rsp1_data[*]}}
 }
+
+# FINAL
+set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -49,3 +49,22 @@ set ::env(REPORT_PATHS) {
   events {all_inputs} {all_registers}
   responses {all_registers} {all_outputs}
 }
+
+# CLOCK TREE
+set ::env(CTS_BUFFERS) BUFx12_ASAP7_75t_R
+set ::env(CTS_ROOT_BUFFER) BUFx12_ASAP7_75t_R
+set ::env(CTS_CLUSTER_SIZE) 24
+set ::env(CTS_CLUSTER_DIAMETER) 40
+set ::env(CTS_MAX_SKEW) 40
+set ::env(CTS_SETUP_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 8              ;# flat timing reads hold inside a partition a few ps worse
+
+# ROUTING
+set ::env(ROUTE_SETUP_MARGIN) 5
+set ::env(ROUTE_EFFORT) high
+set ::env(ROUTE_GATE_SLACK) 10            ;# ps of setup or hold miss that detailed routing may start from
+set ::env(MACRO_PIN_BAND) 0.08            ;# um of M5 blocked on each side of a register file pin edge
+set ::env(MACRO_GAP_MIN) 0.1              ;# um; macros closer than this are abutted
+
+# FINAL
+set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing.tcl
+
+read_db $build_dir/5_place.odb
+load_corners
+load_timing
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(PRE_CTS_TCL)]} {
+  source $flow_dir/$::env(PRE_CTS_TCL)
+}
+
+# CLOCK TREE
+# The buffers are held to one strong cell, and the skew bound keeps the builder from spending
+# skew on data paths.
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# PORT BUDGETS
+# The budgets count from the mean arrival of the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 6_cts.tree
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 6_cts
+report_stage 6_cts
