@@ -268,26 +268,26 @@ task automatic test_contention();
     release_all("race");
   end
 
-  // full bucket: twelve ways, the thirteenth key overflows, an existing key still grants
+  // full bucket: every way taken, the next key overflows, an existing key still grants
   set_mark();
   begin
-    bit [55:0] bucket_keys [13];
+    bit [55:0] bucket_keys [WAYS + 1];
     int bucket;
     bucket_keys[0] = fresh_key(3);
     bucket = bucket_of(bucket_keys[0]);
-    for (int way = 1; way < 13; way++)
+    for (int way = 1; way <= WAYS; way++)
       bucket_keys[way] = key_in(3, bucket);
-    for (int way = 0; way < 13; way++)
+    for (int way = 0; way <= WAYS; way++)
       acquire(way % 2, bucket_keys[way], 50 + way, MODE_S);
     acquire(0, bucket_keys[4], 70, MODE_S);
     settle("full bucket");
     expect_outcome("full bucket", KIND_OVERFLOW, 1);
     release_lock(1, bucket_keys[4], 54, MODE_S);
     release_lock(1, bucket_keys[4], 70, MODE_S);
-    acquire(1, bucket_keys[12], 62, MODE_X);
-    acquire(1, bucket_keys[12], 63, MODE_X);
+    acquire(1, bucket_keys[WAYS], 50 + WAYS, MODE_X);
+    acquire(1, bucket_keys[WAYS], 51 + WAYS, MODE_X);
     settle("freed way");
-    expect_outcome("full bucket", KIND_GRANT, 14);
+    expect_outcome("full bucket", KIND_GRANT, WAYS + 2);
   end
   release_all("full bucket");
 
