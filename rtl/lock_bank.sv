@@ -49,8 +49,8 @@ module lock_bank
   logic cfg_ready_q;
   logic walk_active;
   logic squash;
-  logic res_stall;
-  logic res_done;
+  logic resolve_stall;
+  logic resolve_done;
   logic walk_start;
   logic [BUCKET_BITS-1:0] write_bucket_q;
   logic [BUCKET_BITS-1:0] write_bucket_d;
@@ -73,7 +73,7 @@ module lock_bank
     .issue_enable(cfg_ready_q && !walk_active),
     .issue_hold(issue_hazard),
     .squash(squash),
-    .retire(res_done),
+    .retire(resolve_done),
     .issue_valid(issue_valid),
     .issue_request(issue_request),
     .next_bucket(next_bucket)
@@ -85,28 +85,28 @@ module lock_bank
     if (!reset_n) begin
       issue_hazard <= 1'b0;
     end else begin
-      issue_hazard <= (sweep_q || walk_write_q || res_done) && write_bucket_d == next_bucket;
+      issue_hazard <= (sweep_q || walk_write_q || resolve_done) && write_bucket_d == next_bucket;
     end
   end
 
   assign read_en = issue_valid && !issue_hazard;
 
   // READ STAGE
-  logic rd_valid_q;
-  bank_request_t rd_request_q;
+  logic read_valid_q;
+  bank_request_t read_request_q;
   logic forward_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rd_valid_q <= 1'b0;
+      read_valid_q <= 1'b0;
     end else begin
-      rd_valid_q <= read_en && !squash;
+      read_valid_q <= read_en && !squash;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_en) begin
-      rd_request_q <= issue_request;
+      read_request_q <= issue_request;
     end
     forward_q <= write_bucket_d == issue_request.bucket;
   end
@@ -146,8 +146,8 @@ module lock_bank
   end
 
   // RESOLVE STAGE
-  logic res_valid_q;
-  bank_request_t res_request_q;
+  logic resolve_valid_q;
+  bank_request_t resolve_request_q;
   head_t candidate_q;
   logic candidate_match_q;
   logic first_free_q;
@@ -157,26 +157,26 @@ module lock_bank
   logic same_bucket_d;
   logic capture;
 
-  assign capture = !res_stall;
-  assign same_bucket_d = res_valid_q && res_request_q.bucket == rd_request_q.bucket;
+  assign capture = !resolve_stall;
+  assign same_bucket_d = resolve_valid_q && resolve_request_q.bucket == read_request_q.bucket;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      res_valid_q <= 1'b0;
-    end else if (!res_stall) begin
-      res_valid_q <= rd_valid_q && !squash;
+      resolve_valid_q <= 1'b0;
+    end else if (!resolve_stall) begin
+      resolve_valid_q <= read_valid_q && !squash;
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      res_request_q <= rd_request_q;
+      resolve_request_q <= read_request_q;
       candidate_q <= candidate;
       candidate_match_q <= match_any;
       first_free_q <= |free;
       second_free_q <= |second_free;
       same_bucket_q <= same_bucket_d;
-      same_key_q <= same_bucket_d && res_request_q.key == rd_request_q.key;
+      same_key_q <= same_bucket_d && resolve_request_q.key == read_request_q.key;
     end
   end
 
@@ -233,8 +233,8 @@ module lock_bank
   logic younger;
   logic queue_empty;
 
-  assign older = use_loop ? res_request_q.timestamp < loop_head_q.age_bound : res_request_q.timestamp < candidate_q.age_bound;
-  assign younger = use_loop ? res_request_q.timestamp > loop_head_q.age_bound : res_request_q.timestamp > candidate_q.age_bound;
+  assign older = use_loop ? resolve_request_q.timestamp < loop_head_q.age_bound : resolve_request_q.timestamp < candidate_q.age_bound;
+  assign younger = use_loop ? resolve_request_q.timestamp > loop_head_q.age_bound : resolve_request_q.timestamp > candidate_q.age_bound;
   assign queue_empty = use_loop ? loop_head_q.queue_head == loop_head_q.queue_tail : candidate_q.queue_head == candidate_q.queue_tail;
 
   // RESOLVE
@@ -256,12 +256,12 @@ module lock_bank
 
   bank_resolve u_resolve (
     .policy(policy_q),
-    .op(res_request_q.op),
-    .mode(res_request_q.mode),
-    .timestamp(res_request_q.timestamp),
-    .txn(res_request_q.txn),
-    .tag(res_request_q.tag),
-    .key(res_request_q.key),
+    .op(resolve_request_q.op),
+    .mode(resolve_request_q.mode),
+    .timestamp(resolve_request_q.timestamp),
+    .txn(resolve_request_q.txn),
+    .tag(resolve_request_q.tag),
+    .key(resolve_request_q.key),
     .head(head),
     .older(older),
     .younger(younger),
@@ -290,10 +290,17 @@ module lock_bank
   logic wound_pending_q;
 
   // A request may leave two events, so it waits for two credits, and for the cycle of an earlier wound event.
-  assign res_stall = res_valid_q && (credits_q < 4'd2 || wound_pending_q);
-  assign res_done = res_valid_q && !res_stall;
-  assign walk_start = res_done && (start_grant_walk || start_cancel_walk);
-  assign squash = res_stall || walk_start;
+  assign resolve_stall = resolve_valid_q && (credits_q < 4'd2 || wound_pending_q);
+  assign resolve_done = resolve_valid_q && !resolve_stall;
+  assign walk_start = resolve_done && (start_grant_walk || start_cancel_walk);
+  assign squash = resolve_stall || walk_start;
+
+  // A walk holds the resolve stage alone, up to its last head write.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(resolve_valid_q && (walk_active || walk_write_q)));
+    end
+  end
 
   // WALK
   node_t node_read;
@@ -320,13 +327,13 @@ module lock_bank
   bank_walk u_walk (
     .clk(clk),
     .rst_n(reset_n),
-    .start_grant(res_done && start_grant_walk),
-    .start_cancel(res_done && start_cancel_walk),
+    .start_grant(resolve_done && start_grant_walk),
+    .start_cancel(resolve_done && start_cancel_walk),
     .start_index(head.queue_head),
-    .cancel_txn(res_request_q.txn),
-    .cancel_tag(res_request_q.tag),
-    .cancel_timestamp(res_request_q.timestamp),
-    .cancel_mode(res_request_q.mode),
+    .cancel_txn(resolve_request_q.txn),
+    .cancel_tag(resolve_request_q.tag),
+    .cancel_timestamp(resolve_request_q.timestamp),
+    .cancel_mode(resolve_request_q.mode),
     .credit_ok(credits_q != 4'd0),
     .head(loop_head_q),
     .node(node_read),
@@ -360,7 +367,7 @@ module lock_bank
     .read_en(walk_read_en),
     .read_index(walk_read_index),
     .read_data(node_read),
-    .write_en((res_done && resolve_node_write) || walk_node_write),
+    .write_en((resolve_done && resolve_node_write) || walk_node_write),
     .write_index(walk_active ? walk_node_index : resolve_node_index),
     .write_data(walk_active ? walk_node_data : resolve_node_data),
     .write_pending(node_write_pending),
@@ -370,7 +377,7 @@ module lock_bank
   bank_free_nodes u_free_nodes (
     .clk(clk),
     .rst_n(reset_n),
-    .taken(res_done ? resolve_nodes_taken : 2'd0),
+    .taken(resolve_done ? resolve_nodes_taken : 2'd0),
     .release_first(release_first),
     .release_first_index(release_first_index),
     .release_second(release_second),
@@ -385,7 +392,7 @@ module lock_bank
   // node data never drives the way slices.
   logic head_write;
 
-  assign head_write = walk_write_q || (res_done && resolve_head_write && has_way);
+  assign head_write = walk_write_q || (resolve_done && resolve_head_write && has_way);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -400,7 +407,7 @@ module lock_bank
       loop_has_way_q <= 1'b0;
       loop_allocate_q <= 1'b0;
       loop_freed_q <= 1'b0;
-    end else if (res_done) begin
+    end else if (resolve_done) begin
       loop_has_way_q <= has_way;
       loop_allocate_q <= resolve_allocate && has_free;
       loop_freed_q <= has_way && resolve_head.is_count == 5'd0 && resolve_head.group_count == 4'd0
@@ -409,13 +416,13 @@ module lock_bank
   end
 
   always_ff @(posedge clk) begin
-    if (res_done) begin
+    if (resolve_done) begin
       loop_head_q <= resolve_head;
     end else if (walk_head_write) begin
       loop_head_q <= walk_head;
     end
-    if (res_done) begin
-      loop_bucket_q <= res_request_q.bucket;
+    if (resolve_done) begin
+      loop_bucket_q <= resolve_request_q.bucket;
     end
   end
 
@@ -424,7 +431,7 @@ module lock_bank
 
   assign line_head = sweep_q ? '0 : (walk_write_q ? loop_head_q : resolve_head);
   assign write_any_d = sweep_q || head_write;
-  assign write_bucket_d = sweep_q ? sweep_row_q : (walk_write_q ? loop_bucket_q : res_request_q.bucket);
+  assign write_bucket_d = sweep_q ? sweep_row_q : (walk_write_q ? loop_bucket_q : resolve_request_q.bucket);
 
   always_ff @(posedge clk) begin
     if (write_any_d) begin
@@ -441,7 +448,7 @@ module lock_bank
       .read_en(read_en),
       .read_bucket(issue_request.bucket),
       .forward_bucket(forward_q),
-      .read_key(rd_request_q.key),
+      .read_key(read_request_q.key),
       .match(match[way]),
       .free(free[way]),
       .matched_head(matched_head[way]),
@@ -453,7 +460,7 @@ module lock_bank
       .pick_own(pick_own && !walk_write_q),
       .pick_second(pick_second && !walk_write_q),
       .pick_loop(pick_loop || walk_write_q),
-      .loop_update(res_done),
+      .loop_update(resolve_done),
       .sweep(sweep_q),
       .new_head(line_head),
       .write_bucket(write_bucket_q)
@@ -480,14 +487,14 @@ module lock_bank
       event_d.timestamp = walk_timestamp;
     end else begin
       event_d.kind = resolve_kind;
-      event_d.txn = res_request_q.txn;
-      event_d.tag = res_request_q.tag;
-      event_d.mode = res_request_q.mode;
-      event_d.timestamp = res_request_q.timestamp;
+      event_d.txn = resolve_request_q.txn;
+      event_d.tag = resolve_request_q.tag;
+      event_d.mode = resolve_request_q.mode;
+      event_d.timestamp = resolve_request_q.timestamp;
     end
   end
 
-  assign event_load = wound_pending_q || walk_event || (res_done && resolve_event);
+  assign event_load = wound_pending_q || walk_event || (resolve_done && resolve_event);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -496,7 +503,7 @@ module lock_bank
       credits_q <= 4'(EVT_QUEUE_DEPTH);
     end else begin
       evt_valid <= event_load;
-      wound_pending_q <= res_done && resolve_wound;
+      wound_pending_q <= resolve_done && resolve_wound;
       credits_q <= credits_q + 4'(evt_credit_q) - 4'(event_load);
     end
   end
@@ -505,7 +512,7 @@ module lock_bank
     if (event_load) begin
       evt_data <= event_d;
     end
-    if (res_done) begin
+    if (resolve_done) begin
       wound_txn_q <= head.holder;
       wound_timestamp_q <= head.age_bound;
     end
