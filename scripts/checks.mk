@@ -1,0 +1,162 @@
+# PROJECT CHECKS
+# Scan shift, four-state reset, flat timing across the levels, the bank budget table, the clock
+# window and the SLVT share. Every result goes to build/checks; other levels' folders are only read.
+CHECKS_BUILD := build/checks
+CHECK_THREADS := 4
+CHECK_CPUS ?= 8-11
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+CHECK_PYTHON ?= python3
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_MACRO_MODEL := tb/models/fakeregfile_128x64.sv
+CHECK_LEVELS := lock_bank txn_table lock_tile
+CHECK_CONTEXTS := u_bank_nw:lock_bank u_bank_sw:lock_bank u_bank_ne:lock_bank u_bank_se:lock_bank u_txn:txn_table
+
+# Limits of the requirements: clock insertion and skew across the hierarchy, and the SLVT share.
+CLOCK_LATENCY_LIMIT_PS := 650
+CLOCK_SKEW_LIMIT_PS := 120
+SLVT_LIMIT_PCT := 25
+
+# Simulator and router commands come from tools/tools.mk.
+check_tool = $(if $(strip $($(1))),,$(error $(1) is not set, so $(2) can't run))
+
+# LATEST STAGES
+# The latest database of each level that carries the scan chains. Only a routed one is extracted;
+# placed and clock-tree stages get the router's estimate from placement.
+check_stage = $(lastword $(wildcard $(foreach stage,5_place 6_cts 7_grt 7_route,build/$(1)/$(stage).odb)))
+check_parasitics = $(if $(findstring 7_route,$(1)),extracted,placement)
+CHECK_TOP_TREE = $(if $(filter 6_cts 7_grt 7_route,$(basename $(notdir $(CHECK_STAGE_lock_tile)))),1,0)
+
+define check_export_rules
+CHECK_STAGE_$(1) := $$(call check_stage,$(1))
+check-export-$(1):
+	$$(call check_tool,PNR,check-export-$(1))$$(call check_tool,PNR_ARGS,check-export-$(1))
+	@test -n "$$(CHECK_STAGE_$(1))" || { echo "check-export-$(1): no placed database in build/$(1)"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	STAGE_DB=$$(CHECK_STAGE_$(1)) OUT_PREFIX=$(CHECKS_BUILD)/$(1)/final PARASITICS=$$(call check_parasitics,$$(CHECK_STAGE_$(1))) \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR) $(PNR_ARGS) scripts/export_level.tcl \
+	  > $(CHECKS_BUILD)/$(1)/export.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/$(1)/export.log; exit 1; }
+	echo "$(1) $$(basename $$(notdir $$(CHECK_STAGE_$(1)))) $$(call check_parasitics,$$(CHECK_STAGE_$(1)))" \
+	  > $(CHECKS_BUILD)/$(1)/final.source
+	$(CHECK_PYTHON) scripts/boundary_pins.py $(CHECKS_BUILD)/$(1)/final.v $(CHECKS_BUILD)/$(1)/boundary.tcl
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_export_rules,$(level))))
+
+check-export: $(addprefix check-export-,$(CHECK_LEVELS))
+
+# The tile is simulated and timed with its partitions' netlists, so its chains run through them.
+CHECK_NETLISTS_lock_bank := $(CHECKS_BUILD)/lock_bank/final.v
+CHECK_NETLISTS_txn_table := $(CHECKS_BUILD)/txn_table/final.v
+CHECK_NETLISTS_lock_tile := $(CHECKS_BUILD)/lock_tile/final.v $(CHECK_NETLISTS_lock_bank) $(CHECK_NETLISTS_txn_table)
+CHECK_EXPORTS_lock_bank := check-export-lock_bank
+CHECK_EXPORTS_txn_table := check-export-txn_table
+CHECK_EXPORTS_lock_tile := $(addprefix check-export-,$(CHECK_LEVELS))
+
+# SCAN SHIFT AND RESET
+define check_sim_rules
+check-scan-$(1): $$(CHECK_EXPORTS_$(1))
+	$$(call check_tool,SIM_GATES,check-scan-$(1))
+	$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift.py $(1) $$(addprefix --netlist ,$$(CHECK_NETLISTS_$(1))) \
+	  --chains build/$(1)/4_scan.chains --macro-model $(CHECK_MACRO_MODEL) --sim "$$(SIM_GATES)" --out $(CHECKS_BUILD)/scan/$(1)
+
+check-xprop-$(1): $$(CHECK_EXPORTS_$(1))
+	$$(call check_tool,SIM_GATES,check-xprop-$(1))
+	$(CHECK_PIN) $(CHECK_PYTHON) scripts/reset_x.py $(1) $$(addprefix --netlist ,$$(CHECK_NETLISTS_$(1))) \
+	  --macro-model $(CHECK_MACRO_MODEL) --sim "$$(SIM_GATES)" --out $(CHECKS_BUILD)/xprop/$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_sim_rules,$(level))))
+
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+check-xprop: $(addprefix check-xprop-,$(CHECK_LEVELS))
+
+# FLAT TIMING
+# One session for each mode and corner: setup at SS, hold at FF.
+CHECK_FLAT := $(CHECKS_BUILD)/flat
+define flat_rules
+flat-timing-$(1)-$(2): $$(CHECK_EXPORTS_lock_tile)
+	$$(call check_tool,PNR,flat-timing)
+	@mkdir -p $(CHECK_FLAT)/$(1)_$(2)
+	NETLISTS="$$(CHECK_NETLISTS_lock_tile)" TOP_SPEF=$(CHECKS_BUILD)/lock_tile/final.spef \
+	  PARTITIONS="$$(foreach context,$(CHECK_CONTEXTS),$$(subst :, $(CHECKS_BUILD)/,$$(context)))" \
+	  TOP_TREE=$$(CHECK_TOP_TREE) MODE=$(1) CORNER=$(2) OUT_DIR=$(CHECK_FLAT)/$(1)_$(2) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR) $(PNR_ARGS) scripts/flat_timing.tcl > $(CHECK_FLAT)/$(1)_$(2)/session.log 2>&1 \
+	  || { tail -n 20 $(CHECK_FLAT)/$(1)_$(2)/session.log; exit 1; }
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_rules,$(mode),$(corner)))))
+
+flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+	cat $(CHECKS_BUILD)/*/final.source
+	$(CHECK_PYTHON) scripts/flat_report.py timing $(CHECK_FLAT) > $(CHECK_FLAT)/report.txt; status=$$?; \
+	  cat $(CHECK_FLAT)/report.txt; exit $$status
+
+# BUDGET TABLE
+# doc/budget_table.rst is committed; the run is named by date and by the stage each level came from.
+CHECK_RUN = flat timing of $(shell date -u +%F), $(foreach level,$(CHECK_LEVELS),$(level) $(basename $(notdir $(CHECK_STAGE_$(level)))) ($(call check_parasitics,$(CHECK_STAGE_$(level))))),tile tree $(CHECK_TOP_TREE)
+budget-table: flat-timing-func-SS
+	$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
+	  --out doc/budget_table.rst --run "$(CHECK_RUN)"
+
+# CLOCK WINDOW AND SLVT SHARE
+check-clock: flat-timing-func-SS flat-timing-func-FF
+	$(CHECK_PYTHON) scripts/flat_report.py clock $(CHECK_FLAT) --latency-limit $(CLOCK_LATENCY_LIMIT_PS) \
+	  --skew-limit $(CLOCK_SKEW_LIMIT_PS) > $(CHECK_FLAT)/clock.txt; status=$$?; cat $(CHECK_FLAT)/clock.txt; exit $$status
+
+check-slvt: $(addprefix check-export-,$(CHECK_LEVELS))
+	$(CHECK_PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(level)=$(CHECKS_BUILD)/$(level)/final.v) \
+	  --limit $(SLVT_LIMIT_PCT)
+
+# SELF-TESTS
+# Each check must fail on one planted fault, and fail for that fault and no other reason.
+CHECK_SELFTEST := $(CHECKS_BUILD)/selftest
+check_must_fail = { $(1) > $(CHECK_SELFTEST)/$(2).log 2>&1; status=$$?; cat $(CHECK_SELFTEST)/$(2).log; \
+  test $$status -ne 0 || { echo "$(2): the check passed a bad input"; exit 1; }; \
+  grep -q "$(3)" $(CHECK_SELFTEST)/$(2).log || { echo "$(2): the check failed, but not on the planted fault"; exit 1; }; \
+  echo "$(2): failed as it must"; }
+
+check-scan-selftest: check-export-lock_bank
+	$(call check_tool,SIM_GATES,check-scan-selftest)
+	@mkdir -p $(CHECK_SELFTEST)
+	$(CHECK_PYTHON) tests/cases/netlist_faults.py $(CHECK_NETLISTS_lock_bank) $(CHECK_SELFTEST)/broken_chain.v --break-chain 2000
+	@$(call check_must_fail,$(CHECK_PIN) $(CHECK_PYTHON) scripts/scan_shift.py lock_bank --netlist $(CHECK_SELFTEST)/broken_chain.v \
+	  --chains build/lock_bank/4_scan.chains --macro-model $(CHECK_MACRO_MODEL) --sim "$(SIM_GATES)" \
+	  --out $(CHECK_SELFTEST)/scan,check-scan-selftest,SCAN FAIL chain)
+
+check-xprop-selftest: check-export-lock_bank
+	$(call check_tool,SIM_GATES,check-xprop-selftest)
+	@mkdir -p $(CHECK_SELFTEST)
+	$(CHECK_PYTHON) tests/cases/netlist_faults.py $(CHECK_NETLISTS_lock_bank) $(CHECK_SELFTEST)/unreset.v --unreset evt_valid
+	@$(call check_must_fail,$(CHECK_PIN) $(CHECK_PYTHON) scripts/reset_x.py lock_bank --netlist $(CHECK_SELFTEST)/unreset.v \
+	  --macro-model $(CHECK_MACRO_MODEL) --sim "$(SIM_GATES)" --out $(CHECK_SELFTEST)/xprop,check-xprop-selftest,XPROP FAIL evt_valid)
+
+# The flat report must refuse a session that stopped early, and the budget table an SDC without
+# the bank's output budget.
+check-flat-selftest: flat-timing-func-SS
+	@mkdir -p $(CHECK_SELFTEST)/flat
+	rm -rf $(CHECK_SELFTEST)/flat/*
+	for session in func_SS func_FF shift_SS shift_FF; do mkdir -p $(CHECK_SELFTEST)/flat/$$session; \
+	  grep -v "^end$$" $(CHECK_FLAT)/func_SS/summary.txt > $(CHECK_SELFTEST)/flat/$$session/summary.txt; done
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py timing $(CHECK_SELFTEST)/flat,flat-timing-selftest,incomplete)
+	grep -v "set_output_delay" constraints/lock_bank.func.sdc > $(CHECK_SELFTEST)/no_output_budget.sdc
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc $(CHECK_SELFTEST)/no_output_budget.sdc \
+	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest,budget-table-selftest,no output found)
+
+check-clock-selftest: flat-timing-func-SS flat-timing-func-FF
+	@mkdir -p $(CHECK_SELFTEST)/clock
+	rm -rf $(CHECK_SELFTEST)/clock/*
+	for session in func_SS func_FF; do mkdir -p $(CHECK_SELFTEST)/clock/$$session; \
+	  cp $(CHECK_FLAT)/$$session/clock_skew.rpt $(CHECK_SELFTEST)/clock/$$session/; \
+	  grep -v "^latency .* u_txn " $(CHECK_FLAT)/$$session/summary.txt > $(CHECK_SELFTEST)/clock/$$session/summary.txt; done
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py clock $(CHECK_SELFTEST)/clock \
+	  --latency-limit $(CLOCK_LATENCY_LIMIT_PS) --skew-limit $(CLOCK_SKEW_LIMIT_PS),check-clock-selftest,no latency for u_txn)
+
+check-slvt-selftest: check-export-lock_bank
+	@mkdir -p $(CHECK_SELFTEST)
+	$(CHECK_PYTHON) tests/cases/netlist_faults.py $(CHECK_NETLISTS_lock_bank) $(CHECK_SELFTEST)/all_slvt.v --slvt
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/slvt_share.py lock_bank=$(CHECK_SELFTEST)/all_slvt.v \
+	  --limit $(SLVT_LIMIT_PCT),check-slvt-selftest,check-slvt lock_bank: FAIL)
+
+checks-selftest: check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest
+
+.PHONY: check-export check-scan check-xprop flat-timing budget-table check-clock check-slvt checks-selftest \
+  check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest \
+  $(addprefix check-export-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
+  $(addprefix check-xprop-,$(CHECK_LEVELS)) $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
