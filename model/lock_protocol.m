@@ -13,6 +13,7 @@ const
   EVT_DEPTH: 2;
   WAITS_MAX: 3;
   ALL_MODES: false;        -- false: key 0 is asked only IS, S and X
+  KEY2_SHARED: true;       -- false: key 2 is asked only X
   SPLIT_TS: true;
   HOST_CANCEL: false;      -- false: only an aborting transaction cancels
   STRICT_NOTICE: false;    -- true: a wound notice for an ended incarnation is an error
@@ -468,7 +469,7 @@ end;
 function offered(k: key_t; m: mode_t): boolean;
 begin
   if k = 1 then return m = X; endif;
-  if k = 2 then return m = S | m = X; endif;
+  if k = 2 then return m = X | (KEY2_SHARED & m = S); endif;
   return ALL_MODES | m = IS | m = S | m = X;
 end;
 

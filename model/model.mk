@@ -10,7 +10,7 @@ MODEL_TIMEOUT := 300
 
 MODEL_RUNS := \
   protocol_wait_die:lock_protocol.m:POLICY_SET=1 \
-  protocol_wound_wait:lock_protocol.m:POLICY_SET=2 \
+  protocol_wound_wait:lock_protocol.m:POLICY_SET=2,KEY2_SHARED=false \
   pipeline_wait_die:bank_pipeline.m:POLICY_SET=1 \
   pipeline_wound_wait:bank_pipeline.m:POLICY_SET=2 \
   pipeline_one_way:bank_pipeline.m:POLICY_SET=1,WAYS=1
@@ -18,7 +18,7 @@ MODEL_RUNS := \
 # Mutants, and the counterexamples that changed a rule, kept so that each is seen to fail.
 MODEL_MUST_FAIL := \
   protocol_walk_obeys_drain:lock_protocol.m:POLICY_SET=1,MUTATION=1 \
-  protocol_stale_wound_notice:lock_protocol.m:POLICY_SET=2,STRICT_NOTICE=true \
+  protocol_stale_wound_notice:lock_protocol.m:POLICY_SET=2,KEY2_SHARED=false,STRICT_NOTICE=true \
   pipeline_no_three_behind_wait:bank_pipeline.m:POLICY_SET=1,MUTATION=1 \
   pipeline_merge_without_write_register:bank_pipeline.m:POLICY_SET=1,MUTATION=2 \
   pipeline_no_freed_way:bank_pipeline.m:POLICY_SET=1,WAYS=1,FREED_WAY_FIX=false
