@@ -164,7 +164,8 @@ Acquire
 An acquire is granted when the key is present, its mode is compatible with every held mode, no waiter is queued,
 the count it would raise is below its maximum (31 or 15, and 1 for SIX and X), and, under wait-die, the drain flag
 is clear. An acquire of a key that is not present takes the first free head of the bucket (lowest way) and is
-granted. With no free head it gets overflow.
+granted. With no free head it gets overflow. A head that a release leaves free is free for the next request to
+its bucket, even in the next cycle.
 
 Every other acquire conflicts, and the policy decides with the request's timestamp ``t`` against the age bound
 ``b``:
@@ -181,7 +182,7 @@ wound-wait    otherwise                     die
 ============= ============================= =========================================================
 
 A wait needs two free waiter nodes, since a queue's first wait also takes its empty tail. With fewer than two free
-the acquire gets overflow. A request whose timestamp equals the bound dies in both policies, so a holder that asks
+the acquire gets overflow and wounds nobody. A request whose timestamp equals the bound dies in both policies, so a holder that asks
 for a stronger mode on its own lock dies rather than waiting for itself.
 
 The age bound starts at the timestamp of the grant that takes a free head. Each later grant or wait lowers it to
@@ -221,7 +222,9 @@ Wound
 When an acquire wounds, the engine sends a second event, a cycle after the first, naming the holder's transaction
 and the age bound as its timestamp. The transaction partition answers every wound event whose timestamp matches the
 transaction's entry with a wound notice, and sets the entry's wound flag. The host is expected to abort the wounded
-transaction and release its locks.
+transaction and release its locks. A notice can arrive after the wounded transaction has ended, or has restarted
+with the same number and timestamp, since the holder may release while the wound is on its way. The host then
+takes it as an abort of the run it has under that number, or ignores it when the number has no run.
 
 Invalid requests
 ~~~~~~~~~~~~~~~~
@@ -233,7 +236,9 @@ Events and responses
 
 Every request leaves exactly one event, and a wound a second one. The transaction partition keeps an entry for each
 transaction number (timestamp, active, wound flag, outstanding waits). Only an acquire's own event (grant, wait,
-die or overflow) with a timestamp that differs from the entry's starts a fresh entry: active, not wounded, no waits.
+die or overflow) starts a fresh entry (active, not wounded, no waits), and only when the entry is not active or its
+timestamp differs from the event's. A wound event matches only an active entry. A restart with the same timestamp
+therefore keeps the entry, wound flag included.
 
 ============= ========================= =========================== ===================================
 Kind (code)   Produced by               Entry update                Response
@@ -269,7 +274,7 @@ Where two requests meet on one resource, the outcome is as follows.
 ============================================ ==================================================================
 Case                                         Outcome
 ============================================ ==================================================================
-both lanes in one cycle, one bucket          lane 0's request is resolved first
+both lanes in one cycle, one engine          lane 0's request is resolved first
 one lane, two requests to one bucket         resolved in arrival order, the second seeing the first's result
 requests to different engines                order between them is free
 one lock, several waiters                    granted in queue order, one per cycle
