@@ -24,6 +24,7 @@ check_tool = $(if $(strip $($(1))),,$(error $(1) is not set, so $(2) can't run))
 # placed and clock-tree stages get the router's estimate from placement.
 check_stage = $(lastword $(wildcard $(foreach stage,5_place 6_cts 7_grt 7_route,build/$(1)/$(stage).odb)))
 check_parasitics = $(if $(findstring 7_route,$(1)),extracted,placement)
+check_parasitics_name = $(if $(findstring 7_route,$(1)),extracted,estimated)
 CHECK_TOP_TREE = $(if $(filter 6_cts 7_grt 7_route,$(basename $(notdir $(CHECK_STAGE_lock_tile)))),1,0)
 
 define check_export_rules
@@ -90,7 +91,7 @@ flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode
 
 # BUDGET TABLE
 # doc/budget_table.rst is committed; the run is named by date and by the stage each level came from.
-CHECK_RUN = flat timing of $(shell date -u +%F), $(foreach level,$(CHECK_LEVELS),$(level) $(basename $(notdir $(CHECK_STAGE_$(level)))) ($(call check_parasitics,$(CHECK_STAGE_$(level))))),tile tree $(CHECK_TOP_TREE)
+CHECK_RUN = of $(shell date -u +%F) ($(foreach level,$(CHECK_LEVELS),$(level) $(basename $(notdir $(CHECK_STAGE_$(level)))) $(call check_parasitics_name,$(CHECK_STAGE_$(level))),) tile tree $(if $(filter 1,$(CHECK_TOP_TREE)),built,absent))
 budget-table: flat-timing-func-SS
 	$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
 	  --out doc/budget_table.rst --run "$(CHECK_RUN)"

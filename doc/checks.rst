@@ -1,0 +1,175 @@
+Project checks
+==============
+
+Sign-off judges each level on its own. We add short checks for what it does not measure: scan shift
+through the stitched chains, unknown control outputs after reset, timing of the tile flat across both
+levels, the bank port budgets in their four placements, the clock window across the hierarchy and the
+SLVT share. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
+4 threads pinned to the cores in ``CHECK_CPUS``.
+
+Each check reads the latest database of each level that carries the scan chains (5_place, 6_cts,
+7_grt or 7_route) and writes its netlist and parasitics from it. A routed database is extracted. An
+earlier one gets the router's estimate from placement.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Target
+     - What it does
+   * - ``check-scan``
+     - Shifts a 32-bit LFSR pattern into every chain with ``scan_en`` high and a 10 ns clock, from an
+       unknown start, and compares ``scan_out`` with the input delayed by the chain's length. Every
+       SDFH has only QN, so a chain with an odd number of registers inverts. The length comes from
+       build/LEVEL/4_scan.chains. The tile runs with the partitions' stitched netlists, so its chains
+       pass through the banks and the transaction table. At least 256 bits are compared for each chain.
+   * - ``check-xprop``
+     - Four-state simulation from unknown state. ``rst_n`` and ``ring_rst_n`` are held low for 16
+       cycles and released, and the control outputs are sampled at every falling edge from cycle 8 to
+       400 cycles after the release. Any unknown value fails. Data inputs are held at zero, valid
+       inputs low and ready inputs high.
+   * - ``flat-timing``
+     - Links the tile with all four bank placements and ``u_txn`` from their netlists, reads each
+       level's SPEF (partitions with ``-path``), and times setup at SS and hold at FF, one corner a
+       session, in the functional and shift modes of the tile's constraints. It reports the worst path
+       of every boundary, and fails on negative slack or a session that did not finish.
+   * - ``budget-table``
+     - Writes doc/budget_table.rst from the functional SS session and the bank's functional
+       constraints.
+   * - ``check-clock``
+     - Clock arrival at every register (macros left out) in the functional sessions. Insertion is the
+       latest arrival and the skew is the spread of late arrivals over all registers of a clock, top and
+       partitions together. The limits are 650 ps and 120 ps.
+   * - ``check-slvt``
+     - Share of SLVT cells among the standard cells of each level's netlist, physical-only cells left
+       out. The limit is 25%.
+
+Before the tile has its clock tree, its clock nets are unbuffered. The flat sessions then keep the
+top's clock ideal and start a clock of the same waveform at each partition's tree root, so the
+partitions are timed as if a tree of no delay fed them. The summary of every session says which
+treatment it used.
+
+Each target has a self-test that plants one fault and must see the check fail on that fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Self-test
+     - Planted fault
+   * - ``check-scan-selftest``
+     - The scan input of one bank flop is tied low (tests/cases/netlist_faults.py).
+   * - ``check-xprop-selftest``
+     - The register behind the bank's ``evt_valid`` feeds its own output back, so it never resets.
+   * - ``check-flat-selftest``
+     - A session summary without its closing line, and bank constraints without the output budget.
+   * - ``check-clock-selftest``
+     - A session summary without the transaction partition's clock figures.
+   * - ``check-slvt-selftest``
+     - Every cell of the bank swapped to its SLVT twin.
+
+Results
+-------
+
+Run A was made on 2026-12-22 at 22:05 UTC with ``make check-scan check-xprop check-slvt flat-timing
+check-clock budget-table``. It read lock_bank 7_route and txn_table 7_route (extracted) and lock_tile
+6_cts (estimated from placement, tile tree built). It took 56 s. The router was still working on the
+bank at the time, and the bank's routed layout read in run A had 93 nets touching other nets' metal,
+which the extraction kept.
+
+.. list-table:: Scan shift and reset, run A
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Level
+     - Chains
+     - Control outputs after reset
+     - Simulation
+   * - lock_bank
+     - 4 pass (1190, 1190, 1190, 1188 registers)
+     - 3 of 3 known
+     - 1 s, 0 s
+   * - txn_table
+     - 4 pass (1290 registers each)
+     - 7 of 7 known
+     - 1 s, 0 s
+   * - lock_tile
+     - 9 pass (7 of 3902, one of 3905 and the ring chain of 277, both inverting)
+     - 5 of 5 known
+     - 4 s, 1 s
+
+Every control output was unknown before the first clock edge, so the reset check starts from X as
+intended.
+
+.. list-table:: Flat timing, run A (ps)
+   :header-rows: 1
+   :widths: 12 10 12 14 12
+
+   * - Mode
+     - Corner
+     - Worst slack
+     - Total negative
+     - Endpoints
+   * - func
+     - SS setup
+     - -1064.2
+     - -489241.2
+     - 630
+   * - func
+     - FF hold
+     - -602.8
+     - -298017.6
+     - 621
+   * - shift
+     - SS setup
+     - 4603.8
+     - 0.0
+     - 0
+   * - shift
+     - FF hold
+     - -602.8
+     - -298017.6
+     - 621
+
+At SS in functional mode, paths from the top into each bank miss setup by 841 to 877 ps, while bank to
+top has 1081 to 1094 ps to spare. Top to ``u_txn`` has 215.8 ps and ``u_txn`` to top 146.8 ps. At FF,
+bank to top misses hold by 370 to 391 ps, and the scan paths from each bank into ``u_txn`` by 298 to
+316 ps.
+
+The clock explains both. At SS the top's registers are clocked at 1836 to 1855 ps and those of
+``u_txn`` at 1825 to 1845 ps, against 686 to 768 ps in the banks:
+
+.. code-block:: text
+
+   func SS clk: FAIL, insertion 1854.9 ps (limit 650), skew across levels 1168.5 ps (limit 120), tile tree built
+   func FF clk: FAIL, insertion 1029.4 ps (limit 650), skew across levels 648.2 ps (limit 120), tile tree built
+   func SS ring_clk: PASS, insertion 200.3 ps (limit 650), skew across levels 3.4 ps (limit 120), tile tree built
+
+The path to a top register in the relay passes about 40 BUFx12 in series after the tile's clock port.
+The bank tree roots see the clock at 451 to 486 ps and the transaction partition's at 1580 ps. The
+tile's own tree report puts the bank pins at 1303 ps and more, and we have not found where the two
+readings part. The budget table shows the same skew: every bank input arrives 860 to 1037 ps later than
+its budget, and every output has 135 ps or more to spare.
+
+The SLVT share was 20.7% in the bank, 0.7% in the transaction table and 3.7% at the top, all within
+25%.
+
+The self-tests were run on 2026-12-22 at 22:08 UTC (run B, 36 s). Each check failed on its planted
+fault and on nothing else.
+
+Limits of the checks
+--------------------
+
+* The scan check takes each chain's length from the stitching script's own list, and expects the
+  inversion from the register count alone. An odd number of inverters on a chain would fail it even
+  if the chain shifts. No capture cycle is simulated, and the simulation has no delays.
+* The cell models are the kit's RVT models at the typical corner, with LVT and SLVT cells as shells
+  around them, and the register file is the project's behavioural model.
+* The reset check applies one reset with quiet inputs. Data outputs are not judged.
+* The four bank placements share one netlist and one SPEF. Only the top's wires differ between them.
+* The budget table covers setup at SS. The hold budgets (``-min 0``) are not tabulated.
+* Not routed levels are timed with estimated parasitics. Run A used estimates for the tile.
+* The netlists are written again at every call, from whatever database is newest at that moment.
