@@ -7,9 +7,10 @@ levels, the bank port budgets in their four placements, the clock window across 
 SLVT share. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
 4 threads pinned to the cores in ``CHECK_CPUS``.
 
-Each check reads the latest database of each level that carries the scan chains (5_place, 6_cts,
-7_grt or 7_route) and writes its netlist and parasitics from it. A routed database is extracted. An
-earlier one gets the router's estimate from placement.
+Each check reads the latest database of each level from placement on, which carries the scan chains
+(5_place and any later stage, such as 6_cts, 7_route, 8_final or 9_eco), and writes its netlist and
+parasitics from it. A database from the detailed route on is extracted. An earlier one gets the
+router's estimate from placement.
 
 Checks
 ------
@@ -74,11 +75,10 @@ Each target has a self-test that plants one fault and must see the check fail on
 Results
 -------
 
-Run A was made on 2026-12-22 at 22:05 UTC with ``make check-scan check-xprop check-slvt flat-timing
-check-clock budget-table``. It read lock_bank 7_route and txn_table 7_route (extracted) and lock_tile
-6_cts (estimated from placement, tile tree built). It took 56 s. The router was still working on the
-bank at the time, and the bank's routed layout read in run A had 93 nets touching other nets' metal,
-which the extraction kept.
+Run A was made on 2026-12-22 at 22:11 UTC with ``make check-scan check-xprop check-slvt flat-timing
+check-clock budget-table``. It read lock_bank 9_eco and txn_table 8_final (both extracted) and
+lock_tile 6_cts (estimated from placement, tile tree built), and took 42 s. The bank's layout in that
+database still had 77 nets touching other nets' metal, which the extraction kept.
 
 .. list-table:: Scan shift and reset, run A
    :header-rows: 1
@@ -87,11 +87,11 @@ which the extraction kept.
    * - Level
      - Chains
      - Control outputs after reset
-     - Simulation
+     - Simulation (scan, reset)
    * - lock_bank
      - 4 pass (1190, 1190, 1190, 1188 registers)
      - 3 of 3 known
-     - 1 s, 0 s
+     - 0 s, 0 s
    * - txn_table
      - 4 pass (1290 registers each)
      - 7 of 7 known
@@ -99,7 +99,7 @@ which the extraction kept.
    * - lock_tile
      - 9 pass (7 of 3902, one of 3905 and the ring chain of 277, both inverting)
      - 5 of 5 known
-     - 4 s, 1 s
+     - 3 s, 1 s
 
 Every control output was unknown before the first clock edge, so the reset check starts from X as
 intended.
@@ -115,36 +115,36 @@ intended.
      - Endpoints
    * - func
      - SS setup
-     - -1064.2
-     - -489241.2
+     - -1063.9
+     - -489149.8
      - 630
    * - func
      - FF hold
-     - -602.8
-     - -298017.6
+     - -602.6
+     - -297943.6
      - 621
    * - shift
      - SS setup
-     - 4603.8
+     - 4604.1
      - 0.0
      - 0
    * - shift
      - FF hold
-     - -602.8
-     - -298017.6
+     - -602.6
+     - -297943.6
      - 621
 
 At SS in functional mode, paths from the top into each bank miss setup by 841 to 877 ps, while bank to
 top has 1081 to 1094 ps to spare. Top to ``u_txn`` has 215.8 ps and ``u_txn`` to top 146.8 ps. At FF,
-bank to top misses hold by 370 to 391 ps, and the scan paths from each bank into ``u_txn`` by 298 to
+bank to top misses hold by 370 to 391 ps, and the scan paths from each bank into ``u_txn`` by 297 to
 316 ps.
 
 The clock explains both. At SS the top's registers are clocked at 1836 to 1855 ps and those of
-``u_txn`` at 1825 to 1845 ps, against 686 to 768 ps in the banks:
+``u_txn`` at 1825 to 1845 ps, against 687 to 768 ps in the banks:
 
 .. code-block:: text
 
-   func SS clk: FAIL, insertion 1854.9 ps (limit 650), skew across levels 1168.5 ps (limit 120), tile tree built
+   func SS clk: FAIL, insertion 1854.9 ps (limit 650), skew across levels 1168.4 ps (limit 120), tile tree built
    func FF clk: FAIL, insertion 1029.4 ps (limit 650), skew across levels 648.2 ps (limit 120), tile tree built
    func SS ring_clk: PASS, insertion 200.3 ps (limit 650), skew across levels 3.4 ps (limit 120), tile tree built
 
@@ -152,13 +152,13 @@ The path to a top register in the relay passes about 40 BUFx12 in series after t
 The bank tree roots see the clock at 451 to 486 ps and the transaction partition's at 1580 ps. The
 tile's own tree report puts the bank pins at 1303 ps and more, and we have not found where the two
 readings part. The budget table shows the same skew: every bank input arrives 860 to 1037 ps later than
-its budget, and every output has 135 ps or more to spare.
+its budget, and every output has 136 ps or more to spare.
 
 The SLVT share was 20.7% in the bank, 0.7% in the transaction table and 3.7% at the top, all within
 25%.
 
-The self-tests were run on 2026-12-22 at 22:08 UTC (run B, 36 s). Each check failed on its planted
-fault and on nothing else.
+The self-tests were run with ``make checks-selftest`` on 2026-12-22 at 22:12 UTC (run B, 24 s). Each
+check failed on its planted fault and on nothing else.
 
 Limits of the checks
 --------------------
@@ -171,5 +171,5 @@ Limits of the checks
 * The reset check applies one reset with quiet inputs. Data outputs are not judged.
 * The four bank placements share one netlist and one SPEF. Only the top's wires differ between them.
 * The budget table covers setup at SS. The hold budgets (``-min 0``) are not tabulated.
-* Not routed levels are timed with estimated parasitics. Run A used estimates for the tile.
+* Levels that are not yet routed are timed with estimated parasitics. Run A used them for the tile.
 * The netlists are written again at every call, from whatever database is newest at that moment.

@@ -20,12 +20,13 @@ SLVT_LIMIT_PCT := 25
 check_tool = $(if $(strip $($(1))),,$(error $(1) is not set, so $(2) can't run))
 
 # LATEST STAGES
-# The latest database of each level that carries the scan chains. Only a routed one is extracted;
-# placed and clock-tree stages get the router's estimate from placement.
-check_stage = $(lastword $(wildcard $(foreach stage,5_place 6_cts 7_grt 7_route,build/$(1)/$(stage).odb)))
-check_parasitics = $(if $(findstring 7_route,$(1)),extracted,placement)
-check_parasitics_name = $(if $(findstring 7_route,$(1)),extracted,estimated)
-CHECK_TOP_TREE = $(if $(filter 6_cts 7_grt 7_route,$(basename $(notdir $(CHECK_STAGE_lock_tile)))),1,0)
+# The latest database of each level from placement on, which carries the scan chains. From the
+# detailed route on it is extracted; earlier stages get the router's estimate from placement.
+check_stage = $(lastword $(sort $(wildcard build/$(1)/[5-9]_*.odb)))
+check_early = $(filter 5_% 6_% 7_grt,$(basename $(notdir $(1))))
+check_parasitics = $(if $(call check_early,$(1)),placement,extracted)
+check_parasitics_name = $(if $(call check_early,$(1)),estimated,extracted)
+CHECK_TOP_TREE = $(if $(filter 5_%,$(basename $(notdir $(CHECK_STAGE_lock_tile)))),0,1)
 
 define check_export_rules
 CHECK_STAGE_$(1) := $$(call check_stage,$(1))

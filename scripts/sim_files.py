@@ -14,6 +14,7 @@ KIT_FILES = [
 ]
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+)_ASAP7_75t_(R|L|SL)\s", re.M)
 MODULE = re.compile(r"^module\s+([A-Za-z0-9_]+)_ASAP7_75t_R\s*\(([^)]*)\)\s*;", re.M)
+EMPTY = re.compile(r"^module\s+([A-Za-z0-9_]+)_ASAP7_75t_R\s*;", re.M)
 
 
 def kit_files():
@@ -37,6 +38,8 @@ def kit_ports():
                     for name in declaration.split(","):
                         directions[name.strip()] = kind
             ports[match.group(1)] = [(name, directions.get(name, "input")) for name in names]
+        for match in EMPTY.finditer(text):
+            ports[match.group(1)] = []
     return ports
 
 
@@ -53,6 +56,10 @@ def write_vt_twins(netlists, out):
         if base not in ports:
             raise SystemExit(f"sim_files: no kit model for {base}_ASAP7_75t_{flavour}")
         pins = ports[base]
+        if not pins:
+            lines.append(f"module {base}_ASAP7_75t_{flavour};")
+            lines.append("endmodule")
+            continue
         lines.append(f"module {base}_ASAP7_75t_{flavour} ({', '.join(name for name, _ in pins)});")
         for name, kind in pins:
             lines.append(f"  {kind} {name};")
