@@ -150,9 +150,18 @@ The clock explains both. At SS the top's registers are clocked at 1836 to 1855 p
 
 The path to a top register in the relay passes about 40 BUFx12 in series after the tile's clock port.
 The bank tree roots see the clock at 451 to 486 ps and the transaction partition's at 1580 ps. The
-tile's own tree report puts the bank pins at 1303 ps and more, and we have not found where the two
-readings part. The budget table shows the same skew: every bank input arrives 860 to 1037 ps later than
-its budget, and every output has 136 ps or more to spare.
+tile alone, timed with its partition views, puts the bank pins at 1303 to 1880 ps instead. The cause
+is the bank's timing view, which was still the one written from the placed bank (5_place, before its
+tree). Its ``clk`` pin carries the whole unbuffered clock net, 1661 to 2294 fF, and no tree latency.
+The tile's tree builder drove that load through one leaf buffer and balanced the top's registers
+against the slow edge it saw there. Flat, the bank pin is one BUFx12 input, so the banks are clocked
+about 1.1 ns before the top. The transaction partition's view had already been written from its routed
+layout (9.8 fF on ``clk``). The fix belongs to the flow: the bank's views written from its tree or
+later stages, and the tile's tree built again against them.
+
+The budget table shows the same skew: every bank input arrives 859 to 1037 ps later than its budget,
+and every output has 136 ps or more to spare. The table is to be read again once the tile's tree has
+been rebuilt, before the bank is rebudgeted.
 
 The SLVT share was 20.7% in the bank, 0.7% in the transaction table and 3.7% at the top, all within
 25%.
