@@ -10,7 +10,7 @@ FLOW_THREADS ?= $(or $(THREADS),4)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LEVELS := lock_bank txn_table lock_tile
 FLOW_STAGES := floorplan pdn scan place
-ROUTE_STAGES := cts grt route final gds
+ROUTE_STAGES := cts grt route eco final gds
 
 SDC_lock_bank ?= constraints/lock_bank.func.sdc
 SDC_txn_table ?= constraints/txn_table.func.sdc
@@ -79,6 +79,10 @@ GDS_BLOCKS_lock_tile = $(FLOW_BUILD)/lock_bank/8_final.gds $(FLOW_BUILD)/txn_tab
 route_run = $(call flow_env,$(1)) THREADS=$(ROUTE_THREADS) SDC_SCAN_FREE=1 EXTRA_LIBS_FF="$(EXTRA_LIBS_FF_$(1))" \
   $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
 route_deps = flow/timing.tcl $(call flow_settings,$(1))
+# The final stage takes the routed database, or that of the ECO stage where routing left markers.
+FINAL_SOURCE_lock_bank ?= 9_eco
+FINAL_SOURCE_txn_table ?= 7_route
+FINAL_SOURCE_lock_tile ?= 7_route
 
 define route_rules
 $(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/5_place.odb flow/cts.tcl $(call route_deps,$(1)) $(EXTRA_LIBS_FF_$(1))
@@ -87,8 +91,10 @@ $(FLOW_BUILD)/$(1)/7_grt.odb: $(FLOW_BUILD)/$(1)/6_cts.odb flow/route.tcl $(call
 	ROUTE_STEP=global $$(call route_run,$(1),route,7_grt)
 $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_grt.odb
 	ROUTE_STEP=detailed $$(call route_run,$(1),route,7_route)
-$(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v: $(FLOW_BUILD)/$(1)/7_route.odb flow/final.tcl
-	FINAL_SOURCE=7_route $$(call route_run,$(1),final,8_final)
+$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/7_route.odb flow/eco.tcl
+	$$(call route_run,$(1),eco,9_eco)
+$(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v: $(FLOW_BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl
+	FINAL_SOURCE=$(FINAL_SOURCE_$(1)) $$(call route_run,$(1),final,8_final)
 # Sign-off's configuration names the final layout 6_final.
 $(FLOW_BUILD)/$(1)/8_final.gds: $(FLOW_BUILD)/$(1)/8_final.def flow/gds.py $(GDS_BLOCKS_$(1))
 	$(GDS_PYTHON) flow/gds.py $$< $$(@:.gds=.part.gds) --tech $(GDS_TECH) --allow-empty '$(GDS_ALLOW_EMPTY)' \
@@ -101,6 +107,7 @@ cts-$(1): $(FLOW_BUILD)/$(1)/6_cts.odb
 grt-$(1): $(FLOW_BUILD)/$(1)/7_grt.odb
 route-$(1): $(FLOW_BUILD)/$(1)/7_route.odb
 final-$(1): $(FLOW_BUILD)/$(1)/8_final.odb
+eco-$(1): $(FLOW_BUILD)/$(1)/9_eco.odb
 gds-$(1): $(FLOW_BUILD)/$(1)/8_final.gds
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))

@@ -119,7 +119,7 @@ if {$step eq "global"} {
   # of their obstructions. The eastern macro of each such pair is moved onto its neighbour.
   set macros {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match $::env(MACRO_PIN_CELLS) [[$inst getMaster] getName]]} {
       lappend macros $inst
     }
   }
@@ -152,7 +152,7 @@ if {$step eq "global"} {
   set m5 [[ord::get_db_tech] findLayer M5]
   set edges 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![string match $::env(MACRO_PIN_CELLS) [[$inst getMaster] getName]]} {
       continue
     }
     set x0 {}
@@ -178,6 +178,10 @@ if {$step eq "global"} {
   puts "register files: M5 blocked along $edges pin edges"
 
   # GLOBAL ROUTE
+  # Capacity is held back on the layers that the pin edges crowd, so that detailed routing finds room.
+  foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUST) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
   # The router writes the congestion report only where a route overflows.
   file delete -force $build_dir/7_grt.congestion.rpt
   global_route -allow_congestion -verbose -congestion_report_file $build_dir/7_grt.congestion.rpt

@@ -56,5 +56,27 @@ set ::env(REPORT_PATHS) {
   network_out {all_registers} {get_ports {req0_ready req1_ready rsp0_valid rsp0_data[*] rsp1_valid rsp1_data[*]}}
 }
 
+# CLOCK TREE
+# The tree balances the partition pins against the insertion that their timing views give.
+set ::env(CTS_BUFFERS) BUFx12_ASAP7_75t_R
+set ::env(CTS_ROOT_BUFFER) BUFx12_ASAP7_75t_R
+set ::env(CTS_CLUSTER_SIZE) 24
+set ::env(CTS_CLUSTER_DIAMETER) 40
+set ::env(CTS_MAX_SKEW) 40
+set ::env(CTS_SETUP_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 8
+
+# ROUTING
+set ::env(ROUTE_SETUP_MARGIN) 5
+set ::env(ROUTE_EFFORT) high
+set ::env(ROUTE_GATE_SLACK) 10            ;# ps of setup or hold miss that detailed routing may start from
+set ::env(MACRO_PIN_CELLS) fakeregfile_128x64
+set ::env(MACRO_PIN_BAND) 0.05
+set ::env(MACRO_GAP_MIN) 0.1
+set ::env(ROUTE_LAYER_ADJUST) {M2-M7 0.1}
+
 # FINAL
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set ::env(ECO_ROUTE_ROUNDS) 4

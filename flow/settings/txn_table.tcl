@@ -63,8 +63,13 @@ set ::env(HOLD_SLACK_MARGIN) 8              ;# flat timing reads hold inside a p
 set ::env(ROUTE_SETUP_MARGIN) 5
 set ::env(ROUTE_EFFORT) high
 set ::env(ROUTE_GATE_SLACK) 10            ;# ps of setup or hold miss that detailed routing may start from
+set ::env(MACRO_PIN_CELLS) fakeregfile_128x64
 set ::env(MACRO_PIN_BAND) 0.08            ;# um of M5 blocked on each side of a register file pin edge
 set ::env(MACRO_GAP_MIN) 0.1              ;# um; macros closer than this are abutted
+set ::env(ROUTE_LAYER_ADJUST) {}         ;# none: holding M6 back overflowed at the pin edges
 
 # FINAL
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set ::env(ECO_ROUTE_ROUNDS) 4
