@@ -201,6 +201,7 @@ module entry_bank
   endfunction
 
   logic fresh;
+  logic live_match;
   logic [7:0] forwarded_waits;
   logic [7:0] waits_kept;
   logic [7:0] new_waits;
@@ -208,10 +209,11 @@ module entry_bank
   logic new_active;
   logic [31:0] new_timestamp;
 
-  assign fresh = stage_own & ~match;
+  assign live_match = match & old_active;
+  assign fresh = stage_own & ~live_match;
   assign new_timestamp = stage_own ? stage_timestamp : old_timestamp;
   assign new_active = fresh | old_active;
-  assign new_wounded = ~fresh & (old_wounded | (stage_wound & match));
+  assign new_wounded = ~fresh & (old_wounded | (stage_wound & live_match));
   assign forwarded_waits = stage_source[2] ? write_entry[41:34] : last_entry[41:34];
 
   assign waits_kept = ({8{stage_source[0]}} & step_waits(read_data[0][41:34], stage_wait, stage_decrement))
@@ -250,7 +252,7 @@ module entry_bank
   // RESPONSE REGISTER
   logic answer;
 
-  assign answer = stage_answers | (stage_wound & match);
+  assign answer = stage_answers | (stage_wound & live_match);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,7 +260,7 @@ module entry_bank
       response_dropped <= 1'b0;
     end else begin
       response_valid <= stage_valid & answer;
-      response_dropped <= stage_valid & stage_wound & ~match;
+      response_dropped <= stage_valid & stage_wound & ~live_match;
     end
   end
 
