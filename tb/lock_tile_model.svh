@@ -61,6 +61,7 @@ typedef struct packed {
 // one possible state of a transaction entry, with the events of each engine already applied
 typedef struct packed {
   bit [31:0] timestamp;
+  bit active;
   bit wounded;
   bit [15:0] waits;
   bit [3:0][15:0] applied;
@@ -414,7 +415,7 @@ class txn_tracker;
   static function bit answers(event_t item, entry_state_t state);
     case (item.kind)
       KIND_WAIT, KIND_RELEASE: return 0;
-      KIND_WOUND: return item.timestamp == state.timestamp;
+      KIND_WOUND: return state.active && item.timestamp == state.timestamp;
       default: return 1;
     endcase
   endfunction
@@ -424,7 +425,8 @@ class txn_tracker;
     next = state;
     case (item.kind)
       KIND_GRANT, KIND_WAIT, KIND_DIE, KIND_OVERFLOW: begin
-        if (item.timestamp != state.timestamp) begin
+        if (!state.active || item.timestamp != state.timestamp) begin
+          next.active = 1;
           next.timestamp = item.timestamp;
           next.wounded = 0;
           next.waits = 0;
@@ -436,7 +438,7 @@ class txn_tracker;
         if (next.waits > 0)
           next.waits = next.waits - 1;
       KIND_WOUND:
-        if (item.timestamp == state.timestamp)
+        if (state.active && item.timestamp == state.timestamp)
           next.wounded = 1;
       default: ;
     endcase
