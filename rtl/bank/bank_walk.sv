@@ -74,6 +74,14 @@ module bank_walk
   assign found = !node.cancelled && node.txn == cancel_txn_q && node.tag == cancel_tag_q;
   assign next_hazard = node_write_pending && node_write_index == node.next;
 
+  // A walk writes only the node that it marks, and then reads the queue head again through FETCH, so a
+  // step never reads a node that is being written.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(state_q == STEP && credit_ok && next_hazard));
+    end
+  end
+
   // STEP
   always_comb begin
     state_d = state_q;
@@ -110,9 +118,9 @@ module bank_walk
         if (credit_ok) begin
           // The next node is read before this one is decided, and the read is lost if the walk stops.
           read_index = node.next;
-          read_en = !next_hazard;
+          read_en = 1'b1;
           index_d = node.next;
-          state_d = next_hazard ? FETCH : STEP;
+          state_d = STEP;
 
           if (!cancel_q) begin
             if (node.cancelled || grantable) begin
