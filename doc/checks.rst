@@ -22,11 +22,13 @@ Checks
    * - Target
      - What it does
    * - ``check-scan``
-     - Shifts a 32-bit LFSR pattern into every chain with ``scan_en`` high and a 10 ns clock, from an
-       unknown start, and compares ``scan_out`` with the input delayed by the chain's length. Every
-       SDFH has only QN, so a chain with an odd number of registers inverts. The length comes from
-       build/LEVEL/4_scan.chains. The tile runs with the partitions' stitched netlists, so its chains
-       pass through the banks and the transaction table. At least 256 bits are compared for each chain.
+     - Traces every chain in the netlist from its scan input to its scan output, counting registers
+       and inverters, and requires the length in build/LEVEL/4_scan.chains. It then shifts a 32-bit
+       LFSR pattern into every chain with ``scan_en`` high and a 10 ns clock, from an unknown start,
+       and compares ``scan_out`` with the input delayed by that length. Every SDFH has only QN, so the
+       expected polarity is the parity of registers and inverters on the chain. The tile runs with the
+       partitions' stitched netlists, so its chains pass through the banks and the transaction table.
+       At least 256 bits are compared for each chain.
    * - ``check-xprop``
      - Four-state simulation from unknown state. ``rst_n`` and ``ring_rst_n`` are held low for 16
        cycles and released, and the control outputs are sampled at every falling edge from cycle 8 to
@@ -62,7 +64,8 @@ Each target has a self-test that plants one fault and must see the check fail on
    * - Self-test
      - Planted fault
    * - ``check-scan-selftest``
-     - The scan input of one bank flop is tied low (tests/cases/netlist_faults.py).
+     - The scan input of one bank flop is tied low (tests/cases/netlist_faults.py). The simulation
+       must fail on that chain.
    * - ``check-xprop-selftest``
      - The register behind the bank's ``evt_valid`` feeds its own output back, so it never resets.
    * - ``check-flat-selftest``
@@ -172,9 +175,9 @@ check failed on its planted fault and on nothing else.
 Limits of the checks
 --------------------
 
-* The scan check takes each chain's length from the stitching script's own list, and expects the
-  inversion from the register count alone. An odd number of inverters on a chain would fail it even
-  if the chain shifts. No capture cycle is simulated, and the simulation has no delays.
+* The scan check's polarity comes from its own trace of the netlist, which the simulation then
+  confirms. Repair had put 62 to 232 inverters on each partition chain, always an even number. No
+  capture cycle is simulated, and the simulation has no delays.
 * The cell models are the kit's RVT models at the typical corner, with LVT and SLVT cells as shells
   around them, and the register file is the project's behavioural model.
 * The reset check applies one reset with quiet inputs. Data outputs are not judged.

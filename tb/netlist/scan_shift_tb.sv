@@ -52,10 +52,12 @@ module scan_shift_tb;
 `endif
 
   // CHAINS
-  // +chain<i>=<port index>,<registers> for each chain; the ring chain of the tile is port index 8.
+  // +chain<i>=<port index>,<registers>,<inverting> for each chain; the ring chain of the tile is port
+  // index 8. Inverting is the parity of the SDFH and inverters on the chain, from the netlist.
   int chains = 0;
   int port [MAX_CHAINS];
   int length [MAX_CHAINS];
+  int invert [MAX_CHAINS];
   bit sent [MAX_CHAINS][MAX_CYCLES];
   logic seen [MAX_CHAINS][MAX_CYCLES];
   int cycles = 0;
@@ -64,7 +66,7 @@ module scan_shift_tb;
     string spec;
     for (int chain = 0; chain < MAX_CHAINS; chain++) begin
       if ($value$plusargs($sformatf("chain%0d=%%s", chain), spec)) begin
-        if ($sscanf(spec, "%d,%d", port[chain], length[chain]) != 2 || length[chain] < 1) begin
+        if ($sscanf(spec, "%d,%d,%d", port[chain], length[chain], invert[chain]) != 3 || length[chain] < 1) begin
           $fatal(1, "scan_shift_tb: bad chain%0d '%s'", chain, spec);
         end
         chains++;
@@ -81,8 +83,8 @@ module scan_shift_tb;
 
   // SHIFT
   // Each chain gets its own 32-bit LFSR. The input changes and the output is sampled at the falling
-  // edge, so an output sampled at cycle t carries the bit driven at cycle t - length, inverted once
-  // for every SDFH on the way.
+  // edge, so an output sampled at cycle t carries the bit driven at cycle t - length. Every SDFH
+  // has only QN, so each register on the way inverts, as does each inverter that repair put there.
   bit [31:0] lfsr [MAX_CHAINS];
   int errors [MAX_CHAINS];
   int compared [MAX_CHAINS];
@@ -101,7 +103,7 @@ module scan_shift_tb;
         seen[chain][cycle] = observed;
         if (cycle >= length[chain]) begin
           logic expected;
-          expected = sent[chain][cycle - length[chain]] ^ length[chain][0];
+          expected = sent[chain][cycle - length[chain]] ^ invert[chain][0];
           compared[chain]++;
           ones[chain] += expected;
           if (observed !== expected) begin
@@ -145,7 +147,7 @@ module scan_shift_tb;
       bit good = errors[chain] == 0 && compared[chain] >= EXTRA && ones[chain] > 0 && ones[chain] < compared[chain];
       $display("SCAN %s chain %0d port %0d registers %0d %s compared %0d errors %0d%s",
                good ? "PASS" : "FAIL", chain, port[chain], length[chain],
-               length[chain][0] ? "inverting" : "not-inverting", compared[chain], errors[chain],
+               invert[chain][0] ? "inverting" : "not-inverting", compared[chain], errors[chain],
                good ? "" : {" (", diagnose(chain), ")"});
       failed += !good;
     end
