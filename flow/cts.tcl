@@ -10,6 +10,44 @@ if {[info exists ::env(PRE_CTS_TCL)]} {
   source $flow_dir/$::env(PRE_CTS_TCL)
 }
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own. Repair after placement takes some of them
+# out, so ports that reach logic directly get one again here.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_nets} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 0 || [lsearch -glob $cells TIE*] >= 0} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffered [expr {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]}]
+  } else {
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+puts "ports: $port_buffers buffers added"
+detailed_placement
+
 # CLOCK TREE
 # The buffers are held to one strong cell, and the skew bound keeps the builder from spending
 # skew on data paths.

@@ -194,11 +194,18 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
+  file delete -force $build_dir/7_grt.congestion.rpt
   global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build_dir/7_grt.congestion.rpt
 
-  # A second round on the new routes, where the first left setup misses.
-  estimate_parasitics -global_routing
-  if {[sta::worst_slack -max] < 0} {
+  # Further rounds on the new routes, while setup misses or a route overflows.
+  for {set round 2} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+    estimate_parasitics -global_routing
+    set overflow [file exists $build_dir/7_grt.congestion.rpt]
+    if {[sta::worst_slack -max] >= 0 && !$overflow} {
+      break
+    }
+    puts [format "repair: round %d from setup %.1f ps%s" $round [sta::worst_slack -max] [expr {$overflow ? ", with overflow" : ""}]]
+    file delete -force $build_dir/7_grt.congestion.rpt
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -58,6 +58,7 @@ set ::env(REPORT_PATHS) {
 
 # CLOCK TREE
 # The tree balances the partition pins against the insertion that their timing views give.
+set ::env(PORT_BUFFER_CELL) BUFx4_ASAP7_75t_R
 set ::env(CTS_BUFFERS) BUFx12_ASAP7_75t_R
 set ::env(CTS_ROOT_BUFFER) BUFx12_ASAP7_75t_R
 set ::env(CTS_CLUSTER_SIZE) 24
@@ -69,6 +70,7 @@ set ::env(HOLD_SLACK_MARGIN) 8
 # ROUTING
 set ::env(ROUTE_SETUP_MARGIN) 5
 set ::env(ROUTE_EFFORT) high
+set ::env(ROUTE_REPAIR_ROUNDS) 5
 set ::env(ROUTE_GATE_SLACK) 10            ;# ps of setup or hold miss that detailed routing may start from
 set ::env(MACRO_PIN_CELLS) fakeregfile_128x64
 set ::env(MACRO_PIN_BAND) 0.05
