@@ -61,7 +61,10 @@ Port                         Dir   Bits  Function
 
 The sender of a credit-controlled bus starts with as many credits as the receiver has queue entries (8 for a bank
 request, 8 for an event, 6 for a response lane), spends one per ``valid`` and regains one per ``credit`` pulse. After a reset the
-credit counts start full. Every port is registered inside the partition.
+credit counts start full. Every port is registered inside the partition. A partition's credit and valid outputs
+are undefined in the first two cycles of its reset, so every receiver holds its counts full while its own reset
+lasts. Uncontended, a bank's event leaves 5 cycles after its request is at the bank's pins, and a response leaves
+the transaction partition 4 cycles after its event is at the partition's pins.
 
 Transaction partition (``txn_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,7 +189,8 @@ the acquire gets overflow and wounds nobody. A request whose timestamp equals th
 for a stronger mode on its own lock dies rather than waiting for itself.
 
 The age bound starts at the timestamp of the grant that takes a free head. Each later grant or wait lowers it to
-the request's timestamp if that is older (wait-die) or raises it if younger (wound-wait). Under wound-wait, holder
+the request's timestamp if that is older (wait-die) or raises it if younger (wound-wait). A late grant changes
+neither the bound nor holder valid, since its waiter was counted in the bound when it began to wait. Under wound-wait, holder
 valid is set and the holder named when a free head is granted, and cleared by any later grant or wait. Under
 wait-die the same bit is the drain flag: it is set when a request dies, and while it is set nothing new is granted,
 so a lock whose bound names an old released holder drains and restarts its bound rather than turning away the
