@@ -78,12 +78,15 @@ Each target has a self-test that plants one fault and must see the check fail on
 Results
 -------
 
-Run A was made on 2026-12-22 at 22:11 UTC with ``make check-scan check-xprop check-slvt flat-timing
-check-clock budget-table``. It read lock_bank 9_eco and txn_table 8_final (both extracted) and
-lock_tile 6_cts (estimated from placement, tile tree built), and took 42 s. The bank's layout in that
-database still had 77 nets touching other nets' metal, which the extraction kept.
+Two full runs of ``make check-scan check-xprop check-slvt flat-timing check-clock budget-table`` are
+recorded here, both on 2026-12-22. Run A (22:11 UTC, 42 s) read lock_bank 9_eco, txn_table 8_final and
+lock_tile 6_cts, the tile with parasitics estimated from placement. Run B (22:27 UTC, 44 s) read
+lock_bank 9_eco, txn_table 8_final and lock_tile 9_eco, all three extracted, after the bank's timing
+views had been written again and the tile had been rebuilt on them.
 
-.. list-table:: Scan shift and reset, run A
+Scan shift and reset passed in both runs. The figures below are from run B.
+
+.. list-table:: Scan shift and reset, run B
    :header-rows: 1
    :widths: 14 40 30 16
 
@@ -98,78 +101,85 @@ database still had 77 nets touching other nets' metal, which the extraction kept
    * - txn_table
      - 4 pass (1290 registers each)
      - 7 of 7 known
-     - 1 s, 0 s
+     - 0 s, 0 s
    * - lock_tile
      - 9 pass (7 of 3902, one of 3905 and the ring chain of 277, both inverting)
      - 5 of 5 known
-     - 3 s, 1 s
+     - 2 s, 1 s
 
 Every control output was unknown before the first clock edge, so the reset check starts from X as
-intended.
+intended. Each traced chain matched the stitching list.
 
-.. list-table:: Flat timing, run A (ps)
+.. list-table:: Flat timing and clock, before and after the tile's rebuild (ps)
    :header-rows: 1
-   :widths: 12 10 12 14 12
+   :widths: 40 20 20
 
-   * - Mode
-     - Corner
-     - Worst slack
-     - Total negative
-     - Endpoints
-   * - func
-     - SS setup
-     - -1063.9
-     - -489149.8
-     - 630
-   * - func
-     - FF hold
-     - -602.6
-     - -297943.6
-     - 621
-   * - shift
-     - SS setup
+   * - Figure
+     - Run A
+     - Run B
+   * - func SS worst setup slack (endpoints below zero)
+     - -1063.9 (630)
+     - -8.7 (4)
+   * - func FF worst hold slack (endpoints below zero)
+     - -602.6 (621)
+     - 5.7 (0)
+   * - shift SS worst setup slack
      - 4604.1
-     - 0.0
-     - 0
-   * - shift
-     - FF hold
+     - 5355.6
+   * - shift FF worst hold slack
      - -602.6
-     - -297943.6
-     - 621
+     - 5.7
+   * - top to banks, SS setup
+     - -876.5 to -841.1
+     - 101.3 to 336.9
+   * - banks to top, FF hold
+     - -390.8 to -370.5
+     - 44.1 to 48.7
+   * - ``clk`` insertion at SS (limit 650)
+     - 1854.9
+     - 572.3
+   * - ``clk`` skew across levels at SS (limit 120)
+     - 1168.4
+     - 60.8
+   * - bank tree roots at SS
+     - 451 to 486
+     - 277 to 289
+   * - worst bank input margin against its budget
+     - -1037
+     - -111
 
-At SS in functional mode, paths from the top into each bank miss setup by 841 to 877 ps, while bank to
-top has 1081 to 1094 ps to spare. Top to ``u_txn`` has 215.8 ps and ``u_txn`` to top 146.8 ps. At FF,
-bank to top misses hold by 370 to 391 ps, and the scan paths from each bank into ``u_txn`` by 297 to
-316 ps.
+In run A the top's registers were clocked at 1836 to 1855 ps and those of ``u_txn`` at 1825 to
+1845 ps, against 687 to 768 ps in the banks. The path to a top register in the relay passed about
+40 BUFx12 in series. The tile alone, timed with its partition views, put the bank pins at 1303 to
+1880 ps. The cause was the bank's timing view, which was still the one written from the placed bank
+(5_place, before its tree). Its ``clk`` pin carried the whole unbuffered clock net, 1661 to 2294 fF,
+and no tree latency. The tile's tree builder drove that load through one leaf buffer and balanced the
+top's registers against the slow edge it saw there. Flat, the bank pin is one BUFx12 input, so the
+banks were clocked about 1.1 ns before the top. The transaction partition's view had already been
+written from its routed layout (9.8 fF on ``clk``).
 
-The clock explains both. At SS the top's registers are clocked at 1836 to 1855 ps and those of
-``u_txn`` at 1825 to 1845 ps, against 687 to 768 ps in the banks:
+Run B came after the bank's views were written again and the tile was rebuilt on them. Its clock
+window at SS is 511 to 572 ps over every register of both levels:
 
 .. code-block:: text
 
-   func SS clk: FAIL, insertion 1854.9 ps (limit 650), skew across levels 1168.4 ps (limit 120), tile tree built
-   func FF clk: FAIL, insertion 1029.4 ps (limit 650), skew across levels 648.2 ps (limit 120), tile tree built
-   func SS ring_clk: PASS, insertion 200.3 ps (limit 650), skew across levels 3.4 ps (limit 120), tile tree built
+   func SS clk: PASS, insertion 572.3 ps (limit 650), skew across levels 60.8 ps (limit 120), tile tree built
+   func FF clk: PASS, insertion 316.6 ps (limit 650), skew across levels 44.6 ps (limit 120), tile tree built
 
-The path to a top register in the relay passes about 40 BUFx12 in series after the tile's clock port.
-The bank tree roots see the clock at 451 to 486 ps and the transaction partition's at 1580 ps. The
-tile alone, timed with its partition views, puts the bank pins at 1303 to 1880 ps instead. The cause
-is the bank's timing view, which was still the one written from the placed bank (5_place, before its
-tree). Its ``clk`` pin carries the whole unbuffered clock net, 1661 to 2294 fF, and no tree latency.
-The tile's tree builder drove that load through one leaf buffer and balanced the top's registers
-against the slow edge it saw there. Flat, the bank pin is one BUFx12 input, so the banks are clocked
-about 1.1 ns before the top. The transaction partition's view had already been written from its routed
-layout (9.8 fF on ``clk``). The fix belongs to the flow: the bank's views written from its tree or
-later stages, and the tile's tree built again against them.
+In run B every boundary has positive slack at both corners. The four setup paths below zero
+(-8.7 ps) are one path inside the bank, from ``g_way[8].u_slice.write_head_q[105]`` to
+``candidate_q[77]``, in each of the four placements. That path lies within the bank's own sign-off.
 
-The budget table shows the same skew: every bank input arrives 859 to 1037 ps later than its budget,
-and every output has 136 ps or more to spare. The table is to be read again once the tile's tree has
-been rebuilt, before the bank is rebudgeted.
+doc/budget_table.rst is from run B. The request bus is the one that takes more than its budget: it
+arrives up to 682 ps after the bank's mean register clock in ``u_bank_ne``, against 571 ps, so the
+margin is -111 ps. The scan inputs there are 13 ps over. The bank itself could take the request word
+as late as 659 to 671 ps in every placement. Every output has 124 ps or more to spare. These are the
+figures from which the bank constraint set is to be rebudgeted.
 
-The SLVT share was 20.7% in the bank, 0.7% in the transaction table and 3.7% at the top, all within
-25%.
+The SLVT share in run B was 20.7% in the bank, 1.8% in the transaction table and 3.6% at the top, all
+within 25%.
 
-The self-tests were run with ``make checks-selftest`` on 2026-12-22 at 22:12 UTC (run B, 24 s). Each
+The self-tests were run with ``make checks-selftest`` on 2026-12-22 at 22:28 UTC (run C, 25 s). Each
 check failed on its planted fault and on nothing else.
 
 Limits of the checks
@@ -184,4 +194,6 @@ Limits of the checks
 * The four bank placements share one netlist and one SPEF. Only the top's wires differ between them.
 * The budget table covers setup at SS. The hold budgets (``-min 0``) are not tabulated.
 * Levels that are not yet routed are timed with estimated parasitics. Run A used them for the tile.
+* The extraction keeps a layout with shorts or opens and only warns. Run B's three layouts had none
+  that it reported.
 * The netlists are written again at every call, from whatever database is newest at that moment.
