@@ -92,7 +92,7 @@ flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode
 
 # BUDGET TABLE
 # doc/budget_table.rst is committed; the run is named by date and by the stage each level came from.
-CHECK_RUN = of $(shell date -u +%F) ($(foreach level,$(CHECK_LEVELS),$(level) $(basename $(notdir $(CHECK_STAGE_$(level)))) $(call check_parasitics_name,$(CHECK_STAGE_$(level))),) tile tree $(if $(filter 1,$(CHECK_TOP_TREE)),built,absent))
+CHECK_RUN = of $(shell date -u '+%F %H:%M UTC') ($(foreach level,$(CHECK_LEVELS),$(level) $(basename $(notdir $(CHECK_STAGE_$(level)))) $(call check_parasitics_name,$(CHECK_STAGE_$(level))),) tile tree $(if $(filter 1,$(CHECK_TOP_TREE)),built,absent))
 budget-table: flat-timing-func-SS
 	$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
 	  --out doc/budget_table.rst --run "$(CHECK_RUN)"
