@@ -45,10 +45,10 @@ Checks
    * - ``check-clock``
      - Clock arrival at every register (macros left out) in the functional sessions. Insertion is the
        latest arrival and the skew is the spread of late arrivals over all registers of a clock, top and
-       partitions together. The limits are 650 ps and 120 ps.
+       partitions together. The requirements limit them to 650 ps and 120 ps.
    * - ``check-slvt``
      - Share of SLVT cells among the standard cells of each level's netlist, physical-only cells left
-       out. The limit is 25%.
+       out. The requirements limit it to 25%.
 
 Before the tile has its clock tree, its clock nets are unbuffered. The flat sessions then keep the
 top's clock ideal and start a clock of the same waveform at each partition's tree root, so the
@@ -71,7 +71,8 @@ Each target has a self-test that plants one fault and must see the check fail on
    * - ``check-flat-selftest``
      - A session summary without its closing line, and bank constraints without the output budget.
    * - ``check-clock-selftest``
-     - A session summary without the transaction partition's clock figures.
+     - A session summary without the transaction partition's clock figures, and one whose latest
+       register arrival in ``u_txn`` is set to 999.9 ps.
    * - ``check-slvt-selftest``
      - Every cell of the bank swapped to its SLVT twin.
 

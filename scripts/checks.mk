@@ -149,6 +149,11 @@ check-clock-selftest: flat-timing-func-SS flat-timing-func-FF
 	  grep -v "^latency .* u_txn " $(CHECK_FLAT)/$$session/summary.txt > $(CHECK_SELFTEST)/clock/$$session/summary.txt; done
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py clock $(CHECK_SELFTEST)/clock \
 	  --latency-limit $(CLOCK_LATENCY_LIMIT_PS) --skew-limit $(CLOCK_SKEW_LIMIT_PS),check-clock-selftest,no latency for u_txn)
+	for session in func_SS func_FF; do \
+	  sed -E 's/^(latency .* u_txn clk .* late )[0-9.]+( mean .*)$$/\1999.9\2/' $(CHECK_FLAT)/$$session/summary.txt \
+	    > $(CHECK_SELFTEST)/clock/$$session/summary.txt; done
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py clock $(CHECK_SELFTEST)/clock \
+	  --latency-limit $(CLOCK_LATENCY_LIMIT_PS) --skew-limit $(CLOCK_SKEW_LIMIT_PS),check-clock-late-selftest,insertion 999.9 ps)
 
 check-slvt-selftest: check-export-lock_bank
 	@mkdir -p $(CHECK_SELFTEST)
