@@ -81,9 +81,10 @@ Results
 
 Two full runs of ``make check-scan check-xprop check-slvt flat-timing check-clock budget-table`` are
 recorded here, both on 2026-12-22. Run A (22:11 UTC, 42 s) read lock_bank 9_eco, txn_table 8_final and
-lock_tile 6_cts, the tile with parasitics estimated from placement. Run B (22:27 UTC, 44 s) read
+lock_tile 6_cts, the tile with parasitics estimated from placement. Run B (22:32 UTC, 44 s) read
 lock_bank 9_eco, txn_table 8_final and lock_tile 9_eco, all three extracted, after the bank's timing
-views had been written again and the tile had been rebuilt on them.
+views had been written again and the tile had been rebuilt on them. A run at 22:27 UTC on the same
+databases gave the same figures.
 
 Scan shift and reset passed in both runs. The figures below are from run B.
 
@@ -171,16 +172,17 @@ In run B every boundary has positive slack at both corners. The four setup paths
 (-8.7 ps) are one path inside the bank, from ``g_way[8].u_slice.write_head_q[105]`` to
 ``candidate_q[77]``, in each of the four placements. That path lies within the bank's own sign-off.
 
-doc/budget_table.rst is from run B. The request bus is the one that takes more than its budget: it
-arrives up to 682 ps after the bank's mean register clock in ``u_bank_ne``, against 571 ps, so the
-margin is -111 ps. The scan inputs there are 13 ps over. The bank itself could take the request word
-as late as 659 to 671 ps in every placement. Every output has 124 ps or more to spare. These are the
-figures from which the bank constraint set is to be rebudgeted.
+doc/budget_table.rst is from run B. For setup, the request bus is the one that takes more than its
+budget: it arrives up to 682 ps after the bank's mean register clock in ``u_bank_ne``, against 571 ps,
+so the margin is -111 ps. The scan inputs there are 13 ps over. The bank itself could take the request
+word as late as 659 to 671 ps in every placement. Every output has 124 ps or more to spare. For hold,
+every bus keeps its budget, with 17 ps or more. These are the figures from which the bank constraint
+set is to be rebudgeted.
 
 The SLVT share in run B was 20.7% in the bank, 1.8% in the transaction table and 3.6% at the top, all
 within 25%.
 
-The self-tests were run with ``make checks-selftest`` on 2026-12-22 at 22:28 UTC (run C, 25 s). Each
+The self-tests were run with ``make checks-selftest`` on 2026-12-22 at 22:33 UTC (run C, 28 s). Each
 check failed on its planted fault and on nothing else.
 
 Limits of the checks
@@ -193,7 +195,7 @@ Limits of the checks
   around them, and the register file is the project's behavioural model.
 * The reset check applies one reset with quiet inputs. Data outputs are not judged.
 * The four bank placements share one netlist and one SPEF. Only the top's wires differ between them.
-* The budget table covers setup at SS. The hold budgets (``-min 0``) are not tabulated.
+* The budget table reads the functional mode alone, setup at SS and hold at FF.
 * Levels that are not yet routed are timed with estimated parasitics. Run A used them for the tile.
 * The extraction keeps a layout with shorts or opens and only warns. Run B's three layouts had none
   that it reported.

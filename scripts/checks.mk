@@ -93,7 +93,7 @@ flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode
 # BUDGET TABLE
 # doc/budget_table.rst is committed; the run is named by date and by the stage each level came from.
 CHECK_RUN = of $(shell date -u '+%F %H:%M UTC') ($(foreach level,$(CHECK_LEVELS),$(level) $(basename $(notdir $(CHECK_STAGE_$(level)))) $(call check_parasitics_name,$(CHECK_STAGE_$(level))),) tile tree $(if $(filter 1,$(CHECK_TOP_TREE)),built,absent))
-budget-table: flat-timing-func-SS
+budget-table: flat-timing-func-SS flat-timing-func-FF
 	$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
 	  --out doc/budget_table.rst --run "$(CHECK_RUN)"
 
@@ -131,7 +131,7 @@ check-xprop-selftest: check-export-lock_bank
 
 # The flat report must refuse a session that stopped early, and the budget table an SDC without
 # the bank's output budget.
-check-flat-selftest: flat-timing-func-SS
+check-flat-selftest: flat-timing-func-SS flat-timing-func-FF
 	@mkdir -p $(CHECK_SELFTEST)/flat
 	rm -rf $(CHECK_SELFTEST)/flat/*
 	for session in func_SS func_FF shift_SS shift_FF; do mkdir -p $(CHECK_SELFTEST)/flat/$$session; \
@@ -139,7 +139,7 @@ check-flat-selftest: flat-timing-func-SS
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py timing $(CHECK_SELFTEST)/flat,flat-timing-selftest,incomplete)
 	grep -v "set_output_delay" constraints/lock_bank.func.sdc > $(CHECK_SELFTEST)/no_output_budget.sdc
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc $(CHECK_SELFTEST)/no_output_budget.sdc \
-	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest,budget-table-selftest,no output found)
+	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest,budget-table-selftest,no output max found)
 
 check-clock-selftest: flat-timing-func-SS flat-timing-func-FF
 	@mkdir -p $(CHECK_SELFTEST)/clock

@@ -90,14 +90,17 @@ def read_budget(sdc):
     patterns = {
         "period": r"^create_clock -name clk -period (\S+)",
         "latency": r"^set_clock_latency -source (\S+)",
-        "uncertainty": r"^set_clock_uncertainty -setup (\S+)",
-        "input": r"^set_input_delay \{\*\}\$outside -max (\S+) \$data_inputs",
-        "output": r"^set_output_delay \{\*\}\$outside -max (\S+) \[all_outputs\]",
+        "setup_uncertainty": r"^set_clock_uncertainty -setup (\S+)",
+        "hold_uncertainty": r"^set_clock_uncertainty -hold (\S+)",
+        "input_max": r"^set_input_delay \{\*\}\$outside -max (\S+) \$data_inputs",
+        "input_min": r"^set_input_delay \{\*\}\$outside -min (\S+) \$data_inputs",
+        "output_max": r"^set_output_delay \{\*\}\$outside -max (\S+) \[all_outputs\]",
+        "output_min": r"^set_output_delay \{\*\}\$outside -min (\S+) \[all_outputs\]",
     }
     for key, pattern in patterns.items():
         match = re.search(pattern, text, re.M)
         if not match:
-            raise ValueError(f"{sdc}: no {key} found")
+            raise ValueError(f"{sdc}: no {key.replace('_', ' ')} found")
         figures[key] = float(match.group(1))
     return figures
 
@@ -106,19 +109,21 @@ def bus(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def budget(args):
-    try:
-        figures = read_budget(args.sdc)
-        session = read_session(Path(args.folder) / "func_SS")
-    except ValueError as error:
-        print(f"budget-table: FAIL, {error}")
-        return 1
-    required_budget = figures["period"] - figures["output"] - figures["uncertainty"]
+def list_table(title, widths, header, body):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
+    for row in [header] + body:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {value}".rstrip() for value in row[1:])
+    return lines
+
+
+def port_rows(session, setup, budgets):
+    """One row per bus: the worst arrival and requirement in each context, against the bus's budget."""
+    pick, other = (max, min) if setup else (min, max)
     rows = {}
     for context in BANKS:
-        if (context, "clk") not in session["latency"] or context not in session["root"]:
-            print(f"budget-table: FAIL, no clock figures for {context}")
-            return 1
+        if (context, "clk") not in session["latency"]:
+            raise ValueError(f"no clock figures for {context}")
         reference = session["latency"][(context, "clk")][4]
         for (instance, port), (direction, arrival, required) in session["port"].items():
             if instance != context or port in ("clk", "scan_en"):
@@ -127,70 +132,103 @@ def budget(args):
             entry["bits"].add(port)
             worst = entry["contexts"].setdefault(context, [None, None])
             if arrival is not None:
-                worst[0] = max(worst[0], arrival - reference) if worst[0] is not None else arrival - reference
+                value = arrival - reference
+                worst[0] = value if worst[0] is None else pick(worst[0], value)
             if required is not None:
-                worst[1] = min(worst[1], required - reference) if worst[1] is not None else required - reference
+                value = required - reference
+                worst[1] = value if worst[1] is None else other(worst[1], value)
     if not rows:
-        print("budget-table: FAIL, no bank port times in the func SS session")
-        return 1
-
-    def cell(pair):
-        arrival, required = pair
-        show = lambda value: "--" if value is None else f"{value:.0f}"
-        return f"{show(arrival)} / {show(required)}"
-
+        raise ValueError("no bank port times")
+    show = lambda value: "--" if value is None else f"{value:.0f}"
     table = []
     for (name, direction), entry in sorted(rows.items()):
-        budget_value = figures["input"] if direction == "input" else required_budget
+        budget_value = budgets[direction]
         margins = {}
         for context, (arrival, required) in entry["contexts"].items():
+            # Setup: inputs arrive no later and outputs are needed no earlier than the budget.
+            # Hold: inputs change no earlier and outputs are needed no later than the budget.
             if direction == "input" and arrival is not None:
-                margins[context] = budget_value - arrival
+                margins[context] = (budget_value - arrival) if setup else (arrival - budget_value)
             elif direction == "output" and required is not None:
-                margins[context] = required - budget_value
+                margins[context] = (required - budget_value) if setup else (budget_value - required)
         worst = min(margins, key=margins.get) if margins else None
         table.append([f"``{name}``", "in" if direction == "input" else "out", str(len(entry["bits"])),
-                      f"{budget_value:.0f}", *[cell(entry["contexts"].get(context, (None, None))) for context in BANKS],
+                      f"{budget_value:.0f}",
+                      *[" / ".join(map(show, entry["contexts"].get(context, (None, None)))) for context in BANKS],
                       f"``{worst}``" if worst else "--", f"{margins[worst]:.0f}" if worst else "--", ""])
-    latency_rows = [[f"``{context}``", f"{figures['latency']:.0f}", f"{session['root'][context]:.0f}",
-                     f"{session['latency'][(context, 'clk')][4]:.0f}"] for context in BANKS]
+    return table
 
-    def list_table(title, widths, header, body):
-        lines = [f".. list-table:: {title}", f"   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
-        for row in [header] + body:
-            lines.append(f"   * - {row[0]}")
-            lines.extend(f"     - {value}" for value in row[1:])
-        return lines
 
+def budget(args):
+    try:
+        figures = read_budget(args.sdc)
+        setup_session = read_session(Path(args.folder) / "func_SS")
+        hold_session = read_session(Path(args.folder) / "func_FF")
+        setup_budgets = {"input": figures["input_max"],
+                         "output": figures["period"] - figures["output_max"] - figures["setup_uncertainty"]}
+        hold_budgets = {"input": figures["input_min"], "output": figures["hold_uncertainty"] - figures["output_min"]}
+        setup_table = port_rows(setup_session, True, setup_budgets)
+        hold_table = port_rows(hold_session, False, hold_budgets)
+        missing = [context for context in BANKS if context not in setup_session["root"]]
+        if missing:
+            raise ValueError(f"no tree root figure for {' '.join(missing)}")
+    except ValueError as error:
+        print(f"budget-table: FAIL, {error}")
+        return 1
+
+    header = ["Port", "Dir", "Bits", "Budget", *BANKS, "Worst context", "Before rebudget", "After rebudget"]
+    widths = [14, 4, 4, 7, 10, 10, 10, 10, 10, 9, 9]
+    latency_rows = [[f"``{context}``", f"{figures['latency']:.0f}", f"{setup_session['root'][context]:.0f}",
+                     f"{setup_session['latency'][(context, 'clk')][4]:.0f}",
+                     f"{hold_session['latency'][(context, 'clk')][4]:.0f}"] for context in BANKS]
     out = [
         "Bank port budgets in the flat tile",
         "==================================",
         "",
         "This file is generated by scripts/flat_report.py (make budget-table) from the bank's functional",
-        f"constraints and the flat timing run {args.run}, in functional mode at SS.",
+        f"constraints and the flat timing run {args.run}, in functional mode,",
+        "setup at SS and hold at FF.",
         "",
         "Times are in ps and count from the mean clock arrival at the bank's registers, as the bank's",
-        f"constraints do. An input may arrive {figures['input']:.0f} ps after that reference. An output is required",
-        f"{required_budget:.0f} ps after it, which is the {figures['period']:.0f} ps period less the {figures['output']:.0f} ps output",
-        f"delay and {figures['uncertainty']:.0f} ps of setup uncertainty. Each context gives the latest flat arrival",
-        "and the earliest flat required time over the bus, against the same reference in that placement.",
-        "The margin is the budget less the arrival for inputs, and the required time less the budget for",
-        "outputs, in the worst context. A negative margin means that the tile takes more than the bank",
-        "was promised.",
+        "constraints do. Each context gives the worst flat arrival and required time over the bus, against",
+        "the same reference in that placement. A negative margin means that the tile takes more than the",
+        "bank was promised, in the worst context.",
         "",
-        *list_table("Budget against flat arrival / required time", [14, 4, 4, 7, 10, 10, 10, 10, 10, 9, 9],
-                    ["Port", "Dir", "Bits", "Budget", *BANKS, "Worst context", "Before rebudget", "After rebudget"],
-                    table),
+        "Setup",
+        "-----",
         "",
-        "The bank's constraints assume the clock at its pin after the top's tree. The flat run gives the clock at the",
-        "bank's tree root and the mean arrival at its registers, both from the tile's clock port.",
+        f"An input may arrive {setup_budgets['input']:.0f} ps after the reference. An output is required",
+        f"{setup_budgets['output']:.0f} ps after it, which is the {figures['period']:.0f} ps period less the",
+        f"{figures['output_max']:.0f} ps output delay and {figures['setup_uncertainty']:.0f} ps of setup uncertainty.",
+        "Each context shows the latest arrival and the earliest required time. The margin is the budget",
+        "less the arrival for inputs, and the required time less the budget for outputs.",
         "",
-        *list_table("Clock latency behind the budgets", [14, 10, 10, 10],
-                    ["Context", "Assumed at the pin", "Flat at the root", "Flat register mean"], latency_rows),
+        *list_table("Setup budget against flat arrival / required time (SS)", widths, header, setup_table),
+        "",
+        "Hold",
+        "----",
+        "",
+        f"An input may change {hold_budgets['input']:.0f} ps after the reference at the earliest. An output must",
+        f"hold until {hold_budgets['output']:.0f} ps after it, which is the {figures['hold_uncertainty']:.0f} ps",
+        f"of hold uncertainty less the {figures['output_min']:.0f} ps minimum output delay. Each context shows",
+        "the earliest arrival and the latest required time. The margin is the arrival less the budget for",
+        "inputs, and the budget less the required time for outputs.",
+        "",
+        *list_table("Hold budget against flat arrival / required time (FF)", widths, header, hold_table),
+        "",
+        "Clock latency",
+        "-------------",
+        "",
+        "The bank's constraints assume the clock at its pin after the top's tree. The flat run gives the",
+        "clock at the bank's tree root and the mean arrival at its registers, both from the tile's clock port.",
+        "",
+        *list_table("Clock latency behind the budgets", [14, 10, 10, 10, 10],
+                    ["Context", "Assumed at the pin", "Flat at the root (SS)", "Flat register mean (SS)",
+                     "Flat register mean (FF)"], latency_rows),
         "",
     ]
     Path(args.out).write_text("\n".join(out))
-    print(f"budget-table: wrote {args.out}, {len(table)} buses in {len(BANKS)} contexts")
+    print(f"budget-table: wrote {args.out}, {len(setup_table)} buses in {len(BANKS)} contexts, setup and hold")
     return 0
 
 

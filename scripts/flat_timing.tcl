@@ -162,7 +162,12 @@ foreach context $contexts {
 }
 
 # PORT TIMES
-# Arrival and required time at the pins just inside each partition port, for the budget table.
+# Arrival and required time at the pins just inside each partition port, for the budget table: the
+# latest arrival and earliest requirement for setup, the earliest arrival and latest requirement for
+# hold, where the slack is the arrival less the requirement.
+set sign [expr {$check eq "max" ? 1 : -1}]
+set pick [expr {$check eq "max" ? "max" : "min"}]
+set other [expr {$check eq "max" ? "min" : "max"}]
 foreach {instance folder} $partitions {
   dict for {port entry} [boundary $folder] {
     lassign $entry direction pins
@@ -180,13 +185,13 @@ foreach {instance folder} $partitions {
           lappend arrival $at
         }
         if {$at ne "" && $slack ne "" && abs($slack) < 1e20 && abs($at) < 1e20} {
-          lappend required [expr {$at + $slack}]
+          lappend required [expr {$at + $sign * $slack}]
         }
       }
     }
-    set late [expr {[llength $arrival] ? [format %.1f [tcl::mathfunc::max {*}$arrival]] : "none"}]
-    set need [expr {[llength $required] ? [format %.1f [tcl::mathfunc::min {*}$required]] : "none"}]
-    puts $summary "port $mode $corner $instance $port $direction arrival $late required $need"
+    set first [expr {[llength $arrival] ? [format %.1f [tcl::mathfunc::$pick {*}$arrival]] : "none"}]
+    set need [expr {[llength $required] ? [format %.1f [tcl::mathfunc::$other {*}$required]] : "none"}]
+    puts $summary "port $mode $corner $instance $port $direction arrival $first required $need"
   }
 }
 
