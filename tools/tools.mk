@@ -5,6 +5,9 @@ SIM := poppy
 EQUIV := eqcheck
 THREADS ?= 4
 
+# Netlist simulation in four states, kit cells without timing; the caller appends the bench top, -f LIST and plusargs.
+SIM_GATES = $(SIM) sim -nospecify --threads $(THREADS) --top
+
 # LIBRARIES
 # The slow corner's Liberty is unpacked into the build folder at run time. The first
 # flavour gives the flops and sets the time unit, and the register file comes last.
