@@ -8,6 +8,7 @@ SDC_lock_tile := constraints/lock_tile.func.sdc
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+include scripts/checks.mk
 include ci.mk
 
 # EARLY SIGN-OFF
