@@ -222,17 +222,25 @@ if {$step eq "global"} {
 
 # GATE
 # Detailed routing starts only from a global route without overflow and with timing nearly met.
-set congestion 0
-if {[file exists $build_dir/7_grt.congestion.rpt]} {
-  set congestion [file size $build_dir/7_grt.congestion.rpt]
+# The congestion report is written before the router's extra rounds, so the overflow is read
+# from the last congestion table in the global step's log.
+set overflow {}
+set log [open $build_dir/7_grt.log]
+foreach line [split [read $log] "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+    set overflow $total
+  }
+}
+close $log
+if {$overflow eq {}} {
+  error "route: no congestion table in $build_dir/7_grt.log"
 }
 estimate_parasitics -global_routing
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "gate: congestion report %d bytes, setup %.1f ps, hold %.1f ps" $congestion \
-  $setup $hold]
-if {$congestion > 0} {
-  error "route: the global route has overflow ($build_dir/7_grt.congestion.rpt)"
+puts [format "gate: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
+if {$overflow > 0} {
+  error "route: the global route overflows in $overflow places"
 }
 if {$setup < -$::env(ROUTE_GATE_SLACK) || $hold < -$::env(ROUTE_GATE_SLACK)} {
   error "route: timing misses by more than $::env(ROUTE_GATE_SLACK) ps after global route"

@@ -65,7 +65,7 @@ set ::env(HOLD_SLACK_MARGIN) 8              ;# flat timing reads hold inside a p
 set ::env(ROUTE_SETUP_MARGIN) 5
 set ::env(ROUTE_EFFORT) high
 set ::env(ROUTE_REPAIR_ROUNDS) 5
-set ::env(ROUTE_GATE_SLACK) 10            ;# ps of setup or hold miss that detailed routing may start from
+set ::env(ROUTE_GATE_SLACK) 50            ;# ps; the free-list search misses by this much on global routes, and the ECO stage repairs it on extracted wires
 set ::env(MACRO_PIN_CELLS) fakeregfile_128x64
 set ::env(MACRO_PIN_BAND) 0.08            ;# um of M5 blocked on each side of a register file pin edge
 set ::env(MACRO_GAP_MIN) 0.1              ;# um; macros closer than this are abutted
