@@ -7,8 +7,9 @@ of lock heads in one read-modify-write per cycle. Every request leaves an event 
 keeps the state of every transaction and answers the host on two response lanes. Configuration arrives over a slow
 register ring at the west edge.
 
-The tile is built in ASAP7 for 1.05 GHz at the slow corner (SS, 0.63 V, 100 C). We plan W = 12 lock heads per bucket
-(``WAYS``), which the specification accepts anywhere from 4 to 16.
+The tile is built in ASAP7 for 1.05 GHz at the slow corner (SS, 0.63 V, 100 C) with W = 16 lock heads per bucket
+(``WAYS``). The specification accepts 4 to 16 and planned 12. The first synthesis at 12 came out well under the
+planned cell count, and 16 is the size nearest the plan (see Sizes and margins).
 
 Levels and instances
 --------------------
@@ -18,7 +19,7 @@ The tile has two hardened partitions, one of which is placed four times, and a t
 ================== ============= ========================================= ====== =============
 Level              Module        Instances                                 Macros Planned cells
 ================== ============= ========================================= ====== =============
-bank partition     ``lock_bank`` ``u_bank_nw``, ``u_bank_sw`` (R0),        28     50,000
+bank partition     ``lock_bank`` ``u_bank_nw``, ``u_bank_sw`` (R0),        36     50,000
                                  ``u_bank_ne``, ``u_bank_se`` (MY)
 transaction        ``txn_table`` ``u_txn``                                 8      35,000
 partition
@@ -209,15 +210,35 @@ total                                                          15
 Sizes
 -----
 
-The figures in this section are estimates from the plan. They will be redone from the trial synthesis, and until a
-run gives them none of them is measured.
+The tables below the first subsection are the plan's estimates at W = 12, kept because the budgets and the review
+were worked out on them. The first subsection and the outlines give what the runs measured.
+
+Trial synthesis and the bucket size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesized every level at full size at W = 12 first (slow corner, RVT and LVT, registers kept). The counts
+fell well short of the plan. A bank grows with its way slices alone, so we set W to 16, the largest size the
+specification accepts. The tile is still about 46% under the planned 260,000 cells. We added no logic to close the
+gap, because every cell must serve the function.
+
+================== ============ ================= ================= =====================
+Level              Planned      W = 12 (first)    W = 16            Macros at W = 16
+================== ============ ================= ================= =====================
+``lock_bank``      50,000       20,505            23,454            36
+``txn_table``      35,000       22,419            22,791            8
+``lock_tile`` own  25,000       24,424            24,507            none
+tile in all        260,000      128,863           141,114           152
+================== ============ ================= ================= =====================
+
+The W = 16 counts come from the synthesis of commit cbde587 (run record "First synthesis and placement"). Placement
+adds buffers, scan flops and taps, and the counts after placement are in that record.
 
 Macros
 ~~~~~~
 
 A bucket is 128 rows of W heads of 128 bits, so it takes 2W macros, and the waiter nodes take 4 more. A bank holds
-2W + 4 macros and the tile 4(2W + 4) + 8 = 8W + 24, which is 28 a bank and 120 in the tile at W = 12. One macro
-covers 8.36 x 33.6 = 280.9 um2.
+2W + 4 macros and the tile 4(2W + 4) + 8 = 8W + 24, which is 28 a bank and 120 in the tile at W = 12, and 36 and
+152 at W = 16. One macro covers 8.36 x 33.6 = 280.9 um2.
 
 Cell area
 ~~~~~~~~~
@@ -252,7 +273,10 @@ core area at the target (62% and 64%)               27,921       13,924
 Outlines
 ~~~~~~~~
 
-The planned outlines are 188 x 147 um for a bank and 91 x 147 um for the transaction partition.
+The placed outlines are 176.26 x 137.43 um for a bank, 82.46 x 129.06 um for the transaction partition and
+458.35 x 286.47 um (1.600 : 1) for the tile, with channels of 11.6 to 11.7 um. The floorplan scripts derive them from
+the synthesized cell area at the utilization targets, with the 15% growth allowance. The planned outlines, from the
+estimates below, were 188 x 147 um for a bank and 91 x 147 um for the transaction partition.
 
 * The bank's width follows from its macro columns. From the outer edge inward there are a 15 um strip, three
   back-to-back pairs of columns with a 15 um strip after each, the node column and 70 um of logic, which gives
@@ -297,9 +321,12 @@ edge of every bank faces the column. The central column holds the top's network 
 transaction partition. The top's relay registers stand in the channels beside each bank's port pins, so all four
 banks see the same wire at their boundary.
 
-In a bank the macros stand in 7 columns of 4. The two macros of one head share a column, six columns hold the 12
-heads, and the column nearest the inner edge holds the waiter nodes with its pins toward the logic. Every pin edge
-faces a strip or the inner logic, and none faces the core edge. Each macro's slice of the line and write registers is
+In a bank the macros stand in 9 columns of 4. The two macros of one head share a column, eight columns hold the 16
+heads, and the column nearest the inner edge holds the waiter nodes with its pins toward the logic. The plan had the
+head columns back to back with a strip after each pair. At the synthesized cell area that arrangement cannot reach
+62%, so the head columns stand face to face in pairs around a shared strip, and the outermost column turns its back
+to the core edge. Every pin edge still faces a strip or the inner logic, and none faces the core edge. The bank's
+signal pins are on M4 on the inner edge, because M6 carries the supply straps and pins. Each macro's slice of the line and write registers is
 placed in the strip at its pins. The candidate register, the resolve logic, the queues and the event register take
 the inner 70 um. The columns sit flush with the north or south core edge, and every row segment is at least 15 um
 long so that it takes a tap.
