@@ -82,7 +82,7 @@ route_deps = flow/timing.tcl $(call flow_settings,$(1))
 # The final stage takes the routed database, or that of the ECO stage where routing left markers.
 FINAL_SOURCE_lock_bank ?= 9_eco
 FINAL_SOURCE_txn_table ?= 7_route
-FINAL_SOURCE_lock_tile ?= 7_route
+FINAL_SOURCE_lock_tile ?= 9_eco
 
 define route_rules
 $(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/5_place.odb flow/cts.tcl $(call route_deps,$(1)) $(EXTRA_LIBS_FF_$(1))
