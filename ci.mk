@@ -11,10 +11,10 @@ ci:
 test-reference:
 	python3 -m pytest -q tests
 
-# Lock, design and bench of one level, in a folder of its own.
+# Lock, design, bench and mutants of one level, in a folder of its own.
 define function_rule
 function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out build/ci/function_$(1)
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out build/ci/function_$(1)
 endef
 $(foreach level,lock_tile lock_bank txn_table,$(eval $(call function_rule,$(level))))
 
