@@ -2,8 +2,8 @@
 # Each step is a make target; scripts/ci_steps.sh runs them in order and counts them.
 CI_FUNCTION := $(addprefix function-,lock_tile lock_bank txn_table)
 CI_EARLY := $(addprefix early-placed-,lock_bank txn_table lock_tile)
-CI_STEPS := test-reference check-floorplan-selftest checks-selftest $(CI_FUNCTION) place check-floorplan \
-  check-scan check-xprop check-slvt $(CI_EARLY) eqcheck
+CI_STEPS := test-reference check-floorplan-selftest $(CI_FUNCTION) place check-floorplan \
+  checks-selftest check-scan check-xprop check-slvt $(CI_EARLY) eqcheck
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
