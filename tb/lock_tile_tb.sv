@@ -462,7 +462,7 @@ module lock_tile_tb;
 
     // responses taken
     for (int lane = 0; lane < 2; lane++) begin
-      if (valid_now[lane] === 1'b1 && probe_accept_cycle >= 0 && probe_latency < 0) begin
+      if (valid_now[lane] === 1'b1 && probe_accept_cycle >= 0 && probe_latency < 0 && data_now[lane][15:0] === probe_tag) begin
         probe_latency = int'(cycle - probe_accept_cycle);
       end
       if (valid_now[lane] === 1'b1 && rsp_ready[lane] && power_up_done)
@@ -793,6 +793,19 @@ module lock_tile_tb;
     check_value("policy after reset", policy, core_policy);
     check_value("tile after reset", tile, core_tile);
   endtask
+
+  // a bucket of the engine with every way free
+  function automatic int empty_bucket(int engine);
+    int bucket;
+    int free_ways;
+    do begin
+      bucket = random_below(BUCKETS);
+      free_ways = 0;
+      for (int way = 0; way < WAYS; way++)
+        free_ways += engines[engine].heads[bucket][way].is_free();
+    end while (free_ways != WAYS);
+    return bucket;
+  endfunction
 
   function automatic bit [55:0] key_in(int engine, int bucket);
     bit [55:0] key;

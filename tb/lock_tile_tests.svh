@@ -185,7 +185,6 @@ endtask
 task automatic test_contention();
   bit [55:0] key;
   bit [15:0] tags [8];
-  int engine;
 
   // waiters, oldest last, granted one walk at a time
   set_mark();
@@ -291,40 +290,79 @@ task automatic test_contention();
   end
   release_all("full bucket");
 
-  // node pool: 255 first waits take 510 nodes, one append takes the 511th, then every wait overflows
+  // Full buckets 0 and 127 on every engine, so that every bucket bit of every way's read address is used.
+  // Each fill is a burst on both lanes, started after none, one or two single acquires to shift the ways that
+  // back-to-back pairs take. Every key is then acquired twice back to back.
+  for (int offset = 0; offset < 3; offset++) begin
+    bit [55:0] fill_keys [4][2][WAYS + 1];
+    set_mark();
+    for (int target = 0; target < 4; target++)
+      for (int side = 0; side < 2; side++) begin
+        for (int way = 0; way <= WAYS; way++)
+          fill_keys[target][side][way] = key_in(target, side ? BUCKETS - 1 : 0);
+        for (int way = 0; way < offset; way++)
+          acquire(0, fill_keys[target][side][way], 600 + way, MODE_S);
+      end
+    settle("fill start");
+    for (int target = 0; target < 4; target++)
+      for (int side = 0; side < 2; side++)
+        for (int way = offset; way <= WAYS; way++)
+          acquire(way % 2, fill_keys[target][side][way], 600 + way, MODE_S);
+    settle("fill burst");
+    expect_outcome("full buckets", KIND_GRANT, 8 * WAYS);
+    expect_outcome("full buckets", KIND_OVERFLOW, 8);
+    for (int target = 0; target < 4; target++)
+      for (int side = 0; side < 2; side++)
+        for (int way = 0; way <= WAYS; way++) begin
+          acquire(0, fill_keys[target][side][way], 620, MODE_S);
+          acquire(0, fill_keys[target][side][way], 621, MODE_S);
+        end
+    settle("full buckets revisited");
+    expect_outcome("full buckets revisited", KIND_GRANT, 24 * WAYS);
+    expect_outcome("full buckets revisited", KIND_OVERFLOW, 24);
+    release_all("full buckets");
+  end
+
+  // node pool of every engine: 255 first waits take 510 nodes, one append takes the 511th, then every wait overflows
   set_mark();
-  engine = 1;
   begin
-    bit [55:0] pool_keys [258];
+    bit [55:0] pool_keys [4][258];
     for (int lock = 0; lock < 200; lock++)
       txn_timestamp[512 + lock] = 90000 + lock;
-    for (int lock = 0; lock < 258; lock++) begin
-      pool_keys[lock] = fresh_key(engine);
-      acquire(lock % 2, pool_keys[lock], 512 + lock % 200, MODE_X);
-      if (lock % 32 == 31)
-        settle("pool holders");
-    end
+    for (int target = 0; target < 4; target++)
+      for (int lock = 0; lock < 258; lock++) begin
+        pool_keys[target][lock] = fresh_key(target);
+        acquire(lock % 2, pool_keys[target][lock], 512 + lock % 200, MODE_X);
+        if (lock % 32 == 31)
+          settle("pool holders");
+      end
     settle("pool holders");
     for (int waiter = 0; waiter < 64; waiter++)
       txn_timestamp[800 + waiter] = 20000 + waiter;
     for (int lock = 0; lock < 255; lock++)
-      acquire(lock % 2, pool_keys[lock], 800 + lock % 64, MODE_X);
+      for (int target = 0; target < 4; target++)
+        acquire(lock % 2, pool_keys[target][lock], 800 + lock % 64, MODE_X);
     settle("pool waits");
-    check_value("free nodes after 255 first waits", 2, engines[engine].free_nodes);
+    for (int target = 0; target < 4; target++)
+      check_value($sformatf("engine %0d free nodes after 255 first waits", target), 2, engines[target].free_nodes);
     txn_timestamp[900] = 100;
     txn_timestamp[901] = 101;
-    acquire(0, pool_keys[0], 900, MODE_IS);
+    for (int target = 0; target < 4; target++)
+      acquire(target % 2, pool_keys[target][0], 900, MODE_IS);
     settle("last node");
-    check_value("free nodes after an append", 1, engines[engine].free_nodes);
-    acquire(1, pool_keys[1], 901, MODE_IS);
-    acquire(0, pool_keys[256], 901, MODE_IS);
-    acquire(1, pool_keys[257], 901, MODE_S);
+    for (int target = 0; target < 4; target++) begin
+      check_value($sformatf("engine %0d free nodes after an append", target), 1, engines[target].free_nodes);
+      acquire(1, pool_keys[target][1], 901, MODE_IS);
+      acquire(0, pool_keys[target][256], 901, MODE_IS);
+      acquire(1, pool_keys[target][257], 901, MODE_S);
+    end
     settle("pool overflow");
-    expect_outcome("node pool", KIND_WAIT, 256);
-    expect_outcome("node pool", KIND_OVERFLOW, 3);
+    expect_outcome("node pool", KIND_WAIT, 4 * 256);
+    expect_outcome("node pool", KIND_OVERFLOW, 4 * 3);
   end
   release_all("node pool");
-  check_value("free nodes after clean-up", NODES, engines[engine].free_nodes);
+  for (int target = 0; target < 4; target++)
+    check_value($sformatf("engine %0d free nodes after clean-up", target), NODES, engines[target].free_nodes);
 
   // two waiting acquires of one transaction, on one engine and on two
   set_mark();
@@ -355,16 +393,18 @@ task automatic test_contention();
 endtask
 
 // WAIT-DIE
-task automatic test_policy_wait_die();
+task automatic test_policy_wait_die_on(int turn);
+  bit [31:0] shift;
   bit [55:0] key;
   int dies;
+  shift = 32'(turn) * 100000;
 
   // wait and die
   set_mark();
-  key = fresh_key(0);
-  txn_timestamp[100] = 500;
-  txn_timestamp[101] = 400;
-  txn_timestamp[102] = 600;
+  key = fresh_key(turn);
+  txn_timestamp[100] = shift + 500;
+  txn_timestamp[101] = shift + 400;
+  txn_timestamp[102] = shift + 600;
   acquire(0, key, 100, MODE_X);
   acquire(1, key, 101, MODE_X);
   acquire(0, key, 102, MODE_X);
@@ -375,12 +415,12 @@ task automatic test_policy_wait_die();
 
   // the drain flag: an old released reader's bound stops new grants only until the lock drains
   set_mark();
-  key = fresh_key(1);
-  txn_timestamp[110] = 100;
-  txn_timestamp[111] = 900;
-  txn_timestamp[112] = 300;
-  txn_timestamp[113] = 950;
-  txn_timestamp[114] = 50;
+  key = fresh_key((1 + turn) % 4);
+  txn_timestamp[110] = shift + 100;
+  txn_timestamp[111] = shift + 900;
+  txn_timestamp[112] = shift + 300;
+  txn_timestamp[113] = shift + 950;
+  txn_timestamp[114] = shift + 50;
   acquire(0, key, 110, MODE_S);
   acquire(0, key, 111, MODE_S);
   release_lock(0, key, 110, MODE_S);
@@ -404,9 +444,9 @@ task automatic test_policy_wait_die();
 
   // equal timestamps die: an upgrade by the holder, and another number with the same timestamp
   set_mark();
-  key = fresh_key(2);
-  txn_timestamp[120] = 700;
-  txn_timestamp[121] = 700;
+  key = fresh_key((2 + turn) % 4);
+  txn_timestamp[120] = shift + 700;
+  txn_timestamp[121] = shift + 700;
   acquire(0, key, 120, MODE_S);
   acquire(0, key, 120, MODE_X);
   acquire(1, key, 121, MODE_X);
@@ -416,11 +456,11 @@ task automatic test_policy_wait_die();
 
   // older requests behind a die keep waiting in order
   set_mark();
-  key = fresh_key(3);
+  key = fresh_key((3 + turn) % 4);
   dies = 0;
-  txn_timestamp[130] = 3000;
+  txn_timestamp[130] = shift + 3000;
   for (int waiter = 0; waiter < 5; waiter++)
-    txn_timestamp[131 + waiter] = 2000 - waiter * 100 + (waiter == 2 ? 500 : 0);
+    txn_timestamp[131 + waiter] = shift + 2000 - waiter * 100 + (waiter == 2 ? 500 : 0);
   acquire(0, key, 130, MODE_S);
   for (int waiter = 0; waiter < 5; waiter++)
     acquire(0, key, 131 + waiter, waiter % 2 ? MODE_X : MODE_IX);
@@ -430,17 +470,27 @@ task automatic test_policy_wait_die();
   release_all("mixed waits");
 endtask
 
+// wait-die scenarios on every engine, each turn on later timestamps
+task automatic test_policy_wait_die();
+  for (int turn = 0; turn < 4; turn++)
+    test_policy_wait_die_on(turn);
+endtask
+
 // WOUND-WAIT
-task automatic test_policy_wound_wait();
+task automatic test_policy_wound_wait_on(int turn);
+  bit [31:0] shift;
+  int wounded_before;
   bit [55:0] key;
   int retries;
+  shift = 32'(turn) * 100000;
+  wounded_before = int'(status_count[STATUS_WOUNDED]);
 
   // wait behind a younger holder, wound a sole holder, die behind a waiter
   set_mark();
-  key = fresh_key(0);
-  txn_timestamp[201] = 500;
-  txn_timestamp[202] = 600;
-  txn_timestamp[203] = 400;
+  key = fresh_key(turn);
+  txn_timestamp[201] = shift + 500;
+  txn_timestamp[202] = shift + 600;
+  txn_timestamp[203] = shift + 400;
   acquire(0, key, 201, MODE_X);
   acquire(1, key, 202, MODE_X);
   acquire(0, key, 203, MODE_X);
@@ -454,18 +504,18 @@ task automatic test_policy_wound_wait();
     int holder;
     int requester;
     set_mark();
-    key = fresh_key(bank);
+    key = fresh_key((bank + turn) % 4);
     holder = txn_in_bank(bank, 60);
     requester = txn_in_bank((bank + 1 + bank / 2) % 4, 70);
-    txn_timestamp[holder] = 5000 + bank;
-    txn_timestamp[requester] = 1000 + bank;
+    txn_timestamp[holder] = shift + 5000 + bank;
+    txn_timestamp[requester] = shift + 1000 + bank;
     acquire(bank % 2, key, holder, MODE_X);
     settle("wound set-up");
     acquire(1 - bank % 2, key, requester, MODE_S);
     settle("wound");
     expect_outcome("wound", KIND_WOUND, 1);
     expect_outcome("wound", KIND_WAIT, 1);
-    check_value("wound notices", bank + 1, status_count[STATUS_WOUNDED]);
+    check_value("wound notices", wounded_before + bank + 1, status_count[STATUS_WOUNDED]);
     release_lock(0, key, holder, MODE_X);
     settle("wounded holder releases");
     expect_outcome("wounded holder releases", KIND_LATE_GRANT, 1);
@@ -474,17 +524,17 @@ task automatic test_policy_wound_wait();
 
   // a restarted transaction, same number and timestamp, wounded again
   set_mark();
-  txn_timestamp[290] = 8000;
-  txn_timestamp[291] = 1500;
-  txn_timestamp[292] = 1400;
-  key = fresh_key(1);
+  txn_timestamp[290] = shift + 8000;
+  txn_timestamp[291] = shift + 1500;
+  txn_timestamp[292] = shift + 1400;
+  key = fresh_key((1 + turn) % 4);
   acquire(0, key, 290, MODE_X);
   settle("first life");
   acquire(1, key, 291, MODE_X);
   settle("first wound");
   release_lock(0, key, 290, MODE_X);
   settle("abort");
-  key = fresh_key(2);
+  key = fresh_key((2 + turn) % 4);
   acquire(0, key, 290, MODE_X);
   settle("second life");
   acquire(1, key, 292, MODE_IX);
@@ -496,9 +546,9 @@ task automatic test_policy_wound_wait();
 
   // equal timestamps die
   set_mark();
-  key = fresh_key(3);
-  txn_timestamp[250] = 3000;
-  txn_timestamp[251] = 3000;
+  key = fresh_key((3 + turn) % 4);
+  txn_timestamp[250] = shift + 3000;
+  txn_timestamp[251] = shift + 3000;
   acquire(0, key, 250, MODE_S);
   acquire(0, key, 250, MODE_X);
   acquire(1, key, 251, MODE_X);
@@ -508,11 +558,11 @@ task automatic test_policy_wound_wait();
 
   // the oldest transaction against overlapping readers dies until they drain
   set_mark();
-  key = fresh_key(0);
+  key = fresh_key(turn);
   retries = 0;
-  txn_timestamp[260] = 10;
+  txn_timestamp[260] = shift + 10;
   for (int reader = 0; reader < 4; reader++)
-    txn_timestamp[261 + reader] = 9000 + reader;
+    txn_timestamp[261 + reader] = shift + 9000 + reader;
   acquire(0, key, 261, MODE_S);
   acquire(1, key, 262, MODE_S);
   settle("readers");
@@ -535,6 +585,12 @@ task automatic test_policy_wound_wait();
   $display("wound-wait: the oldest transaction died %0d times against overlapping readers", retries);
   check_value("oldest transaction retries", 6, retries);
   release_all("oldest");
+endtask
+
+// wound-wait scenarios on every engine, each turn on later timestamps
+task automatic test_policy_wound_wait();
+  for (int turn = 0; turn < 4; turn++)
+    test_policy_wound_wait_on(turn);
 endtask
 
 // HAZARDS
@@ -618,6 +674,38 @@ task automatic test_hazards();
     end
     settle("one bucket back to back");
     release_all("one bucket back to back");
+  end
+
+  // A grant walk on each way of a full bucket, on every engine. The request behind each release is read
+  // during the walk and names the next way, so the walk's head writes must go to the walked way alone.
+  for (int target = 0; target < 4; target++) begin
+    bit [55:0] way_keys [WAYS];
+    int bucket;
+    set_mark();
+    bucket = empty_bucket(target);
+    for (int way = 0; way < WAYS; way++) begin
+      way_keys[way] = key_in(target, bucket);
+      txn_timestamp[350 + way] = 8000 + way;
+      txn_timestamp[370 + way] = 1000 + way;
+      acquire(way % 2, way_keys[way], 350 + way, MODE_X);
+    end
+    settle("walked bucket holders");
+    for (int way = 0; way < WAYS; way++)
+      acquire(way % 2, way_keys[way], 370 + way, MODE_S);
+    settle("walked bucket waiters");
+    for (int way = 0; way < WAYS; way++) begin
+      release_lock(0, way_keys[way], 350 + way, MODE_X);
+      release_lock(0, way_keys[(way + 1) % WAYS], 390, MODE_IS);
+      settle("walk with a request behind it");
+    end
+    for (int way = 0; way < WAYS; way++)
+      acquire(way % 2, way_keys[way], 391, MODE_IS);
+    settle("walked bucket revisited");
+    expect_outcome("walked bucket", KIND_GRANT, 2 * WAYS);
+    expect_outcome("walked bucket", KIND_WAIT, WAYS);
+    expect_outcome("walked bucket", KIND_LATE_GRANT, WAYS);
+    expect_outcome("walked bucket", KIND_ERROR, WAYS);
+    release_all("walked bucket");
   end
 
   // both lanes to one bucket in one cycle: lane 0 first
@@ -1015,6 +1103,87 @@ task automatic test_reset_min();
   check_value("STATUS", 3, value);
 endtask
 
+// a transaction number of the same parity with no acquire waiting
+function automatic int idle_txn(int first);
+  int txn;
+  txn = first;
+  while (txn_waiting[txn] != 0)
+    txn += 2;
+  return txn;
+endfunction
+
+// every response status once on each lane, under wound-wait
+task automatic every_status(int round);
+  bit [55:0] fill_keys [WAYS + 2];
+  int bucket;
+  int target;
+  set_mark();
+  target = round % 4;
+  for (int parity = 0; parity < 2; parity++) begin
+    bit [55:0] key;
+    bit [15:0] waiter_tag;
+    request_t request;
+    int holder;
+    int requester;
+    holder = idle_txn(920 + parity);
+    requester = idle_txn(930 + parity);
+    txn_timestamp[holder] = 32'd3000000 + 32'(round * 2 + parity);
+    txn_timestamp[requester] = 32'd20 + 32'(round * 2 + parity);
+    key = fresh_key((target + parity) % 4);
+    acquire(parity, key, holder, MODE_X);
+    acquire(parity, key, holder, MODE_X);
+    request = make_request(key, requester[9:0], MODE_S, OP_ACQUIRE);
+    waiter_tag = request.tag;
+    send(parity, request);
+    settle("wound");
+    cancel(parity, key, requester, waiter_tag);
+    release_lock(parity, fresh_key(target), 940 + parity, MODE_IX);
+    settle("cancel and error");
+  end
+  bucket = empty_bucket(target);
+  for (int way = 0; way < WAYS + 2; way++) begin
+    fill_keys[way] = key_in(target, bucket);
+    acquire(way % 2, fill_keys[way], 950 + way, MODE_IX);
+  end
+  settle("overflow");
+  expect_outcome("every status", KIND_GRANT, 2 + WAYS);
+  expect_outcome("every status", KIND_DIE, 2);
+  expect_outcome("every status", KIND_WAIT, 2);
+  expect_outcome("every status", KIND_WOUND, 2);
+  expect_outcome("every status", KIND_CANCELLED, 2);
+  expect_outcome("every status", KIND_OVERFLOW, 2);
+  expect_outcome("every status", KIND_ERROR, 2);
+endtask
+
+// every counter against the bench's counts at the last snapshot
+longint counted [7];
+
+task automatic check_counters(string when);
+  string names [7];
+  names = '{"ACCEPTED", "GRANTED", "DIED", "OVERFLOW", "CANCELLED", "WOUNDED", "ERROR"};
+  for (int counter = 0; counter < 7; counter++) begin
+    bit [15:0] low;
+    bit [15:0] high;
+    ring_read(8'(8'h10 + 2 * counter), low);
+    ring_read(8'(8'h11 + 2 * counter), high);
+    check_value($sformatf("%s counter, %s", names[counter], when), counted[counter] & 32'hFFFF_FFFF, {high, low});
+  end
+endtask
+
+task automatic snapshot_counters(string when);
+  bit [15:0] value;
+  counted = '{accepted, status_count[0], status_count[1], status_count[2], status_count[3], status_count[4],
+              status_count[5]};
+  ring_write(8'h02, 16'h0001);
+  for (int poll = 0; poll < 20; poll++) begin
+    ring_read(8'h02, value);
+    if (value == 0)
+      break;
+  end
+  check_value("SNAPSHOT pending clears", 0, value);
+  check_counters(when);
+endtask
+
 // RING
 task automatic test_ring();
   bit [15:0] value;
@@ -1106,30 +1275,17 @@ task automatic test_ring();
   wait_running("long reset");
   ring_check(8'h03, 16'h0003, "STATUS after core reset");
 
-  // SNAPSHOT and counters against the bench's counts
+  // SNAPSHOT and counters against the bench's counts, with every status on both lanes, read again after
+  // more traffic and before the next snapshot
   run_traffic(800, 0);
   settle("counted traffic");
-  begin
-    bit [15:0] low;
-    bit [15:0] high;
-    longint expected [7];
-    string names [7];
-    expected = '{accepted, status_count[0], status_count[1], status_count[2], status_count[3], status_count[4],
-                 status_count[5]};
-    names = '{"ACCEPTED", "GRANTED", "DIED", "OVERFLOW", "CANCELLED", "WOUNDED", "ERROR"};
-    ring_write(8'h02, 16'h0001);
-    for (int poll = 0; poll < 20; poll++) begin
-      ring_read(8'h02, value);
-      if (value == 0)
-        break;
-    end
-    check_value("SNAPSHOT pending clears", 0, value);
-    for (int counter = 0; counter < 7; counter++) begin
-      ring_read(8'(8'h10 + 2 * counter), low);
-      ring_read(8'(8'h11 + 2 * counter), high);
-      check_value($sformatf("%s counter", names[counter]), expected[counter] & 32'hFFFF_FFFF, {high, low});
-    end
-  end
+  every_status(0);
+  snapshot_counters("first snapshot");
+  run_traffic(400, 0);
+  settle("traffic after the snapshot");
+  every_status(1);
+  check_counters("first snapshot, read after more traffic");
+  snapshot_counters("second snapshot");
   release_all("counters");
 endtask
 
@@ -1158,6 +1314,42 @@ task automatic test_backpressure();
   generate_traffic = 0;
   settle("backpressure");
   release_all("backpressure");
+
+  // An engine held by a long grant walk fills its switch queue. A later acquire to another engine must still
+  // be answered at the uncontended latency.
+  for (int busy = 0; busy < 4; busy++) begin
+    bit [55:0] key;
+    bit [31:0] shift;
+    request_t probe;
+    set_mark();
+    shift = 32'(busy) * 100000;
+    key = fresh_key(busy);
+    txn_timestamp[2] = shift + 90000;
+    acquire(0, key, 2, MODE_X);
+    for (int waiter = 0; waiter < 46; waiter++) begin
+      txn_timestamp[101 + 2 * waiter] = shift + 80000 - waiter;
+      acquire(0, key, 101 + 2 * waiter, waiter < 31 ? MODE_IS : MODE_S);
+    end
+    settle("long queue");
+    expect_outcome("long queue", KIND_WAIT, 46);
+    release_lock(0, key, 2, MODE_X);
+    for (int other = 0; other < 16; other++)
+      acquire(other % 2, fresh_key(busy), 201 + 2 * other, MODE_IX);
+    tick(24);
+    probe = make_request(fresh_key((busy + 1) % 4), 4, MODE_X, OP_ACQUIRE);
+    probe_latency = -1;
+    probe_accept_cycle = -1;
+    probe_tag = probe.tag;
+    send(0, probe);
+    wait_probe("beside a busy engine");
+    check_value($sformatf("latency of an acquire beside busy engine %0d at most 16", busy), 1,
+                probe_latency >= 0 && probe_latency <= 16);
+    settle("beside a busy engine");
+    expect_outcome("long walk", KIND_LATE_GRANT, 46);
+    expect_outcome("long walk", KIND_GRANT, 18);
+    probe_tag = 0;
+    release_all("beside a busy engine");
+  end
 endtask
 
 task automatic run_test();
