@@ -2,11 +2,15 @@
 # Each step is a make target; scripts/ci_steps.sh runs them in order and counts them.
 CI_FUNCTION := $(addprefix function-,lock_tile lock_bank txn_table)
 CI_EARLY := $(addprefix early-placed-,lock_bank txn_table lock_tile)
-CI_STEPS := test-reference check-floorplan-selftest $(CI_FUNCTION) place check-floorplan \
+CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan \
   checks-selftest check-scan check-xprop check-slvt $(CI_EARLY) eqcheck
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
+
+# The three levels' benches and mutants run side by side.
+function:
+	$(MAKE) -j 3 --output-sync=target $(CI_FUNCTION)
 
 test-reference:
 	python3 -m pytest -q tests
@@ -18,4 +22,4 @@ function-$(1):
 endef
 $(foreach level,lock_tile lock_bank txn_table,$(eval $(call function_rule,$(level))))
 
-.PHONY: ci test-reference $(CI_FUNCTION)
+.PHONY: ci function test-reference $(CI_FUNCTION)
