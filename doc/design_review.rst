@@ -178,22 +178,70 @@ Second review
      - A request whose timestamp equals the bound dies in both policies.
      - ``+test=policy_wound_wait``, ``+test=policy_wait_die``, ``make model``, ``tests/test_ltm_ref.py``
 
-Open points
------------
+Findings during design
+----------------------
 
-These were found by reasoning after both reviews, have no fix yet and have not been reviewed.
+Cases found after both reviews, by the models, the benches and the flow runs, and by reading the specification
+against the plan. Each changed the specification or the design as stated.
 
-* The rate of 1.98 requests a cycle depends on the mix of operations. A workload of acquires alone makes one
-  response per request, so each lane is loaded at one response a cycle on average, and any run of transaction
-  numbers of one parity fills that lane's queue and stops the engines through the credits. Interface, section
-  Latency and rate, does not yet state the mix. Covered by ``+test=workload``.
-* On the estimates in Lock-table tile plan, section Sizes, the transaction partition comes to 66.6% in its planned
-  outline against a target of 64%. Covered by ``scripts/check_floorplan.py`` once a placed design exists.
-* The minimum ``rst_n`` of 8 ``clk`` cycles (about 7.6 ns) is shorter than the two ``ring_clk`` cycles that the
-  ring node needs to see it. Interface, section Resets, does not say whether STATUS bit 2 must show such a reset, or
-  what becomes of a configuration transfer that a core reset cuts off. Covered by ``+test=reset_min`` once the
-  specification states the outcome.
-* Late-grant and cancelled events carry no timestamp and lower the entry's waits whatever its timestamp. If the host
-  reuses a transaction number while an acquire of the earlier transaction still waits, that acquire's grant is
-  charged to the new transaction. Interface, section Events and responses, does not yet forbid the reuse. Covered by
-  ``+test=txn_entries`` once the rule is stated.
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - S on key 0, its release in the next cycle, then X on key 1 of the same bucket one cycle later, in a one-way
+       bucket. The pipeline answered overflow, while one request at a time grants it.
+     - serious
+     - The resolve stage takes the way that the request just ahead left free. Interface, section Acquire, states
+       that a freed head serves the next request at once.
+     - ``make model`` (``model/bank_pipeline.m``), ``tests/test_ltm_ref.py``, ``+test=contention``
+   * - 23
+     - Wait-die: T0 holds IS on key 0 and T1 S on key 2. T0 asks X on key 2 and waits, T1 asks X and dies, setting
+       the drain flag, and T1 releases. A walk that obeys the drain flag leaves a waiter with no holder for ever.
+     - serious
+     - The drain flag stops new requests only, never a grant walk (Interface, section Grant walk).
+     - ``make model``, ``tests/test_ltm_ref.py``
+   * - 24
+     - Wound-wait: T0 (timestamp 3) holds S alone on K, T1 (2) asks X, waits and wounds T0, and T0 releases in the
+       next cycle. The notice still reaches T0, possibly after it restarted with the same timestamp.
+     - minor
+     - None in the design, since a notice carries no timestamp. Interface, section Wound, tells the host to take a
+       late notice as an abort of its current run or to ignore it.
+     - ``make model`` (``model/lock_protocol.m``)
+   * - 25
+     - A workload of acquires alone gives one response per request, so a run of transaction numbers of one parity
+       fills one response lane and stops the engines through the credits.
+     - minor
+     - Interface, section Latency and rate, states the mix behind the rate: half acquires, half releases.
+     - ``+test=workload``
+   * - 26
+     - A core reset of 8 cycles is shorter than the two ring cycles that the ring node needs to see it, and may cut
+       off a configuration transfer.
+     - minor
+     - The core asks for the configuration until every register has arrived, so a cut transfer is repeated.
+       STATUS bit 2 may miss a short reset, as Interface, section Resets, states.
+     - ``+test=reset_min``
+   * - 27
+     - Late-grant and cancelled events carry no timestamp. If the host reuses a transaction number while an
+       acquire of the earlier transaction still waits, its grant is charged to the new transaction.
+     - minor
+     - Interface, section Events and responses, forbids that reuse.
+     - ``+test=txn_entries``
+   * - 28
+     - A cleared transaction entry holds timestamp zero, so an acquire with timestamp zero after the sweep was taken
+       for the same transaction and the entry stayed inactive.
+     - minor
+     - An inactive entry takes any acquire event as fresh, and a wound event matches only an active entry.
+     - ``+test=txn_entries``, ``tests/test_ltm_ref.py``
+   * - 29
+     - The tile's clock tree was built against a bank timing view written from placement, whose clock pin carried
+       the whole unbuffered clock net. The top's registers were clocked about 1.1 ns after the banks' and flat hold
+       missed by 603 ps.
+     - serious
+     - The partition views are written from the routed partitions, and the tile is built on them.
+     - ``make flat-timing``, ``make check-clock`` (Project checks)
