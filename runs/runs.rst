@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something. Slacks in ps, setup at SS and hold at FF, area in um2 of the level's
+cells and macros (the tile's without its partitions). Each run has a record in this folder.
+
+============================== ========== ======== ======== ====== ======= ========= ===== =========
+Run                            Level      Stage    WNS      TNS    Hold    Overflow  DRC   Area
+============================== ========== ======== ======== ====== ======= ========= ===== =========
+First synthesis and placement  lock_bank  place    +54.6    0              0
+First synthesis and placement  txn_table  place    +56.6    0              0
+First synthesis and placement  lock_tile  place    +80.7    0              0
+First route                    lock_bank  final    +3.8     0      +8.3    0         0     14,907
+First route                    txn_table  final    +23.5    0      +9.0    0         0     6,491
+First route                    lock_tile  final    +14.3    0      +9.7    0         0     113,184
+============================== ========== ======== ======== ====== ======= ========= ===== =========
