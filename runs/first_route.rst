@@ -51,7 +51,7 @@ What stands
 * The trees arrive 60 to 90 ps before the plan's window of 560 to 640 ps, although insertion and skew meet their
   limits in the flat check.
 * The final bank and tile stages of this run were made without synthesizing again (make's ``-o``), on the bank
-  netlist of an earlier RTL. A clean build of commit 8b02597's parent from an empty build folder stopped at the
+  netlist of an earlier RTL. A clean build of commit 59feadc from an empty build folder stopped at the
   bank's global route with 163 overflowed places and -154.4 ps of setup, so the bank does not yet route from its
   current RTL. CI builds the tile on the placed partition views until it does.
 * Not run: DRC, LVS, antenna, IR drop and a whole sign-off run. Repeatability was checked on the transaction

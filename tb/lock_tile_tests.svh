@@ -359,6 +359,26 @@ task automatic test_contention();
     settle("pool overflow");
     expect_outcome("node pool", KIND_WAIT, 4 * 256);
     expect_outcome("node pool", KIND_OVERFLOW, 4 * 3);
+
+    // Churn at exhaustion: each grant walk frees a lock's two nodes and a first wait takes them back, so that
+    // every node is in turn one of exactly two free. Lock 0's walk frees one node first to leave none free.
+    set_mark();
+    for (int waiter = 0; waiter < 64; waiter++)
+      txn_timestamp[720 + waiter] = 200 + waiter;
+    for (int target = 0; target < 4; target++) begin
+      release_lock(target % 2, pool_keys[target][0], 512, MODE_X);
+      acquire(target % 2, pool_keys[target][256], 720 + target * 16, MODE_X);
+    end
+    for (int lock = 1; lock < 255; lock++)
+      for (int target = 0; target < 4; target++) begin
+        release_lock(target % 2, pool_keys[target][lock], 512 + lock % 200, MODE_X);
+        acquire(target % 2, pool_keys[target][lock], 720 + target * 16 + lock % 16, MODE_X);
+      end
+    settle("churn at exhaustion");
+    for (int target = 0; target < 4; target++)
+      check_value($sformatf("engine %0d free nodes after the churn", target), 0, engines[target].free_nodes);
+    expect_outcome("churn at exhaustion", KIND_WAIT, 4 * 255);
+    expect_outcome("churn at exhaustion", KIND_LATE_GRANT, 4 * 255);
   end
   release_all("node pool");
   for (int target = 0; target < 4; target++)
@@ -799,6 +819,40 @@ task automatic test_txn_entries();
   acquire(0, other_key, 420, MODE_IX);
   settle("new life unchanged after the late release");
   release_all("late wound");
+
+  // stale wounds in a row, for holders of each transaction bank, then an answered acquire of each bank
+  for (int bank = 0; bank < 4; bank++) begin
+    bit [55:0] stale_keys [10];
+    set_mark();
+    for (int round = 0; round < 10; round++) begin
+      int holder;
+      holder = txn_in_bank(bank, 120 + round);
+      restart_txn(holder);
+      stale_keys[round] = fresh_key(round % 4);
+      acquire(round % 2, stale_keys[round], holder, MODE_X);
+    end
+    settle("stale wound holders");
+    for (int round = 0; round < 10; round++) begin
+      int holder;
+      int requester;
+      holder = txn_in_bank(bank, 120 + round);
+      requester = txn_in_bank(bank, 140 + round);
+      restart_txn(holder);
+      acquire(0, fresh_key(round % 4), holder, MODE_IS);
+      txn_timestamp[requester] = 32'd5 + 32'(round);
+      acquire(1, stale_keys[round], requester, MODE_S);
+    end
+    settle("stale wounds");
+    expect_outcome("stale wounds", KIND_WOUND, 10);
+    for (int round = 0; round < 10; round++)
+      acquire(round % 2, fresh_key(round % 4), txn_in_bank(bank, 160 + round), MODE_S);
+    settle("answers after stale wounds");
+    for (int round = 0; round < 10; round++)
+      release_lock(0, stale_keys[round], txn_in_bank(bank, 120 + round), MODE_X);
+    settle("stale wound holders release");
+    expect_outcome("stale wounds", KIND_LATE_GRANT, 10);
+    release_all("stale wounds");
+  end
 
   // many waits of one transaction on one engine, then granted in turn
   set_mark();
