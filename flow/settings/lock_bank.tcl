@@ -6,9 +6,9 @@ set ::env(FLOORPLAN_BAND) 3.0               ;# rows above the macro columns, um
 set ::env(UTILIZATION_TOLERANCE) 2
 set ::env(ROW_MIN_SEGMENT) 15.0
 set ::env(ROW_COVERAGE_MIN) 0.95          ;# share of the core outside macro halos that holds rows
-# The pin edges take every escape of a 16-way bank; a 1.08 um halo cleared the last global-route
-# overflow there (8 edges at 0.54 um).
-set ::env(MACRO_ROWS_HALO_X) 1.08
+# The pin edges take every escape of a 16-way bank, which leaves on M4 beside the M5 blockage. At
+# 1.08 um the repair on global routes still overflowed M4 there (54 edges at 0.54 um).
+set ::env(MACRO_ROWS_HALO_X) 1.62
 set ::env(MACRO_ROWS_HALO_Y) 0.54
 set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_bank.tcl
 set ::env(MACRO_COLUMN_KEY) {g_way\\?\[([0-9]+)\\?\]}
@@ -40,7 +40,9 @@ set ::env(SCAN_RING_CHAIN) 0
 set ::env(SCAN_SYNC_FIRST_STAGE) {*.meta*}
 
 # PLACEMENT
-set ::env(PLACE_DENSITY) 0.68
+# The cells fill about a third of the strips, so a lower density keeps the way logic and its hold
+# buffers from packing against the pin edges (0.68 overflowed there after repair).
+set ::env(PLACE_DENSITY) 0.55
 set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(TNS_END_PERCENT) 100
 

@@ -37,6 +37,18 @@ module bank_free_nodes
   logic [8:0] lowest;
   logic [8:0] highest;
 
+  logic [NODES-1:0] bit_lowest;                // lowest free node of its octet
+  logic [NODES-1:0] bit_highest;
+  logic [OCTETS-1:0] octet_lowest_first;       // lowest octet of its group with a free node
+  logic [OCTETS-1:0] octet_highest_first;
+  logic [GROUPS-1:0] group_lowest_first;
+  logic [GROUPS-1:0] group_highest_first;
+  logic [NODES-1:0] is_lowest;
+  logic [NODES-1:0] is_highest;
+  logic [OCTETS-1:0] octet_many;               // two or more free nodes
+  logic [GROUPS-1:0] group_many;
+  logic map_many;
+
   logic keep_first_valid;
   logic [8:0] keep_first;
   logic keep_second_valid;
@@ -115,17 +127,51 @@ module bank_free_nodes
     end
   end
 
+  // ONE-HOT SEARCH
+  // The map is cleared from one-hot flags built level by level, not by decoding the encoded
+  // indices at every node, which put a 9-bit compare and a 512-way broadcast on the map's loop.
+  always_comb begin
+    for (int octet = 0; octet < OCTETS; octet++) begin
+      for (int position = 0; position < 8; position++) begin
+        bit_lowest[octet*8 + position] = free_q[octet*8 + position] && !(|(free_q[octet*8 +: 8] & 8'((1 << position) - 1)));
+        bit_highest[octet*8 + position] = free_q[octet*8 + position] && !(|(free_q[octet*8 +: 8] & ~8'((2 << position) - 1)));
+      end
+      octet_many[octet] = |(free_q[octet*8 +: 8] & ~bit_lowest[octet*8 +: 8]);
+    end
+
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int position = 0; position < 8; position++) begin
+        octet_lowest_first[group*8 + position] = octet_any[group*8 + position]
+          && !(|(octet_any[group*8 +: 8] & 8'((1 << position) - 1)));
+        octet_highest_first[group*8 + position] = octet_any[group*8 + position]
+          && !(|(octet_any[group*8 +: 8] & ~8'((2 << position) - 1)));
+      end
+      group_many[group] = |octet_many[group*8 +: 8] || |(octet_any[group*8 +: 8] & ~octet_lowest_first[group*8 +: 8]);
+    end
+
+    for (int group = 0; group < GROUPS; group++) begin
+      group_lowest_first[group] = group_any[group] && !(|(group_any & GROUPS'((1 << group) - 1)));
+      group_highest_first[group] = group_any[group] && !(|(group_any & ~GROUPS'((2 << group) - 1)));
+    end
+    map_many = |group_many || |(group_any & ~group_lowest_first);
+
+    for (int node = 0; node < NODES; node++) begin
+      is_lowest[node] = bit_lowest[node] && octet_lowest_first[node / 8] && group_lowest_first[node / 64];
+      is_highest[node] = bit_highest[node] && octet_highest_first[node / 8] && group_highest_first[node / 64];
+    end
+  end
+
   // REFILL
   assign keep_first_valid = (taken == 2'd0) ? first_valid_q : (taken == 2'd1 && second_valid_q);
   assign keep_first = (taken == 2'd0) ? first : second;
   assign keep_second_valid = taken == 2'd0 && second_valid_q;
   assign take_lowest = map_any && !keep_second_valid;
-  assign take_highest = map_any && !keep_first_valid && lowest != highest;
+  assign take_highest = map_many && !keep_first_valid;
 
   always_comb begin
     for (int node = 0; node < NODES; node++) begin
-      clear_lowest[node] = take_lowest && lowest == 9'(node);
-      clear_highest[node] = take_highest && highest == 9'(node);
+      clear_lowest[node] = is_lowest[node] && !keep_second_valid;
+      clear_highest[node] = is_highest[node] && !is_lowest[node] && !keep_first_valid;
       set_first[node] = release_first_q && release_first_index_q == 9'(node);
       set_second[node] = release_second_q && release_second_index_q == 9'(node);
     end
