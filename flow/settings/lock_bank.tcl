@@ -7,7 +7,7 @@ set ::env(UTILIZATION_TOLERANCE) 2
 set ::env(ROW_MIN_SEGMENT) 15.0
 set ::env(ROW_COVERAGE_MIN) 0.95          ;# share of the core outside macro halos that holds rows
 # The pin edges take every escape of a 16-way bank, which leaves on M4 beside the M5 blockage. At
-# 1.08 um the repair on global routes still overflowed M4 there (54 edges at 0.54 um).
+# 1.08 um the repair on global routes still overflowed there (54 edges, 46 of them on M4).
 set ::env(MACRO_ROWS_HALO_X) 1.62
 set ::env(MACRO_ROWS_HALO_Y) 0.54
 set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_bank.tcl
