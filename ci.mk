@@ -2,13 +2,11 @@
 # Each step is a make target; scripts/ci_steps.sh runs them in order and counts them.
 CI_FUNCTION := $(addprefix function-,lock_tile lock_bank txn_table)
 CI_EARLY := $(addprefix early-placed-,lock_bank txn_table lock_tile)
-CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan \
+CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan route gds \
   checks-selftest check-scan check-xprop check-slvt $(CI_EARLY) eqcheck
 
-# The tile is built on the partitions' placed views, because the bank does not yet route clean from a fresh
-# checkout (global route overflow at the free-node map); routing stays outside CI until it does.
 ci:
-	ABSTRACT_SOURCE=5_place bash scripts/ci_steps.sh $(CI_STEPS)
+	bash scripts/ci_steps.sh $(CI_STEPS)
 
 # The three levels' benches and mutants run side by side.
 function:
