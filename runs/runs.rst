@@ -13,4 +13,6 @@ First synthesis and placement  lock_tile  place    +80.7    0              0
 First route                    lock_bank  final    +3.8     0      +8.3    0         0     14,907
 First route                    txn_table  final    +23.5    0      +9.0    0         0     6,491
 First route                    lock_tile  final    +14.3    0      +9.7    0         0     113,184
+Bank route from a clean build  lock_bank  grt      -154.4          +8.3    163
+Bank route from a clean build  lock_bank  final    +29.8    0      +8.2    0         0     15,054
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
