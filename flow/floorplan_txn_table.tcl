@@ -30,6 +30,26 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_budget [expr {$taps * [master_area $tap_master]}]
   set core_height [expr {($cell_budget + $macro_area + $tap_budget) / $utilization / $core_width}]
 }
+# The macro rows set a floor under the height, since a narrow column may hold only one pair to a row.
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set macro_step [snap_up $macro_width $site_width]
+set halo_x $::env(MACRO_ROWS_HALO_X)
+# Two spare sites, since the macro edges are off the site grid and each row end can lose one.
+set strip [snap_up [expr {$::env(ROW_MIN_SEGMENT) + 2 * $halo_x + 2 * $site_width}] $site_width]
+set pair_width [expr {2 * $macro_step + $strip}]
+set per_row [expr {int(floor(($core_width - $strip) / $pair_width))}]
+if {$per_row < 1} {
+  error "floorplan: no macro pair fits the [format %.1f $core_width] um width with a strip to spare"
+}
+set macro_rows [expr {int(ceil([llength $macros] / 2.0 / $per_row))}]
+set stack_height [expr {$macro_rows * $macro_height + $::env(MACRO_ROWS_HALO_Y)}]
+set core_height [expr {max($core_height, $stack_height)}]
+
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: bank %.2f x %.2f um, tile %.1f x %.1f um, %d rows, %d sites" \
@@ -43,27 +63,12 @@ initialize_floorplan -site asap7sc7p5t \
 # The two register files of each entry bank stand face to face across a strip. Rows of these pairs are
 # stacked from the north edge, as many pairs to a row as leave a strip of spare width between the west
 # and east halves of the row.
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-6) * $grid}]
-}
-set macro_master [[lindex $macros 0] getMaster]
-set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
-set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set macro_step [snap_up $macro_width $site_width]
-set halo_x $::env(MACRO_ROWS_HALO_X)
-# Two spare sites, since the macro edges are off the site grid and each row end can lose one.
-set strip [snap_up [expr {$::env(ROW_MIN_SEGMENT) + 2 * $halo_x + 2 * $site_width}] $site_width]
-set pair_width [expr {2 * $macro_step + $strip}]
 set pairs [dict create]
 foreach inst $macros {
   if {![regexp $::env(MACRO_PAIR_KEY) [$inst getName] -> pair]} {
     error "floorplan: [$inst getName] belongs to no macro pair"
   }
   dict lappend pairs $pair [$inst getName]
-}
-set per_row [expr {int(floor(($core_width - $strip) / $pair_width))}]
-if {$per_row < 1} {
-  error "floorplan: no macro pair fits the [format %.1f $core_width] um width with a strip to spare"
 }
 set per_row [expr {min($per_row, [dict size $pairs])}]
 set spare [expr {$core_width - $per_row * $pair_width}]
@@ -77,6 +82,10 @@ foreach pair [lsort -integer [dict keys $pairs]] {
   set column [expr {$index % $per_row}]
   set y [expr {floor(($core_height - ($row + 1) * $macro_height) / 0.048) * 0.048}]
   set x [expr {$column * $pair_width + ($column >= $per_row / 2 ? $spare : 0)}]
+  # A single pair to a row is centred, so both side edges stay free for the event pins.
+  if {$per_row == 1} {
+    set x [expr {$spare / 2.0}]
+  }
   set x [expr {round($x / $site_width) * $site_width}]
   place_macro -macro_name [lindex $names 0] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [lindex $names 1] -location [list [expr {$x + $macro_step + $strip}] $y] \
