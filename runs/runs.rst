@@ -15,4 +15,7 @@ First route                    txn_table  final    +23.5    0      +9.0    0    
 First route                    lock_tile  final    +14.3    0      +9.7    0         0     113,184
 Bank route from a clean build  lock_bank  grt      -154.4          +8.3    163
 Bank route from a clean build  lock_bank  final    +29.8    0      +8.2    0         0     15,054
+Clean build after bank fix     txn_table  final    +23.1    0      +8.7    0         0     6,533
+Clean build after bank fix     lock_tile  grt      -29.8           +8.9    0
+Clean build after bank fix     lock_tile  route    -24.3           +8.2
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
