@@ -99,4 +99,7 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_rules,$(level))))
 
 eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
 
-.PHONY: synth eqcheck $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
+# The flow and CI ask for the step by its own name.
+equivalence: eqcheck
+
+.PHONY: synth eqcheck equivalence $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
