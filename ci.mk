@@ -7,7 +7,7 @@ CI_EARLY := $(addprefix early-placed-,lock_bank txn_table lock_tile)
 CI_ROUTE := route-lock_bank route-txn_table gds-lock_bank gds-txn_table
 CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan $(CI_ROUTE) \
   check-scan-selftest check-xprop-selftest check-slvt-selftest check-scan check-xprop check-slvt \
-  $(CI_EARLY) eqcheck
+  $(CI_EARLY) equivalence
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

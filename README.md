@@ -45,7 +45,7 @@ Other targets:
 |---|---|
 | `make synth`, `make place` | synthesis, floorplan, power grid, scan and placement of every level (`-LEVEL` for one) |
 | `make route`, `make gds` | clock tree, routing, fill and GDS of every level |
-| `make eqcheck` | equivalence of each level's netlist to its RTL |
+| `make equivalence` | equivalence of each level's netlist to its RTL |
 | `make check-scan check-xprop flat-timing check-clock check-slvt` | the project's own checks (doc/checks.rst) |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `make layout-images` | the pictures in `doc/layout/` |
