@@ -1,48 +1,37 @@
 #!/usr/bin/env bash
 # Writes the job for one level and runs the equivalence checker in the real folder $1,
-# whose subfolder in/ holds ref.v, ref.v.boxes, net.v and the synthesis stages.
+# whose subfolder in/ holds ref.v, ref.v.boxes and net.v.
 set -euo pipefail
 folder=$(readlink -f "$1")
+tools=$(dirname "$(readlink -f "$0")")
 cd "$folder"
+: "${PHYSICAL:=}" "${HINTS:=}" "${NO_GUESS:=0}"
 
-# Scan outputs differ by design once chains are stitched, so they leave the netlist as well.
-if [ "$SCAN" = 1 ]; then
-  python3 - in/net.v $SCAN_OUTS <<'PY'
-import re, sys
-path, ports = sys.argv[1], sys.argv[2:]
-text = open(path).read()
-header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
-names = [name.strip() for name in header.group(1).split(",")]
-kept = ", ".join(name for name in names if name not in ports)
-text = text[:header.start(1)] + kept + text[header.end(1):]
-for port in ports:
-    text, count = re.subn(r"^(\s*)output(\s[^;]*?\b" + port + r"\s*;)", r"\1wire\2", text, count=1, flags=re.M)
-    if count != 1:
-        sys.exit(f"no output {port} in {path}")
-open(path, "w").write(text)
-PY
-  # At the top the chains run through the top's flops into the partitions, so the partitions'
-  # scan inputs are left open in both designs rather than compared.
-  if [ -n "$BOXES" ]; then
-    python3 - "$BOXES" in/ref.v in/net.v <<'PY'
-import re, sys
-boxes, paths = sys.argv[1].split(), sys.argv[2:]
-for path in paths:
-    text = open(path).read()
-    found = 0
-    def open_scan_in(match):
-        global found
-        found += 1
-        return re.sub(r"\.scan_in\s*\((\{[^}]*\}|[^()]*)\)\s*,?", "", match.group(0))
-    pattern = r"^\s*(" + "|".join(boxes) + r")\s+\S+\s*\(.*?\);"
-    text = re.sub(pattern, open_scan_in, text, flags=re.M | re.S)
-    if found == 0:
-        sys.exit(f"no instance of {boxes} in {path}")
-    open(path, "w").write(text)
-PY
-  fi
+# A copy that can't be prepared exits 7, apart from the checker's own codes.
+prepare() {
+  python3 "$tools/eq_netlist.py" "$@" || { echo "equivalence: FAIL, the netlists could not be prepared ($TOP)"; exit 7; }
+}
+
+if ! command -v "$EQUIV" > /dev/null; then
+  echo "equivalence: FAIL, no checker $EQUIV ($TOP)"
+  exit 5
 fi
 
+# NETLIST COPIES
+# Scan outputs differ by design once chains are stitched, so they leave the netlist as well.
+if [ "$SCAN" = 1 ]; then
+  prepare in/net.v --remove-output $SCAN_OUTS
+  # At the top the chains run through the top's flops into the partitions. With scan_en held at 0
+  # the partitions' scan inputs carry nothing, so they are tied low in both designs.
+  if [ -n "$BOXES" ]; then
+    prepare in/ref.v in/net.v --boxes in/ref.v.boxes --box-modules $BOXES --tie-low scan_in
+  fi
+fi
+if [ -n "$PHYSICAL" ]; then
+  prepare in/net.v --physical $PHYSICAL
+fi
+
+# JOB
 libs=""
 for lib in $LIBS; do
   libs="$libs'$(readlink -f "$OLDPWD/$lib")', "
@@ -63,7 +52,9 @@ done
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [${clocks%, }]"
-  echo "hints: ['in/stages']"
+  if [ -n "$HINTS" ]; then
+    echo "hints: ['$HINTS']"
+  fi
   echo "threads: $THREADS"
   echo "budget_wall_s: $WALL"
   echo "report_json: 'report.json'"
@@ -75,15 +66,38 @@ done
   if [ "$SCAN" = 1 ]; then
     echo "constants: {scan_en: 0}"
   fi
+  if [ "$NO_GUESS" = 1 ]; then
+    echo "no_guess: true"
+  fi
 } > job.yaml
 
+# RUN
 status=0
+rm -f report.json
 "$EQUIV" --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
+
+# An exit 0 still needs a report that says so, and under no_guess nothing dropped on either side.
+if [ "$status" = 0 ]; then
+  python3 - report.json "$NO_GUESS" <<'PY' || status=6
+import json, sys
+try:
+    report = json.load(open(sys.argv[1]))
+    verdict = report["verdict"]
+    dropped = report["counted"]["instances_dropped"]
+except (OSError, ValueError, KeyError, TypeError) as error:
+    sys.exit(f"equivalence: the report can't be read: {error}")
+if verdict != "EQUIVALENT":
+    sys.exit(f"equivalence: exit 0 with verdict {verdict}")
+if sys.argv[2] == "1" and dropped != [0, 0]:
+    sys.exit(f"equivalence: instances dropped {dropped} under no_guess")
+PY
+fi
 case $status in
   0) echo "equivalence: PASS ($TOP)" ;;
   1) echo "equivalence: FAIL, not equivalent ($TOP)" ;;
   2) echo "equivalence: FAIL, no answer ($TOP)" ;;
+  6) echo "equivalence: FAIL, exit 0 without a passing report ($TOP)" ;;
   *) echo "equivalence: FAIL, exit $status ($TOP)" ;;
 esac
 exit $status

@@ -83,17 +83,20 @@ EQ_NETLIST_lock_bank ?= build/lock_bank/1_synth.v
 EQ_NETLIST_txn_table ?= build/txn_table/1_synth.v
 EQ_NETLIST_lock_tile ?= build/lock_tile/1_synth.v
 EQ_WALL_S ?= 3600
+
+# Reference of level $(1) from the RTL into folder $(2); with $(3) = 1 the scan outputs are left off.
+eq_reference = mkdir -p $(2)/in && $(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) \
+  $(addprefix --blackbox ,$(SYNTH_BOXES_$(1))) --threads $(THREADS) --findings $(2)/in/ref.findings \
+  $(if $(filter 1,$(3)),$(addprefix --remove-port ,$(SYNTH_SCAN_OUTS_$(1)))) \
+  -o $(2)/in/ref.v $(SYNTH_SOURCES_$(1)) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+eq_job = TOP=$(1) BOXES="$(SYNTH_BOXES_$(1))" CLOCKS="$(SYNTH_CLOCKS_$(1))" SCAN_OUTS="$(SYNTH_SCAN_OUTS_$(1))" \
+  LIBS="$(EQ_LIBS)" THREADS=$(THREADS) EQUIV=$(EQUIV)
+
 define eq_rules
-eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(EQ_LIBS) tools/eqcheck_job.sh
-	@mkdir -p $(SYNTH_SCRATCH)/eq_$(1)/in
-	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS)) $$(addprefix --blackbox ,$$(SYNTH_BOXES_$(1))) \
-	  --threads $(THREADS) --findings $(SYNTH_SCRATCH)/eq_$(1)/in/ref.findings \
-	  $$(if $$(filter 1,$$(EQ_SCAN)),$$(addprefix --remove-port ,$$(SYNTH_SCAN_OUTS_$(1)))) \
-	  -o $(SYNTH_SCRATCH)/eq_$(1)/in/ref.v $$(SYNTH_SOURCES_$(1)) > $(SYNTH_SCRATCH)/eq_$(1)/ref.log 2>&1 \
-	  || { tail -20 $(SYNTH_SCRATCH)/eq_$(1)/ref.log; exit 1; }
+eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(EQ_LIBS) tools/eqcheck_job.sh tools/eq_netlist.py
+	$$(call eq_reference,$(1),$(SYNTH_SCRATCH)/eq_$(1),$$(EQ_SCAN))
 	cp $$(EQ_NETLIST_$(1)) $(SYNTH_SCRATCH)/eq_$(1)/in/net.v
-	TOP=$(1) BOXES="$$(SYNTH_BOXES_$(1))" CLOCKS="$$(SYNTH_CLOCKS_$(1))" SCAN_OUTS="$$(SYNTH_SCAN_OUTS_$(1))" LIBS="$$(EQ_LIBS)" SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) \
-	  THREADS=$(THREADS) EQUIV=$(EQUIV) bash tools/eqcheck_job.sh $(SYNTH_SCRATCH)/eq_$(1)
+	$$(call eq_job,$(1)) SCAN=$$(EQ_SCAN) WALL=$$(EQ_WALL_S) HINTS=in/stages bash tools/eqcheck_job.sh $(SYNTH_SCRATCH)/eq_$(1)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_rules,$(level))))
 
@@ -102,4 +105,58 @@ eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
 # The flow and CI ask for the step by its own name.
 equivalence: eqcheck
 
-.PHONY: synth eqcheck equivalence $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
+# FINAL NETLISTS
+# The last netlist of the layout flow against the RTL, with scan_en held at 0. The target never
+# builds a layout, and a missing netlist fails. The kit's physical-only cells (fill, tap and decap)
+# are taken out of the copy, so that no_guess can refuse any other cell that has no model.
+# Synthesis stages are not given as hints, since the layout has changed the netlist since then.
+EQ_FINAL_DIR ?= build/equivalence_final
+EQ_FINAL_NETLIST_lock_bank ?= build/lock_bank/8_final.v
+EQ_FINAL_NETLIST_txn_table ?= build/txn_table/8_final.v
+EQ_FINAL_NETLIST_lock_tile ?= build/lock_tile/8_final.v
+EQ_FINAL_WALL_S ?= 900
+EQ_PHYSICAL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLER FILLERxp5 TAPCELL TAPCELL_WITH_FILLER \
+  DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10))
+
+# Level $(1) in folder $(2) on netlist $(3).
+eq_final_run = rm -rf $(2) && mkdir -p $(2)/in && \
+  { test -f $(3) || { echo "equivalence: FAIL, no netlist $(3) ($(1))"; exit 1; }; } && \
+  ls -l --time-style=+%F.%R $(3) > $(2)/source.txt && sha256sum $(3) >> $(2)/source.txt && \
+  $(call eq_reference,$(1),$(2),1) && \
+  cp $(3) $(2)/in/net.v && \
+  $(call eq_job,$(1)) SCAN=1 WALL=$(EQ_FINAL_WALL_S) NO_GUESS=1 PHYSICAL="$(EQ_PHYSICAL_CELLS)" \
+    bash tools/eqcheck_job.sh $(2)
+
+define eq_final_rules
+equivalence-final-$(1): $$(EQ_LIBS) tools/eqcheck_job.sh tools/eq_netlist.py
+	@echo "equivalence-final-$(1): $$(EQ_FINAL_NETLIST_$(1))"
+	@start=$$$$(date +%s); $$(call eq_final_run,$(1),$(EQ_FINAL_DIR)/$(1),$$(EQ_FINAL_NETLIST_$(1))); \
+	  status=$$$$?; echo "equivalence-final-$(1): $$$$(( $$$$(date +%s) - start )) s"; exit $$$$status
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_final_rules,$(level))))
+
+equivalence-final: $(addprefix equivalence-final-,$(SYNTH_LEVELS))
+
+# SELF-TEST
+# A small block with a partition (tests/cases/equivalence_case.*), whose generated netlists carry what
+# the layout leaves in a final netlist. The good one must pass, and the one with an AND2 of the data
+# path made an OR2 must end as not equivalent (exit 1), not as a refusal or a time-out.
+SYNTH_SOURCES_equivalence_case := tests/cases/equivalence_case.sv
+SYNTH_BOXES_equivalence_case := equivalence_part
+SYNTH_CLOCKS_equivalence_case := clk
+SYNTH_SCAN_OUTS_equivalence_case := scan_out
+EQ_SELFTEST_DIR = $(EQ_FINAL_DIR)/selftest
+EQ_SELFTEST_BAD ?= tests/cases/equivalence_case_bad.v
+
+equivalence-final-selftest: $(EQ_LIBS) tools/eqcheck_job.sh tools/eq_netlist.py
+	$(call eq_final_run,equivalence_case,$(EQ_SELFTEST_DIR)/good,tests/cases/equivalence_case_good.v)
+	status=0; $(call eq_final_run,equivalence_case,$(EQ_SELFTEST_DIR)/bad,$(EQ_SELFTEST_BAD)) || status=$$?; \
+	  test $$status = 1 || { echo "equivalence-final-selftest: the bad netlist ended with exit $$status"; exit 1; }
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQ_SELFTEST_DIR)/bad/run.log \
+	  || { echo "equivalence-final-selftest: no verdict of a difference in the log"; exit 1; }
+	@grep -q "suspect: _12_ (OR2x2_ASAP7_75t_R)" $(EQ_SELFTEST_DIR)/bad/run.log \
+	  || { echo "equivalence-final-selftest: the diagnosis does not name the swapped gate _12_"; exit 1; }
+	@echo "equivalence-final-selftest: the bad netlist failed as it must"
+
+.PHONY: synth eqcheck equivalence equivalence-final equivalence-final-selftest $(addprefix synth-,$(SYNTH_LEVELS)) \
+  $(addprefix eqcheck-,$(SYNTH_LEVELS)) $(addprefix equivalence-final-,$(SYNTH_LEVELS))
