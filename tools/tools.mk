@@ -135,7 +135,12 @@ equivalence-final-$(1): $$(EQ_LIBS) tools/eqcheck_job.sh tools/eq_netlist.py
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_final_rules,$(level))))
 
-equivalence-final: $(addprefix equivalence-final-,$(SYNTH_LEVELS))
+# Every level runs even after one has failed, so that CI lists them all.
+equivalence-final:
+	@failed=""; for level in $(SYNTH_LEVELS); do \
+	  $(MAKE) --no-print-directory equivalence-final-$$level || failed="$$failed $$level"; done; \
+	  test -z "$$failed" || { echo "equivalence-final: FAIL at$$failed"; exit 1; }; \
+	  echo "equivalence-final: PASS at $(SYNTH_LEVELS)"
 
 # SELF-TEST
 # A small block with a partition (tests/cases/equivalence_case.*), whose generated netlists carry what
