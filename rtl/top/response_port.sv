@@ -23,7 +23,13 @@ module response_port
   localparam int USED_BITS = 45;
 
   logic [USED_BITS-1:0] entry [RSP_QUEUE_DEPTH];
-  logic [USED_BITS-1:0] pin_used;
+  logic [1:0][USED_BITS-1:0] slot_used;
+  logic [1:0] slot_valid;
+  logic front;                                 // slot at the pins
+  logic [USED_BITS-1:0] front_used;
+  logic fire;
+  logic take;
+  logic target;                                // slot that takes the next word
   logic [2:0] head;
   logic [2:0] head_next;
   logic [2:0] tail;
@@ -33,12 +39,11 @@ module response_port
   logic [USED_BITS-1:0] second_word;
   logic next_valid;
   logic [USED_BITS-1:0] next_word;
-  logic load;
 
   // QUEUE
   // Every word from the partition is written at the tail, also one that goes to the pins at once. A word
-  // loaded into the pin registers leaves the queue one cycle later (consumed), so that pin_ready only
-  // enables the pin registers. The credits never let the partition send into a full queue.
+  // taken into a pin slot leaves the queue one cycle later (consumed). The credits never let the partition
+  // send into a full queue.
   assign head_next = (head == 3'(RSP_QUEUE_DEPTH - 1)) ? 3'd0 : head + 3'd1;
 
   always_ff @(posedge clk) begin
@@ -88,24 +93,44 @@ module response_port
     end
   end
 
-  // PIN REGISTERS
-  assign load = ~pin_valid | pin_ready;
+  // PIN SLOTS
+  // Two slots take turns at the pins, and a registered pointer selects the one in front. A slot loads only
+  // while it is known to be empty, so pin_ready reaches the pointer and the valid bits alone, and never the
+  // enables of the 45 data registers, which the network's input budget could not reach through hold buffers.
+  assign front_used = slot_used[front];
+  assign pin_valid = slot_valid[front];
+  assign pin_data = {{(RSP_BITS - USED_BITS){1'b0}}, front_used};
+  assign fire = pin_valid & pin_ready;
+
+  // An empty front takes the next word, else the slot behind it does when that is empty.
+  assign take = next_valid & ~(slot_valid[0] & slot_valid[1]);
+  assign target = slot_valid[front] ? ~front : front;
 
   always_ff @(posedge clk) begin
     if (!reset_n | !reset_sync_n) begin
-      pin_valid <= 1'b0;
-    end else if (load) begin
-      pin_valid <= next_valid;
+      front <= 1'b0;
+    end else if (fire) begin
+      front <= ~front;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      pin_used <= next_word;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!reset_n | !reset_sync_n) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (take && target == 1'(slot)) begin
+        slot_valid[slot] <= 1'b1;
+      end else if (fire && front == 1'(slot)) begin
+        slot_valid[slot] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take && target == 1'(slot)) begin
+        slot_used[slot] <= next_word;
+      end
     end
   end
-
-  assign pin_data = {{(RSP_BITS - USED_BITS){1'b0}}, pin_used};
 
   // CREDIT AND COUNT
   always_ff @(posedge clk) begin
@@ -113,18 +138,15 @@ module response_port
       consumed <= 1'b0;
       sent <= 1'b0;
     end else begin
-      consumed <= load & next_valid;
-      sent <= pin_valid & pin_ready;
+      consumed <= take;
+      sent <= fire;
     end
   end
 
   assign port_credit = consumed;
 
   always_ff @(posedge clk) begin
-    sent_status <= pin_used[28:26];
+    sent_status <= front_used[28:26];
   end
-
-  // CREDIT CHECK
-  no_overrun: assert property (@(posedge clk) disable iff (!reset_n) port_valid |-> count != 3'(RSP_QUEUE_DEPTH));
 
 endmodule

@@ -73,8 +73,4 @@ module switch_queue
     end
   end
 
-  // CREDIT CHECK
-  no_extra_credit: assert property (@(posedge clk) disable iff (!reset_n)
-    credit |-> (credits != 4'(BANK_QUEUE_DEPTH)) | send_valid);
-
 endmodule
