@@ -114,3 +114,17 @@ foreach inst [dict get $partitions lock_bank] {
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
     [expr {$pin_low / double($dbu)}] [expr {$pin_high / double($dbu)}]]
 }
+
+# BANK CHANNELS
+# The channels between the north and south banks carry the ring and the nets along the banks' inner
+# edges. Global placement filled them with switch logic and slew buffers, and the route overflowed at
+# their inner mouths, so a soft blockage keeps placement out of them while buffering may still use them.
+foreach west_east {w e} {
+  set south [[$block findInst u_bank_s$west_east] getBBox]
+  set north [[$block findInst u_bank_n$west_east] getBBox]
+  set blockage [odb::dbBlockage_create $block [$south xMin] [$south yMax] [$south xMax] [$north yMin]]
+  $blockage setSoft
+  puts [format "floorplan: soft blockage over the %s bank channel, %.1f..%.1f x %.1f..%.1f um" \
+    [expr {$west_east eq "w" ? "west" : "east"}] [expr {[$south xMin] / double($dbu)}] [expr {[$south xMax] / double($dbu)}] \
+    [expr {[$south yMax] / double($dbu)}] [expr {[$north yMin] / double($dbu)}]]
+}

@@ -217,6 +217,12 @@ if {$step eq "global"} {
 
   save_stage 7_grt
   report_stage 7_grt
+
+  # The gate below reads the slack of this session, since a later one estimates the wires again from
+  # the saved guides and came out 20 to 60 ps worse than this estimate and the detailed route both.
+  set gate [open $build_dir/7_grt.gate w]
+  puts $gate [format "%.2f %.2f" [sta::worst_slack -max] [sta::worst_slack -min]]
+  close $gate
   exit
 }
 
@@ -235,9 +241,12 @@ close $log
 if {$overflow eq {}} {
   error "route: no congestion table in $build_dir/7_grt.log"
 }
-estimate_parasitics -global_routing
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+set gate [open $build_dir/7_grt.gate]
+lassign [read $gate] setup hold
+close $gate
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+  error "route: no slack in $build_dir/7_grt.gate"
+}
 puts [format "gate: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
 if {$overflow > 0} {
   error "route: the global route overflows in $overflow places"
