@@ -245,3 +245,19 @@ against the plan. Each changed the specification or the design as stated.
      - serious
      - The partition views are written from the routed partitions, and the tile is built on them.
      - ``make flat-timing``, ``make check-clock`` (Project checks)
+   * - 30
+     - ``rsp0_ready`` enabled the 45 pin data registers of its lane. The port's 620 ps counts from the mean clock
+       arrival, and the 5% derate acts on the whole insertion of a port path (no common clock path), so about
+       220 ps remain at SS while hold at FF needs about 50 ps of path. Hold buffers on the shared ready net left the
+       tile's route at -24.3 ps.
+     - serious
+     - Two output slots a lane with a registered pointer to the one at the pins. Only the pointer and the valid
+       bits see ``rspN_ready``, and the data leave through a 2:1 multiplexer.
+     - ``+test=backpressure``, ``+test=workload``, the tile's route (runs, Tile route closure)
+   * - 31
+     - Two credit assertions in the top's queues fired at the first clock edge of gate simulation from an all-ones
+       start, three edges before the reset passed its synchronizer and registered copy.
+     - minor
+     - The assertions are removed. An overrun of either queue loses or repeats a word, which the bench's scoreboard
+       sees at the ports.
+     - sign-off gate simulation of every level

@@ -138,7 +138,12 @@ Top
 ---
 
 The top holds the input registers and skid buffers at the request pins and the output registers at the response
-pins, since the network budget leaves only about 300 ps between pin and flop. Behind them sit the CRC-32 hash, the
+pins, since the network budget leaves only about 300 ps between pin and flop. Each response lane has two output
+slots and a registered pointer to the one at the pins. A slot loads only while it is known to be empty, so
+``rspN_ready`` reaches the pointer and the two valid bits, and never the enables of the 45 data registers. The 5%
+derate acts on the whole clock insertion of a port path, which has no common clock path to credit, so about
+220 ps are left at SS and a hold check at FF from a zero minimum input delay needs about 50 ps of path. A ready
+that fanned out to the data enables could not meet both. Behind them sit the CRC-32 hash, the
 switch with a two-write queue of 8 per bank to absorb collisions of the two lanes, the relay registers beside each
 bank and the response queues.
 
@@ -355,7 +360,7 @@ Timing budgets
 Interface          Period    Outside          Inside           Note
 ================== ========= ================ ================ =================================================
 network, in        0.952 ns  620 ps           332 ps           303 ps after 29 ps of setup uncertainty
-network, out       0.952 ns  620 ps           332 ps           from the output register
+network, out       0.952 ns  620 ps           332 ps           from the output slots through a 2:1 multiplexer
 ring, in and out   5.0 ns    2.0 ns           3.0 ns
 partition inputs   0.952 ns  571 ps (60%)     381 ps (40%)     every input goes to a register
 partition outputs  0.952 ns  666 ps (70%)     286 ps (30%)     every output comes from a register
