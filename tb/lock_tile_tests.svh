@@ -410,6 +410,139 @@ task automatic test_contention();
     expect_outcome("three waits", KIND_LATE_GRANT, 3);
   end
   release_all("two waits");
+
+  node_map_sweep(0);
+endtask
+
+// FREE-NODE MAP
+// The map hands out its lowest and highest free nodes. After a core reset, lock P takes nodes 0, 1 and the top
+// three, and the long queue's waiters then sit on consecutive nodes from node 2 up, so the queue fills the map
+// from the bottom, and draining its first d waiters leaves nodes 2 to d + 1 free below a full top. A first wait
+// at each stop takes the highest free node there, and a refill to exhaustion shows any node lost or given twice.
+task automatic node_map_sweep(int target);
+  bit [55:0] pool_key;
+  bit [55:0] long_key;
+  bit [55:0] stop_keys [7];
+  int long_queue[$];                           // current holder first, then the waiters in queue order
+  int spare_txns[$];
+  int stops[$];
+  int drained;
+  int appends;
+  bit [31:0] stamp;
+
+  core_reset(10);
+  wait_running("free-node map");
+  set_mark();
+  stops = '{125, 180, 215, 237, 245, 285};
+  for (int txn = 0; txn < 1000; txn++)
+    spare_txns.push_back(txn);
+  stamp = 700000;
+
+  // holders
+  pool_key = fresh_key(target);
+  long_key = fresh_key(target);
+  txn_timestamp[1000] = 900000;
+  txn_timestamp[1001] = 900000;
+  acquire(0, pool_key, 1000, MODE_X);
+  acquire(0, long_key, 1001, MODE_X);
+  for (int stop = 0; stop < 7; stop++) begin
+    stop_keys[stop] = fresh_key(target);
+    txn_timestamp[1002 + stop] = 900000;
+    txn_timestamp[1014 + stop] = 850000 - stop;
+    acquire(0, stop_keys[stop], 1002 + stop, MODE_X);
+  end
+  long_queue.push_back(1001);
+  settle("free-node map holders");
+
+  // lock P takes the two nodes at each end and one more at the top
+  for (int waiter = 0; waiter < 4; waiter++)
+    txn_timestamp[1010 + waiter] = 800000 - waiter;
+  acquire(0, pool_key, 1010, MODE_X);
+  acquire(0, pool_key, 1011, MODE_X);
+  acquire(0, pool_key, 1012, MODE_X);
+  for (int waiter = 0; waiter < 2; waiter++) begin
+    int txn;
+    txn = spare_txns.pop_front();
+    txn_timestamp[txn] = stamp--;
+    acquire(0, long_key, txn, MODE_X);
+    long_queue.push_back(txn);
+  end
+  acquire(0, pool_key, 1013, MODE_X);
+  settle("free-node map ends");
+  check_value("free nodes after both ends are taken", NODES - 8, engines[target].free_nodes);
+
+  // fill from the bottom, then two waits overflow
+  appends = engines[target].free_nodes - 1;
+  for (int waiter = 0; waiter < appends + 2; waiter++) begin
+    int txn;
+    txn = spare_txns.pop_front();
+    txn_timestamp[txn] = stamp--;
+    acquire(0, long_key, txn, MODE_X);
+    if (waiter < appends)
+      long_queue.push_back(txn);
+    else
+      spare_txns.push_back(txn);
+  end
+  settle("free-node map filled from the bottom");
+  expect_outcome("free-node map filled", KIND_OVERFLOW, 2);
+  check_value("free nodes after the fill", 1, engines[target].free_nodes);
+
+  // drain to each stop, then a first wait takes the pair and the map refills from its highest node
+  set_mark();
+  drained = 0;
+  for (int stop = 0; stop < 7; stop++) begin
+    if (stop < stops.size())
+      while (drained < stops[stop] - 1) begin
+        int holder;
+        holder = long_queue.pop_front();
+        release_lock(0, long_key, holder, MODE_X);
+        spare_txns.push_back(holder);
+        drained++;
+      end
+    acquire(0, stop_keys[stop], 1014 + stop, MODE_X);
+    settle("free-node map stop");
+  end
+  expect_outcome("free-node map stops", KIND_WAIT, 7);
+
+  // the stop locks give their nodes back through both release slots
+  for (int stop = 0; stop < 7; stop++) begin
+    release_lock(0, stop_keys[stop], 1002 + stop, MODE_X);
+    release_lock(0, stop_keys[stop], 1014 + stop, MODE_X);
+  end
+  settle("free-node map stop locks");
+  expect_outcome("free-node map stop locks", KIND_LATE_GRANT, drained + 7);
+
+  // refill to exhaustion through the freed nodes
+  set_mark();
+  appends = engines[target].free_nodes - 1;
+  for (int waiter = 0; waiter < appends + 2; waiter++) begin
+    int txn;
+    txn = spare_txns.pop_front();
+    txn_timestamp[txn] = stamp--;
+    acquire(0, long_key, txn, MODE_X);
+    if (waiter < appends)
+      long_queue.push_back(txn);
+    else
+      spare_txns.push_back(txn);
+  end
+  settle("free-node map refilled");
+  expect_outcome("free-node map refilled", KIND_OVERFLOW, 2);
+  check_value("free nodes after the refill", 1, engines[target].free_nodes);
+
+  // every waiter is granted in queue order
+  while (long_queue.size() > 0) begin
+    int holder;
+    holder = long_queue.pop_front();
+    release_lock(0, long_key, holder, MODE_X);
+    if (long_queue.size() % 128 == 0)
+      settle("free-node map drain");
+  end
+  release_lock(0, pool_key, 1000, MODE_X);
+  for (int txn = 1010; txn < 1014; txn++)
+    release_lock(0, pool_key, txn, MODE_X);
+  settle("free-node map drain");
+  check_value("free nodes after the drain", NODES, engines[target].free_nodes);
+  release_all("free-node map");
 endtask
 
 // WAIT-DIE
@@ -896,6 +1029,76 @@ task automatic test_txn_entries();
     expect_outcome("258 late grants", KIND_LATE_GRANT, 258);
   end
   release_all("saturation");
+
+  // Back-to-back events of two entries in each transaction bank, from each engine alone. The second
+  // transaction already waits once, so its grant must read its own entry, not the one just written.
+  for (int bank = 0; bank < 4; bank++) begin
+    int waiter;
+    int other;
+    bit [55:0] wait_key;
+    set_mark();
+    waiter = txn_in_bank(bank, 170);
+    other = txn_in_bank(bank, 171);
+    txn_timestamp[470] = 10;
+    txn_timestamp[waiter] = 40000 + bank;
+    txn_timestamp[other] = 41000 + bank;
+    wait_key = fresh_key(bank);
+    acquire(0, wait_key, 470, MODE_X);
+    settle("entry pair holder");
+    acquire(1, wait_key, waiter, MODE_S);
+    settle("entry pair wait");
+    for (int target = 0; target < 4; target++) begin
+      send_pair(make_request(fresh_key(target), other[9:0], MODE_IX, OP_ACQUIRE),
+                make_request(fresh_key(target), waiter[9:0], MODE_IX, OP_ACQUIRE));
+      send_pair(make_request(fresh_key(target), waiter[9:0], MODE_IS, OP_ACQUIRE),
+                make_request(fresh_key(target), other[9:0], MODE_IS, OP_ACQUIRE));
+      settle("entry pair grants");
+    end
+    expect_outcome("entry pairs", KIND_GRANT, 1 + 16);
+    expect_outcome("entry pairs", KIND_WAIT, 1);
+    release_all("entry pairs");
+  end
+
+  // Two engines feed one transaction bank in the same cycles, so the bank's queue issues every second
+  // event. Each lane's transaction waits and is then granted; the two entries differ in index bit 2 only
+  // (transaction bit 4), so a grant issued two cycles behind its own wait must see the wait.
+  for (int round = 0; round < 8; round++) begin
+    int bank;
+    int first_engine;
+    int second_engine;
+    int lane_txns [2];
+    bit [55:0] wait_keys [2];
+    request_t lane_requests [2][$];
+    set_mark();
+    bank = round % 4;
+    first_engine = round % 4;
+    second_engine = (round + 1 + round / 4) % 4;
+    lane_txns[0] = txn_in_bank(bank, 8 * (round / 4) + 4);
+    lane_txns[1] = txn_in_bank(bank, 8 * (round / 4));
+    txn_timestamp[475] = 10;
+    wait_keys[0] = fresh_key(first_engine);
+    wait_keys[1] = fresh_key(second_engine);
+    acquire(0, wait_keys[0], 475, MODE_X);
+    acquire(1, wait_keys[1], 475, MODE_X);
+    settle("queued pair holders");
+    for (int lane = 0; lane < 2; lane++) begin
+      int engine;
+      engine = lane ? second_engine : first_engine;
+      restart_txn(lane_txns[lane]);
+      lane_requests[lane].push_back(make_request(wait_keys[lane], lane_txns[lane][9:0], MODE_S, OP_ACQUIRE));
+      for (int grant = 0; grant < 3; grant++)
+        lane_requests[lane].push_back(make_request(fresh_key(engine), lane_txns[lane][9:0], MODE_IS, OP_ACQUIRE));
+    end
+    while (lane_queue[0].size() > 0 || lane_queue[1].size() > 0 || req_valid != 2'b00)
+      @(negedge clk);
+    for (int lane = 0; lane < 2; lane++)
+      foreach (lane_requests[lane][index])
+        lane_queue[lane].push_back(lane_requests[lane][index]);
+    settle("queued pairs");
+    expect_outcome("queued pairs", KIND_WAIT, 2);
+    expect_outcome("queued pairs", KIND_GRANT, 2 + 6);
+    release_all("queued pairs");
+  end
 endtask
 
 // RESETS
