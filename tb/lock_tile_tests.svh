@@ -419,10 +419,15 @@ endtask
 // three, and the long queue's waiters then sit on consecutive nodes from node 2 up, so the queue fills the map
 // from the bottom, and draining its first d waiters leaves nodes 2 to d + 1 free below a full top. A first wait
 // at each stop takes the highest free node there, and a refill to exhaustion shows any node lost or given twice.
+// At node 218 a run of first waits takes nodes 218 down to 208, and a free node 218 alone above node 207 is
+// then taken from the top. Node 211 of that run is made a waiter's node by an append, so that it is freed through
+// the first release slot, and node 215 alone through the second.
 task automatic node_map_sweep(int target);
   bit [55:0] pool_key;
   bit [55:0] long_key;
-  bit [55:0] stop_keys [7];
+  bit [55:0] stop_keys [8];
+  bit [55:0] run_keys [11];
+  int run_txns [11][3];                        // holder, waiter and an appended waiter
   int long_queue[$];                           // current holder first, then the waiters in queue order
   int spare_txns[$];
   int stops[$];
@@ -433,7 +438,7 @@ task automatic node_map_sweep(int target);
   core_reset(10);
   wait_running("free-node map");
   set_mark();
-  stops = '{125, 180, 215, 237, 245, 285};
+  stops = '{125, 180, 215, 218, 237, 245, 285};
   for (int txn = 0; txn < 1000; txn++)
     spare_txns.push_back(txn);
   stamp = 700000;
@@ -445,11 +450,21 @@ task automatic node_map_sweep(int target);
   txn_timestamp[1001] = 900000;
   acquire(0, pool_key, 1000, MODE_X);
   acquire(0, long_key, 1001, MODE_X);
-  for (int stop = 0; stop < 7; stop++) begin
+  for (int stop = 0; stop < 8; stop++) begin
     stop_keys[stop] = fresh_key(target);
     txn_timestamp[1002 + stop] = 900000;
     txn_timestamp[1014 + stop] = 850000 - stop;
     acquire(0, stop_keys[stop], 1002 + stop, MODE_X);
+  end
+  for (int run = 0; run < 11; run++) begin
+    run_keys[run] = fresh_key(target);
+    run_txns[run][0] = spare_txns.pop_back();
+    run_txns[run][1] = spare_txns.pop_back();
+    run_txns[run][2] = spare_txns.pop_back();
+    txn_timestamp[run_txns[run][2]] = 850000 - run;
+    txn_timestamp[run_txns[run][0]] = 900000;
+    txn_timestamp[run_txns[run][1]] = 860000 - run;
+    acquire(0, run_keys[run], run_txns[run][0], MODE_X);
   end
   long_queue.push_back(1001);
   settle("free-node map holders");
@@ -490,7 +505,7 @@ task automatic node_map_sweep(int target);
   // drain to each stop, then a first wait takes the pair and the map refills from its highest node
   set_mark();
   drained = 0;
-  for (int stop = 0; stop < 7; stop++) begin
+  for (int stop = 0; stop < 8; stop++) begin
     if (stop < stops.size())
       while (drained < stops[stop] - 1) begin
         int holder;
@@ -501,16 +516,33 @@ task automatic node_map_sweep(int target);
       end
     acquire(0, stop_keys[stop], 1014 + stop, MODE_X);
     settle("free-node map stop");
+    if (stop < stops.size() && stops[stop] == 218) begin
+      for (int run = 0; run < 10; run++)
+        acquire(0, run_keys[run], run_txns[run][1], MODE_X);
+      release_lock(0, run_keys[0], run_txns[0][0], MODE_X);
+      release_lock(0, run_keys[0], run_txns[0][1], MODE_X);
+      acquire(0, run_keys[10], run_txns[10][1], MODE_X);
+      acquire(0, run_keys[6], run_txns[6][2], MODE_X);
+      settle("free-node map run below node 218");
+    end
   end
-  expect_outcome("free-node map stops", KIND_WAIT, 7);
+  expect_outcome("free-node map stops", KIND_WAIT, 8 + 12);
+  expect_outcome("free-node map stops", KIND_LATE_GRANT, drained + 1);
 
-  // the stop locks give their nodes back through both release slots
-  for (int stop = 0; stop < 7; stop++) begin
+  // the stop and run locks give their nodes back through both release slots
+  set_mark();
+  for (int stop = 0; stop < 8; stop++) begin
     release_lock(0, stop_keys[stop], 1002 + stop, MODE_X);
     release_lock(0, stop_keys[stop], 1014 + stop, MODE_X);
   end
+  for (int run = 1; run < 11; run++) begin
+    release_lock(0, run_keys[run], run_txns[run][0], MODE_X);
+    release_lock(0, run_keys[run], run_txns[run][1], MODE_X);
+    if (run == 6)
+      release_lock(0, run_keys[run], run_txns[run][2], MODE_X);
+  end
   settle("free-node map stop locks");
-  expect_outcome("free-node map stop locks", KIND_LATE_GRANT, drained + 7);
+  expect_outcome("free-node map stop locks", KIND_LATE_GRANT, 8 + 11);
 
   // refill to exhaustion through the freed nodes
   set_mark();
