@@ -241,6 +241,8 @@ close $log
 if {$overflow eq {}} {
   error "route: no congestion table in $build_dir/7_grt.log"
 }
+# The router and the repair after it start from this estimate, though the gate doesn't read it.
+estimate_parasitics -global_routing
 set gate [open $build_dir/7_grt.gate]
 lassign [read $gate] setup hold
 close $gate
