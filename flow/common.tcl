@@ -28,8 +28,9 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# The partitions' views are named for the slow corner and follow CORNER.
 foreach lib $::env(EXTRA_LIBS) {
-  read_liberty $lib
+  read_liberty [regsub {_ss\.lib$} $lib _[string tolower $corner].lib]
 }
 
 proc load_timing {} {
