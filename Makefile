@@ -24,3 +24,39 @@ $(foreach level,$(LEVELS),$(eval $(call early_synth_rules,$(level))))
 early: $(addprefix early-,$(LEVELS))
 
 .PHONY: early $(addprefix early-,$(LEVELS))
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on each level in turn (a whole run takes up to
+# 36 GB, so runs never overlap), then the project's own checks. Every step runs, and the target fails if
+# any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+PROJECT_CHECKS := check-scan check-xprop check-slvt flat-timing check-clock
+
+signoff: gds
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; done; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }; \
+	echo "signoff: every level and check ran; see each level's last line for its verdict"
+
+# HAND-OFF VIEWS
+# The tile's GDS (partitions merged), its abstract and timing views at each corner, the final netlists
+# and parasitics of every level, the constraint sets and the bank budget table.
+HANDOFF := build/handoff
+
+handoff: gds abstract-lock_tile
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp build/lock_tile/8_final.gds $(HANDOFF)/gds/lock_tile.gds
+	cp build/lock_tile/lock_tile.lef $(HANDOFF)/lef/
+	cp build/lock_tile/lock_tile_ss.lib build/lock_tile/lock_tile_tt.lib build/lock_tile/lock_tile_ff.lib $(HANDOFF)/lib/
+	for level in $(LEVELS); do \
+	  cp build/$$level/8_final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp build/$$level/8_final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/; done
+	cp doc/budget_table.rst $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
+
+.PHONY: signoff handoff
