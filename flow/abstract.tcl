@@ -21,6 +21,8 @@ if {$source eq "5_place"} {
 write_timing_model -library_name ${level}_[string tolower $corner] $build_dir/${level}_[string tolower $corner].lib
 
 # LAYOUT VIEW
+# Shapes keep their own outline (a bloat of one). Grown and merged outlines hid a pin's own wire on the
+# next track as another net's, and the top's router left those nets open.
 if {$corner eq "SS"} {
-  write_abstract_lef $build_dir/$level.lef
+  write_abstract_lef -bloat_factor 1 $build_dir/$level.lef
 }
