@@ -94,8 +94,9 @@ flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode
 # doc/budget_table.rst is committed; the run is named by date and by the stage each level came from.
 CHECK_RUN = of $(shell date -u '+%F %H:%M UTC') ($(foreach level,$(CHECK_LEVELS),$(level) $(basename $(notdir $(CHECK_STAGE_$(level)))) $(call check_parasitics_name,$(CHECK_STAGE_$(level))),) tile tree $(if $(filter 1,$(CHECK_TOP_TREE)),built,absent))
 budget-table: flat-timing-func-SS flat-timing-func-FF
+	cp doc/budget_table.rst $(CHECK_FLAT)/budget_table_earlier.rst
 	$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
-	  --out doc/budget_table.rst --run "$(CHECK_RUN)"
+	  --out doc/budget_table.rst --run "$(CHECK_RUN)" --before $(CHECK_FLAT)/budget_table_earlier.rst
 
 # CLOCK WINDOW AND SLVT SHARE
 check-clock: flat-timing-func-SS flat-timing-func-FF
@@ -140,6 +141,9 @@ check-flat-selftest: flat-timing-func-SS flat-timing-func-FF
 	grep -v "set_output_delay" constraints/lock_bank.func.sdc > $(CHECK_SELFTEST)/no_output_budget.sdc
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc $(CHECK_SELFTEST)/no_output_budget.sdc \
 	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest,budget-table-selftest,no output max found)
+	grep -v "req_data" doc/budget_table.rst > $(CHECK_SELFTEST)/budget_table_no_request.rst
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
+	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest --before $(CHECK_SELFTEST)/budget_table_no_request.rst,budget-before-selftest,no row for req_data)
 
 check-clock-selftest: flat-timing-func-SS flat-timing-func-FF
 	@mkdir -p $(CHECK_SELFTEST)/clock

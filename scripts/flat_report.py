@@ -159,6 +159,28 @@ def port_rows(session, setup, budgets):
     return table
 
 
+def earlier_margins(path):
+    """The Before rebudget column of an earlier table, by section, port and direction."""
+    margins = {}
+    section = None
+    text = Path(path).read_text()
+    for block in re.split(r"\n(?=Setup\n-----|Hold\n----|Clock latency\n)", text):
+        if block.startswith("Setup"):
+            section = "setup"
+        elif block.startswith("Hold"):
+            section = "hold"
+        else:
+            continue
+        for row in re.findall(r"   \* - ``(\S+)``\n((?:     -[^\n]*\n){10})", block + "\n"):
+            values = [line[6:].strip() for line in row[1].splitlines()]
+            if not re.fullmatch(r"-?\d+", values[8]):
+                raise ValueError(f"{path}: no earlier margin for {row[0]}")
+            margins[(section, row[0], values[0])] = values[8]
+    if not margins:
+        raise ValueError(f"{path}: no table rows")
+    return margins
+
+
 def budget(args):
     try:
         figures = read_budget(args.sdc)
@@ -172,6 +194,15 @@ def budget(args):
         missing = [context for context in BANKS if context not in setup_session["root"]]
         if missing:
             raise ValueError(f"no tree root figure for {' '.join(missing)}")
+        # After the rebudget, this run's margins go to the last column and the earlier table's stay.
+        if args.before:
+            earlier = earlier_margins(args.before)
+            for section, table in (("setup", setup_table), ("hold", hold_table)):
+                for row in table:
+                    key = (section, row[0].strip("`"), row[1])
+                    if key not in earlier:
+                        raise ValueError(f"{args.before}: no row for {key[1]} ({key[2]}, {section})")
+                    row[-1], row[-2] = row[-2], earlier[key]
     except ValueError as error:
         print(f"budget-table: FAIL, {error}")
         return 1
@@ -193,6 +224,10 @@ def budget(args):
         "constraints do. Each context gives the worst flat arrival and required time over the bus, against",
         "the same reference in that placement. A negative margin means that the tile takes more than the",
         "bank was promised, in the worst context.",
+        *(["",
+           "The bank was rebudgeted once. Before rebudget keeps the margins of the first flat run against the",
+           "budgets of that time (inputs 571 ps, outputs held 8 ps), and After rebudget gives this run's."]
+          if args.before else []),
         "",
         "Setup",
         "-----",
@@ -304,6 +339,7 @@ def main():
     budget_parser.add_argument("--sdc", required=True)
     budget_parser.add_argument("--out", required=True)
     budget_parser.add_argument("--run", required=True, help="name of the run, written into the table")
+    budget_parser.add_argument("--before", help="the table before the rebudget, whose margins are kept")
     clock_parser = commands.add_parser("clock")
     clock_parser.add_argument("folder")
     clock_parser.add_argument("--latency-limit", type=float, required=True)
