@@ -30,11 +30,15 @@ if {![info exists ::env(SDC_VIEWS)] || $::env(SDC_VIEWS) != 1} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Inputs get 40% of the cycle inside and outputs 30%, since both come straight from flops.
+# Rebudgeted once from the flat timing of the routed tile (Bank port budgets in the flat tile). The
+# tile's request and policy paths arrived up to 583 ps after the reference in u_bank_sw against 571,
+# so inputs get 620 ps outside and 303 ps inside after uncertainty, and a bank input goes straight to
+# a register. A tile register in u_bank_nw needed evt_data held until 13 ps against 8, so outputs
+# hold 20 ps longer. Outputs keep 30% of the cycle inside, since they come straight from flops.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set data_inputs [delete_from_list $inputs [get_ports {clk scan_en}]]
-set_input_delay {*}$outside -max 571 $data_inputs
+set_input_delay {*}$outside -max 620 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 666 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -20 [all_outputs]

@@ -362,8 +362,10 @@ Interface          Period    Outside          Inside           Note
 network, in        0.952 ns  620 ps           332 ps           303 ps after 29 ps of setup uncertainty
 network, out       0.952 ns  620 ps           332 ps           from the output slots through a 2:1 multiplexer
 ring, in and out   5.0 ns    2.0 ns           3.0 ns
-partition inputs   0.952 ns  571 ps (60%)     381 ps (40%)     every input goes to a register
-partition outputs  0.952 ns  666 ps (70%)     286 ps (30%)     every output comes from a register
+bank inputs        0.952 ns  620 ps (65%)     332 ps (35%)     rebudgeted from 571 ps, see below
+bank outputs       0.952 ns  666 ps (70%)     286 ps (30%)     held 20 ps past the reference
+partition inputs   0.952 ns  571 ps (60%)     381 ps (40%)     transaction partition
+partition outputs  0.952 ns  666 ps (70%)     286 ps (30%)     transaction partition
 scan, ``shift``    10 ns     4.0 ns           6.0 ns
 ================== ========= ================ ================ =================================================
 
@@ -372,6 +374,12 @@ clock insertion delay does not eat into the time left inside. One bank constrain
 port budgets) serves all four placements unchanged. After the first flat timing with extracted parasitics across both
 levels, we rebudget the bank set once from the worst of the four placements and close again. The transaction
 partition gets its own set. SLVT cells stay under 25% at every level.
+
+The rebudget was made from the flat timing of the first routed tile (Bank port budgets in the flat tile). The
+tile's request and policy paths reached the bank up to 583 ps after the reference in ``u_bank_sw``, against the
+571 ps promised, and a tile register in ``u_bank_nw`` needed ``evt_data`` held until 13 ps against 8 ps. Bank
+inputs now get 620 ps outside, which leaves 303 ps after uncertainty for a path that goes straight to a register,
+and bank outputs hold 20 ps longer.
 
 Power
 -----

@@ -15,7 +15,7 @@ name = "shift"
 sdc = ["constraints/lock_bank.shift.sdc"]
 
 # PORT BUDGETS
-# Inputs get 40% of the cycle inside, outputs 30%, since every port is registered inside.
+# Rebudgeted once from the flat timing of the routed tile: inputs 620 ps outside, outputs held 20 ps.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -24,8 +24,8 @@ output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.571]
-output_ns = [0.0, 0.666]
+input_ns = [0.0, 0.620]
+output_ns = [-0.020, 0.666]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,0 +1,16 @@
+name,figure,value
+lock_bank,bench_cycles,4630
+lock_bank,bench_idle_latency_cycles,15
+lock_bank,bench_requests_per_cycle,2
+lock_bank,cell_area_um2,4806.57
+lock_bank,core_area_um2,24452.9
+lock_bank,die_area_um2,24452.9
+lock_bank,excepted_endpoints,0
+lock_bank,exceptions,2
+lock_bank,hold_slack_ns,0.008428
+lock_bank,period_ns,0.952
+lock_bank,power_mw,99.6715
+lock_bank,setup_slack_ns,0.026794
+lock_bank,synth_cells,25050
+lock_bank,timed_endpoints,25226
+lock_bank,wire_length_um,523491
