@@ -72,7 +72,8 @@ foreach edge {left right top bottom} {
   set layer [expr {$edge eq "left" || $edge eq "right" ? $::env(IO_PLACER_H) : $::env(IO_PLACER_V)}]
   set pitch [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu)}]
   lassign [free_stretch $edge] free_low free_high
-  set span [expr {[llength $names] * $::env(PIN_PITCH_TRACKS) * $pitch * 1.1}]
+  set slack [expr {[info exists ::env(PIN_SPAN_SLACK)] ? $::env(PIN_SPAN_SLACK) : 1.1}]
+  set span [expr {[llength $names] * $::env(PIN_PITCH_TRACKS) * $pitch * $slack}]
   if {$span > $free_high - $free_low} {
     error "pins: [llength $names] pins need [format %.1f $span] um of the $edge edge, free from $free_low to $free_high"
   }
@@ -80,6 +81,11 @@ foreach edge {left right top bottom} {
   set high [expr {($free_low + $free_high + $span) / 2}]
   set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low $high]
   puts [format "pins: %d on the %s edge between %.1f and %.1f um" [llength $names] $edge $low $high]
+}
+# A partition's pins may reach PIN_LENGTH into it, so that the top's router can end its wire inside the
+# pin clear of the partition's own wire for it.
+if {[info exists ::env(PIN_LENGTH)]} {
+  set_pin_length -hor_length $::env(PIN_LENGTH) -ver_length $::env(PIN_LENGTH)
 }
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -min_distance $::env(PIN_PITCH_TRACKS) -min_distance_in_tracks {*}$excludes

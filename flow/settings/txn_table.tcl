@@ -21,6 +21,9 @@ set ::env(PIN_SIDES) {evt0_* left evt1_* left evt2_* right evt3_* right * bottom
 set ::env(IO_PLACER_H) M4
 set ::env(IO_PLACER_V) M5
 set ::env(PIN_PITCH_TRACKS) 3
+# The south edge beside the register files is 23.1 um long and the 146 pins need 22.1 at their pitch.
+set ::env(PIN_SPAN_SLACK) 1.05
+set ::env(PIN_LENGTH) 0.2                ;# um; the placer's shortest pins left a wire of the partition beside them
 
 # ROUTING LAYERS
 set ::env(MIN_ROUTING_LAYER) M2
