@@ -40,8 +40,8 @@ Checks
        session, in the functional and shift modes of the tile's constraints. It reports the worst path
        of every boundary, and fails on negative slack or a session that did not finish.
    * - ``budget-table``
-     - Writes doc/budget_table.rst from the functional SS session and the bank's functional
-       constraints.
+     - Writes doc/budget_table.rst from the functional SS and FF sessions and the bank's functional
+       constraints, keeping the margins from before the rebudget out of the table it replaces.
    * - ``check-clock``
      - Clock arrival at every register (macros left out) in the functional sessions. Insertion is the
        latest arrival and the skew is the spread of late arrivals over all registers of a clock, top and
@@ -69,7 +69,8 @@ Each target has a self-test that plants one fault and must see the check fail on
    * - ``check-xprop-selftest``
      - The register behind the bank's ``evt_valid`` feeds its own output back, so it never resets.
    * - ``check-flat-selftest``
-     - A session summary without its closing line, and bank constraints without the output budget.
+     - A session summary without its closing line, bank constraints without the output budget, and an
+       earlier table without the request bus.
    * - ``check-clock-selftest``
      - A session summary without the transaction partition's clock figures, and one whose latest
        register arrival in ``u_txn`` is set to 999.9 ps.
@@ -184,6 +185,32 @@ within 25%.
 
 The self-tests were run with ``make checks-selftest`` on 2026-12-22 at 22:33 UTC (run C, 28 s). Each
 check failed on its planted fault and on nothing else.
+
+Run D, after the rebudget
+-------------------------
+
+Run D (2026-12-23, 04:39 UTC) read the clean rebuild of commit 72c181b, with the bank rebudgeted, the
+response slots in the tile and every level routed and extracted (lock_bank 9_eco, txn_table 8_final,
+lock_tile 9_eco). Scan shift passed on every chain (4, 4 and 9) and every control output was known after
+reset (3, 7 and 5).
+
+.. code-block:: text
+
+   func   SS     setup        4.8
+   func   FF     hold         4.2
+   shift  SS     setup     5082.8
+   shift  FF     hold         4.2
+   func SS clk: PASS, insertion 567.3 ps (limit 650), skew across levels 64.4 ps (limit 120), tile tree built
+   func FF clk: PASS, insertion 311.3 ps (limit 650), skew across levels 42.0 ps (limit 120), tile tree built
+   check-slvt lock_bank: PASS, 4108 SLVT of 37787 cells, 10.9% (limit 25%)
+   check-slvt txn_table: PASS, 347 SLVT of 27953 cells, 1.2% (limit 25%)
+   check-slvt lock_tile: PASS, 2058 SLVT of 36750 cells, 5.6% (limit 25%)
+
+Every boundary has positive slack in both modes at both corners. Hold is 4 ps worse flat than the 8.2 ps
+inside each level alone. The late register arrivals at SS run from 503 to 567 ps over both levels, so
+the trees meet the insertion and skew limits but arrive up to about 60 ps before the plan's window of 560
+to 640 ps. doc/budget_table.rst is from this run, and every bank bus fits its rebudgeted constraints in
+every placement.
 
 Limits of the checks
 --------------------
