@@ -42,8 +42,8 @@ signoff: gds
 	echo "signoff: every level and check ran; see each level's last line for its verdict"
 
 # HAND-OFF VIEWS
-# The tile's GDS (partitions merged), its abstract and timing views at each corner, the final netlists
-# and parasitics of every level, the constraint sets and the bank budget table.
+# The tile's GDS (partitions merged), the abstracts and timing views at each corner of the tile and both
+# partitions, the final netlists and parasitics of every level, the constraint sets and the budget table.
 HANDOFF := build/handoff
 
 handoff: gds abstract-lock_tile
@@ -51,6 +51,8 @@ handoff: gds abstract-lock_tile
 	cp build/lock_tile/8_final.gds $(HANDOFF)/gds/lock_tile.gds
 	cp build/lock_tile/lock_tile.lef $(HANDOFF)/lef/
 	cp build/lock_tile/lock_tile_ss.lib build/lock_tile/lock_tile_tt.lib build/lock_tile/lock_tile_ff.lib $(HANDOFF)/lib/
+	cp build/lock_bank/lock_bank.lef build/txn_table/txn_table.lef $(HANDOFF)/lef/
+	cp build/lock_bank/lock_bank_*.lib build/txn_table/txn_table_*.lib $(HANDOFF)/lib/
 	for level in $(LEVELS); do \
 	  cp build/$$level/8_final.v $(HANDOFF)/netlist/$$level.v; \
 	  cp build/$$level/8_final.spef $(HANDOFF)/spef/$$level.spef; \
