@@ -60,8 +60,8 @@ mean clock arrival at the tile's registers, not from the edge at the ``clk`` pin
   included, counted from the same edge.
 
 The chip's clock tree must therefore deliver the clock to the network's registers next to each tile at the tile's
-mean arrival. The planned arrival is about 600 ps. The measured value will be taken from the tile's sign-off timing
-and written into the hand-off SDC and the budget table.
+mean arrival. The planned arrival was about 600 ps. The flat timing of the routed tile (Project checks, run D)
+measured a mean register arrival of about 500 ps at SS and 285 ps at FF, from the tile's ``clk`` pin.
 
 Configuration ring
 ------------------
@@ -115,7 +115,7 @@ values, since the ring node sends its registers again each time.
 Hand-off views
 --------------
 
-The hand-off holds the following views, each built by make from a clean checkout.
+``make handoff`` builds the following views from a clean checkout into ``build/handoff``, with a SHA-256 manifest.
 
 ========================== =============================================================================
 View                       Content
@@ -124,7 +124,7 @@ GDS                        the tile with both partitions merged
 LEF                        the tile's abstract, with pins and supply straps
 Liberty                    the tile at SS (0.63 V, 100 C), TT and FF
 netlist                    the tile and both partitions, with scan
-SPEF                       the tile, flat (the kit has one RC set)
+SPEF                       the tile and both partitions, one file a level (the kit has one RC set)
 SDC                        one set per mode, ``func`` and ``shift``, including the network port condition
 partition abstracts        LEF and Liberty of ``lock_bank`` and ``txn_table``
 budget table               each bank port's budget against its flat arrival and required time in all four
@@ -160,18 +160,11 @@ Chains                                           Count  Content
 ================================================ ====== ===========================================================
 
 In ``shift`` every clock runs at 10 ns (100 MHz) and ``scan_en`` is held at 1. The scan ports are budgeted at 4.0 ns
-each way in that mode. Clock gates have their test enable tied to ``scan_en``. A chain is planned at about 3,900
-flops, and the lengths will be taken from the scan insertion run.
+each way in that mode. Clock gates have their test enable tied to ``scan_en``. Each of the eight core chains holds
+3,922 to 3,925 flops, counted through the partitions (1,194 or 1,195 on a bank chain, 1,290 on a transaction
+partition chain), and the ring chain holds 277.
 
-Not yet signed off
-------------------
+Sign-off status
+---------------
 
-No level of the tile has been signed off. The following will come from the runs and are not measured yet:
-
-* the outlines of the partitions and the tile, redone from the trial synthesis
-* the mean clock arrival, insertion delay and skew
-* the bank budgets after the rebudget, and the budget table
-* the static IR drop at each level
-* the scan chain lengths
-* the hand-off views themselves, which no run has built yet
-* timing at every corner with extracted parasitics, and every sign-off check at each level
+The sign-off state of each level, with the runs behind it, is in the README and runs/.

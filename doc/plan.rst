@@ -439,3 +439,22 @@ partitions, M7 at the top), the IR-drop shares, the SRAM power and two goals of 
 (``bench_requests_per_cycle`` at least 1.98 and ``bench_idle_latency_cycles`` at most 16). Utilization, channel
 width, skew, insertion delay and the SLVT share are measured by the project's own scripts. The outline joins the
 limits at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit db02268 (the response slots of each lane and the removed credit assertions). From
+here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
+At freeze the utilization targets give these outlines, from the synthesized area of each level with its
+growth, the macro rows and the 12 um channels:
+
+================== ===================== ==============================================================
+Level              Outline               Derived from
+================== ===================== ==============================================================
+lock_bank          177.930 x 137.430 um  cell and macro area at 62%, nine macro columns of four
+txn_table          79.110 x 135.000 um   the central column between the channels, 64% at most
+lock_tile          458.298 x 286.470 um  two banks and a 12 um channel high, 1.600 : 1
+================== ===================== ==============================================================
+
+The tile's outline is the one to join the locked limits.
