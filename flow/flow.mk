@@ -51,9 +51,9 @@ $(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl $(c
 	$$(call flow_run,$(1),place,5_place)
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 $$(call flow_run,$(1),abstract,abstract_ss)
-$(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+$(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(EXTRA_LIBS_$(1):_ss.lib=_tt.lib)
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 CORNER=TT $$(call flow_run,$(1),abstract,abstract_tt)
-$(FLOW_BUILD)/$(1)/$(1)_ff.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+$(FLOW_BUILD)/$(1)/$(1)_ff.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(EXTRA_LIBS_$(1):_ss.lib=_ff.lib)
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 CORNER=FF $$(call flow_run,$(1),abstract,abstract_ff)
 abstract-$(1): $(addprefix $(FLOW_BUILD)/$(1)/$(1),.lef _ss.lib _tt.lib _ff.lib)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
