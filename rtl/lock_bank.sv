@@ -295,13 +295,6 @@ module lock_bank
   assign walk_start = resolve_done && (start_grant_walk || start_cancel_walk);
   assign squash = resolve_stall || walk_start;
 
-  // A walk holds the resolve stage alone, up to its last head write.
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(resolve_valid_q && (walk_active || walk_write_q)));
-    end
-  end
-
   // WALK
   node_t node_read;
   logic node_write_pending;

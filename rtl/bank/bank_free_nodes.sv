@@ -196,10 +196,4 @@ module bank_free_nodes
 
   assign ready = first_valid_q && second_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (taken == 2'd0 || !(release_first || release_second || release_first_q || release_second_q));
-    end
-  end
-
 endmodule

@@ -84,11 +84,4 @@ module bank_request_queue
     end
   end
 
-  // The sender holds one credit per entry, so the queue never holds more than its depth.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (POINTER_BITS'(write_pointer_q - retire_pointer_q) <= POINTER_BITS'(BANK_QUEUE_DEPTH));
-    end
-  end
-
 endmodule

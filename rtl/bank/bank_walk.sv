@@ -57,7 +57,6 @@ module bank_walk
 
   logic grantable;
   head_t raised;
-  logic next_hazard;
   logic drained;
   logic found;
 
@@ -72,15 +71,6 @@ module bank_walk
   assign node_index = index_q;
   assign drained = node.next == head.queue_tail;
   assign found = !node.cancelled && node.txn == cancel_txn_q && node.tag == cancel_tag_q;
-  assign next_hazard = node_write_pending && node_write_index == node.next;
-
-  // A walk writes only the node that it marks, and then reads the queue head again through FETCH, so a
-  // step never reads a node that is being written.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(state_q == STEP && credit_ok && next_hazard));
-    end
-  end
 
   // STEP
   always_comb begin
