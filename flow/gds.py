@@ -71,6 +71,29 @@ def main():
     for path in args.lef:
         with open(path) as lef:
             macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+    # MIRRORED BLOCKS
+    # The DEF reader places a mirrored hard block (the east banks, FN) about its location without the
+    # block's width, so the block lands one width west of its place. Each block instance is moved so
+    # that its outline from the LEF starts at the DEF location, as the DEF defines it.
+    blocks = {}
+    for path in args.lef:
+        with open(path) as lef:
+            for name, body in re.findall(r"^MACRO\s+(\S+)\n(.*?)^END \1", lef.read(), re.MULTILINE | re.DOTALL):
+                size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.MULTILINE)
+                if re.search(r"^\s*CLASS\s+BLOCK", body, re.MULTILINE) and size:
+                    blocks[name] = db.DBox(0, 0, float(size.group(1)), float(size.group(2)))
+    moved = 0
+    for instance in list(top.each_inst()):
+        name = layout.cell(instance.cell_index).name
+        trans = instance.dcplx_trans
+        if name not in blocks or not trans.is_mirror():
+            continue
+        placed = trans * blocks[name]
+        shift = db.DVector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
+        instance.dcplx_trans = db.DCplxTrans(shift) * trans
+        moved += 1
+    print(f"gds: {moved} mirrored blocks moved onto their DEF locations")
+
     used = set()
     for cell_index in top.each_child_cell():
         name = layout.cell(cell_index).name
