@@ -34,9 +34,9 @@ lib = { slow = "build/txn_table/txn_table_ss.lib", typical = "build/txn_table/tx
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out", "u_bank_*/scan_in*", "u_txn/scan_in*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, and the top's chains feed the partitions' scan inputs"
 
 # CROSSINGS
 [[crossing]]
@@ -44,12 +44,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous pins, each reaching only its own two-register synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan shift holds both resets inactive and shifts through the synchronizers as plain chain stages"
 
 [[crossing]]
 scheme = "synchroniser"
