@@ -8,6 +8,21 @@ load_timing
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# NET NAMES
+# A partition's scan output keeps the net name of the tile's scan output port that synthesis gave it,
+# while the port itself sits on another net. A reader that joins nets by name then shorts the two, so
+# such a net is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename [regsub {^([^\[]+)} $name {\1_inside}]
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed off a port's name"
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
