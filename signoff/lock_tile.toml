@@ -34,9 +34,9 @@ lib = { slow = "build/txn_table/txn_table_ss.lib", typical = "build/txn_table/tx
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out", "u_bank_*/scan_in*", "u_txn/scan_in*"]
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, and the top's chains feed the partitions' scan inputs"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # CROSSINGS
 [[crossing]]
