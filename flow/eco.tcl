@@ -16,6 +16,41 @@ report_stage 9_eco.before
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 
+# PORT BUFFERS
+# Timing repair may take a port's own buffer out (the tile's rst_n and ring_rst_n lost theirs), and
+# sign-off wants one at every port that switches, so each such port gets its buffer back here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 0 || [lsearch -glob $cells TIE*] >= 0 || [lsearch -glob $cells *BUF*] >= 0} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  lappend unbuffered [$bterm getName]
+}
+if {[llength $unbuffered]} {
+  global_route -start_incremental
+  foreach name $unbuffered {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+puts "eco: [llength $unbuffered] port buffers put back ([join $unbuffered {, }])"
+
 # REPAIR
 # Cells change only where a check fails; the touched nets are routed again below.
 if {$setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)} {
