@@ -72,9 +72,10 @@ def main():
         with open(path) as lef:
             macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
     # MIRRORED BLOCKS
-    # The DEF reader places a mirrored hard block (the east banks, FN) about its location without the
-    # block's width, so the block lands one width west of its place. Each block instance is moved so
-    # that its outline from the LEF starts at the DEF location, as the DEF defines it.
+    # Depending on what it has read of a hard block's LEF, the DEF reader may place a mirrored block
+    # (the east banks, FN) about its location without the block's width, one width west of its place.
+    # Every block instance whose LEF outline does not start at a DEF location of that block is moved
+    # so that it does, and one that can't be matched stops the stream.
     blocks = {}
     for path in args.lef:
         with open(path) as lef:
@@ -82,17 +83,29 @@ def main():
                 size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.MULTILINE)
                 if re.search(r"^\s*CLASS\s+BLOCK", body, re.MULTILINE) and size:
                     blocks[name] = db.DBox(0, 0, float(size.group(1)), float(size.group(2)))
+    with open(args.def_file) as def_file:
+        text = def_file.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE).group(1))
+    places = [(master, int(x) / units, int(y) / units) for master, x, y in
+              re.findall(r"^\s*- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.MULTILINE)
+              if master in blocks]
     moved = 0
     for instance in list(top.each_inst()):
         name = layout.cell(instance.cell_index).name
-        trans = instance.dcplx_trans
-        if name not in blocks or not trans.is_mirror():
+        if name not in blocks:
             continue
+        trans = instance.dcplx_trans
         placed = trans * blocks[name]
+        candidates = [(x, y) for master, x, y in places if master == name]
+        if any(abs(placed.left - x) < 1e-3 and abs(placed.bottom - y) < 1e-3 for x, y in candidates):
+            continue
+        if not any(abs(trans.disp.x - x) < 1e-3 and abs(trans.disp.y - y) < 1e-3 for x, y in candidates):
+            print(f"gds: a {name} at {placed} matches no DEF location", file=sys.stderr)
+            return 1
         shift = db.DVector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
         instance.dcplx_trans = db.DCplxTrans(shift) * trans
         moved += 1
-    print(f"gds: {moved} mirrored blocks moved onto their DEF locations")
+    print(f"gds: {moved} blocks moved onto their DEF locations")
 
     used = set()
     for cell_index in top.each_child_cell():
