@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Slacks in ps, setup at SS and hold at FF, area in um2 of the level's
-cells and macros (the tile's without its partitions). Each run has a record in this folder.
+cells and macros (the tile's with its partitions). Each run has a record in this folder.
 
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 Run                            Level      Stage    WNS      TNS    Hold    Overflow  DRC   Area
@@ -18,4 +18,10 @@ Bank route from a clean build  lock_bank  final    +29.8    0      +8.2    0    
 Clean build after bank fix     txn_table  final    +23.1    0      +8.7    0         0     6,533
 Clean build after bank fix     lock_tile  grt      -29.8           +8.9    0
 Clean build after bank fix     lock_tile  route    -24.3           +8.2
+Tile route closure             lock_tile  grt      +10.3           +8.5    2
+Tile route closure             lock_tile  route    +16.1           +8.2    0         9
+Tile route closure             lock_tile  final    +12.6    0      +10.3   0         0     114,260
+Rebudget, clean rebuild        lock_bank  final    +14.8    0      +8.2    0         0     15,074
+Rebudget, clean rebuild        txn_table  final    +34.1    0      +9.5    0         0     6,551
+Rebudget, clean rebuild        lock_tile  final    +18.4    0      +9.3    0         0     114,301
 ============================== ========== ======== ======== ====== ======= ========= ===== =========

@@ -14,3 +14,18 @@ lock_bank,setup_slack_ns,0.026794
 lock_bank,synth_cells,25050
 lock_bank,timed_endpoints,25226
 lock_bank,wire_length_um,523491
+txn_table,bench_cycles,4630
+txn_table,bench_idle_latency_cycles,15
+txn_table,bench_requests_per_cycle,2
+txn_table,cell_area_um2,4216.58
+txn_table,core_area_um2,10679.9
+txn_table,die_area_um2,10679.9
+txn_table,excepted_endpoints,0
+txn_table,exceptions,2
+txn_table,hold_slack_ns,0.009566
+txn_table,period_ns,0.952
+txn_table,power_mw,28.1552
+txn_table,setup_slack_ns,0.044949
+txn_table,synth_cells,22783
+txn_table,timed_endpoints,21798
+txn_table,wire_length_um,273182
