@@ -1,5 +1,7 @@
 include = "signoff/lock_tile.limits.toml"
 design = "designs/lock_tile.json"
+# The tile's routing rules ran past 30 minutes on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/lock_tile/1_synth.v"
