@@ -14,6 +14,22 @@ lock_bank,setup_slack_ns,0.026794
 lock_bank,synth_cells,25050
 lock_bank,timed_endpoints,25226
 lock_bank,wire_length_um,523491
+lock_tile,bench_cycles,4630
+lock_tile,bench_idle_latency_cycles,15
+lock_tile,bench_requests_per_cycle,2
+lock_tile,cell_area_um2,5731.91
+lock_tile,core_area_um2,131289
+lock_tile,die_area_um2,131289
+lock_tile,excepted_endpoints,952
+lock_tile,exceptions,18
+lock_tile,hold_slack_ns,0.009451
+lock_tile,max_delays_ns,15.952
+lock_tile,period_ns,0.952
+lock_tile,power_mw,48.3714
+lock_tile,setup_slack_ns,0.024413
+lock_tile,synth_cells,24678
+lock_tile,timed_endpoints,31450
+lock_tile,wire_length_um,542124
 txn_table,bench_cycles,4630
 txn_table,bench_idle_latency_cycles,15
 txn_table,bench_requests_per_cycle,2
