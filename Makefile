@@ -32,7 +32,7 @@ early: $(addprefix early-,$(LEVELS))
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS := check-scan check-xprop check-slvt flat-timing check-clock
 
-signoff: gds
+signoff: gds abstract-lock_bank abstract-txn_table
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; done; \

@@ -36,8 +36,9 @@ ROUTED_CHECKS := placement,macros,grid,parasitics,corners,slack,clocks,electrica
 ROUTED_CHECKS_lock_bank := $(ROUTED_CHECKS),routing
 ROUTED_CHECKS_txn_table := $(ROUTED_CHECKS),routing
 ROUTED_CHECKS_lock_tile := $(ROUTED_CHECKS)
+# The top's configuration reads the partitions' views at every corner (EARLY_DEPS_lock_tile).
 define routed_rule
-routed-$(1): build/$(1)/8_final.gds
+routed-$(1): build/$(1)/8_final.gds $(EARLY_DEPS_$(1))
 	signoff run signoff/$(1).toml --only $(ROUTED_CHECKS_$(1)) --out build/ci/routed_$(1)
 endef
 $(foreach level,$(CI_LEVELS),$(eval $(call routed_rule,$(level))))
