@@ -106,5 +106,26 @@ What stands:
 * routing: the rule deck timed out; the configuration now gives the tile three times every time-out.
 * levels: the bank's GDS was streamed again in the clean rebuild after the bank's own run, and the transaction
   partition's last whole run failed. Both partitions need a whole run on the final files before the tile's.
-* equiv and rtl: the partitions' scan inputs that the tile's chains feed, listed in signoff/pending with
-  'tool:'. The final-netlist equivalence check proves the tile's final netlist equal to its RTL.
+* equiv and rtl: the partitions' scan inputs that the tile's chains feed, then listed in signoff/pending with
+  'tool:'. Settled by run F below.
+
+Run F: the tile's equivalence and RTL checks with the bank scan inputs held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's help for [[inserted]] names ``INSTANCE/PIN`` as well as ports under ``hold``. The tile's
+entry now holds ``u_bank_*/scan_in[0]`` and ``u_bank_*/scan_in[2]`` at 0 besides ``scan_en``: the tile's chains
+feed those pins from tile flops, where the RTL ties them to the tile's ``scan_in`` ports, and the bank's own
+equiv and rtl checks prove that with ``scan_en`` at 0 no bank register reads a scan input. ``signoff run
+signoff/lock_tile.toml --only equiv,rtl`` on the layout of the run of record, signoff 1.6d, 2 minutes::
+
+    PASS  equiv        6 of 6 items passed, 32 s
+            pass macros: 943 of 943 macro inputs proved equal to the synthesised netlist
+            note: compared only with scan_en = 0, u_bank_*/scan_in[0] = 0, u_bank_*/scan_in[2] = 0
+    PASS  rtl          7 of 7 items passed, 105 s
+            pass registers: 7377 of 7398 registers' next states proved equal to the RTL
+            pass macros: 943 of 943 macro inputs proved equal to the RTL
+            pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+            note: not a full proof: 21 of 23286 compare points rest on 20000 random cycles (u_ingress.hash_word[119], ...)
+
+The 21 points that rest on random runs are bits of the ingress hash word; they are not proved. The rows
+lock_tile:equiv and lock_tile:rtl were taken out of signoff/pending.

@@ -35,10 +35,10 @@ lib = { slow = "build/txn_table/txn_table_ss.lib", typical = "build/txn_table/tx
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank_*/scan_in[0]" = 0, "u_bank_*/scan_in[2]" = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement. The tile's chains then reach the banks' first and third scan inputs through tile flops, where the RTL ties them to the tile's scan_in ports. With scan_en at 0 no bank register reads a scan input: the bank's own equiv and rtl checks prove its final netlist equal to its RTL, which reads none, with scan_en at 0. So those bank pins are held at 0 for the comparison here"
 
 # CROSSINGS
 [[crossing]]

@@ -85,10 +85,11 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
 
 ## Open items
 
-- Not signed off as a whole: see the table above. `signoff/pending` lists the tile's equivalence and RTL checks,
-  which count the partitions' scan inputs that the tile's chains feed as differing macro inputs. The command takes
-  only ports of the final netlist as inserted, so these rows start with 'tool:', and `make equivalence-final`
-  stands in (it proves every final netlist equal to its RTL with `scan_en` at 0).
+- Not signed off as a whole: see the table above. The tile's equivalence and RTL checks hold the banks' first
+  and third scan inputs at 0 besides `scan_en`, since the tile's chains feed them from tile flops where the RTL
+  ties them to the tile's ports; the bank's own checks prove that no bank register reads them with `scan_en` at 0
+  (signoff/lock_tile.toml, [[inserted]]). Both passed so (equiv 943 of 943 macro inputs, rtl 7,377 of 7,398
+  registers proved and the other 21 equal in 64 random runs of 20,000 cycles; run F in runs/signoff_runs.rst).
 - The clock trees meet the insertion and skew limits (567 ps and 64 ps flat at SS), but the registers' late
   arrivals run from 503 to 567 ps, up to about 60 ps before the plan's window of 560 to 640 ps.
 - The tile's wires cross the partitions in the gaps of their abstracts on M2 to M6 as well as on M7. The
