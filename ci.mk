@@ -5,9 +5,9 @@ CI_FUNCTION := $(addprefix function-,lock_tile lock_bank txn_table)
 CI_EARLY := $(addprefix early-placed-,$(CI_LEVELS))
 CI_ROUTE := route-lock_bank route-txn_table gds-lock_bank gds-txn_table route-lock_tile gds-lock_tile
 CI_ROUTED := $(addprefix routed-,$(CI_LEVELS))
-CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan $(CI_ROUTE) $(CI_ROUTED) \
+CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan $(CI_ROUTE) routed \
   check-scan-selftest check-xprop-selftest check-slvt-selftest check-scan check-xprop check-slvt \
-  $(CI_EARLY) equivalence equivalence-final-selftest equivalence-final
+  early-placed equivalence equivalence-final-selftest equivalence-final
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -43,4 +43,11 @@ routed-$(1): build/$(1)/8_final.gds $(EARLY_DEPS_$(1))
 endef
 $(foreach level,$(CI_LEVELS),$(eval $(call routed_rule,$(level))))
 
-.PHONY: ci function test-reference $(CI_FUNCTION) $(CI_ROUTED)
+# The levels' routed checks, and their early checks, run side by side.
+routed:
+	$(MAKE) -j 3 --output-sync=target $(CI_ROUTED)
+
+early-placed:
+	$(MAKE) -j 3 --output-sync=target $(CI_EARLY)
+
+.PHONY: ci function routed early-placed test-reference $(CI_FUNCTION) $(CI_ROUTED)
