@@ -327,6 +327,8 @@ module lock_tile_tb;
   longint span_first = -1;                     // first and last response since span_first was cleared
   longint span_last = -1;
   bit [1:0] ready_dropped = 2'b00;
+  bit log_responses = 0;
+  bit [63:0] response_log[$];                  // responses taken while log_responses is set
 
   function automatic void take_response(int lane, bit [63:0] word);
     txn_tracker tracker;
@@ -340,6 +342,8 @@ module lock_tile_tb;
     span_last = cycle;
     if (trace)
       $display("[%0d] lane %0d response %h", cycle, lane, word);
+    if (log_responses)
+      response_log.push_back(word);
     if (word[16] != lane[0])
       fail($sformatf("lane %0d response %h for transaction %0d belongs on lane %0d", lane, word, word[25:16], word[16]));
     if (word[63:45] != 0)

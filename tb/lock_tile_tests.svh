@@ -1639,6 +1639,94 @@ task automatic test_backpressure();
     probe_tag = 0;
     release_all("beside a busy engine");
   end
+
+  stalled_walk();
+endtask
+
+// Both lanes are held while a walk of 46 grants runs. Its late grants fill the response path and the event
+// queues, so the engine runs out of event credits part way and the walk must wait for them.
+task automatic stalled_walk();
+  bit [55:0] key;
+  int txns [48];
+  int modes [48];
+  bit [15:0] tags [48];
+  bit cancelled [48];
+
+  // holder, 31 IS and 15 S waiters, then an X waiter that stops the walk and an IS waiter behind it
+  set_mark();
+  key = fresh_key(1);
+  txn_timestamp[6] = 500000;
+  acquire(0, key, 6, MODE_X);
+  for (int waiter = 0; waiter < 48; waiter++) begin
+    request_t request;
+    txns[waiter] = waiter < 8 ? 600 + 4 * waiter : 301 + 4 * (waiter - 8);
+    modes[waiter] = waiter < 31 ? MODE_IS : waiter < 46 ? MODE_S : waiter == 46 ? MODE_X : MODE_IS;
+    txn_timestamp[txns[waiter]] = 400000 - waiter;
+    request = make_request(key, txns[waiter][9:0], modes[waiter], OP_ACQUIRE);
+    tags[waiter] = request.tag;
+    send(0, request);
+  end
+  settle("stalled walk set-up");
+  expect_outcome("stalled walk set-up", KIND_WAIT, 48);
+
+  // Eight waiters answer on lane 0 and the rest on lane 1 through one transaction bank, the shortest path to
+  // fill. The cancels reach the engine after the release, so granted waiters get error and the X waiter is
+  // cancelled.
+  response_mode = 2;
+  lane_stall = 2'b11;
+  tick(4);
+  response_log.delete();
+  log_responses = 1;
+  release_lock(0, key, 6, MODE_X);
+  for (int waiter = 0; waiter < 48; waiter++) begin
+    cancelled[waiter] = waiter % 5 == 0 || waiter == 46;
+    if (cancelled[waiter])
+      cancel(0, key, txns[waiter], tags[waiter]);
+  end
+  tick(400);
+  check_value("responses waiting on both held lanes", 2'b11, rsp_valid);
+
+  // lanes released
+  response_mode = 0;
+  settle("stalled walk");
+  log_responses = 0;
+  expect_outcome("stalled walk", KIND_LATE_GRANT, 46);
+  expect_outcome("stalled walk", KIND_ERROR, 10);
+  expect_outcome("stalled walk", KIND_CANCELLED, 1);
+
+  // one grant for each granted waiter, and its cancel's error after it
+  for (int waiter = 0; waiter < 48; waiter++) begin
+    int grants;
+    int others;
+    int grant_at;
+    int other_at;
+    grants = 0;
+    others = 0;
+    grant_at = -1;
+    other_at = -1;
+    foreach (response_log[index]) begin
+      bit [63:0] word;
+      word = response_log[index];
+      if (word[15:0] == tags[waiter] && word[25:16] == txns[waiter]) begin
+        if (word[28:26] == STATUS_GRANTED) begin
+          grants++;
+          grant_at = index;
+          check_value($sformatf("mode granted to waiter %0d", waiter), modes[waiter], word[31:29]);
+        end
+        else begin
+          others++;
+          other_at = index;
+          check_value($sformatf("status of the cancel of waiter %0d", waiter),
+                      waiter < 46 ? STATUS_ERROR : STATUS_CANCELLED, word[28:26]);
+        end
+      end
+    end
+    check_value($sformatf("grants to waiter %0d after the stall", waiter), waiter < 46, grants);
+    check_value($sformatf("other responses to waiter %0d", waiter), cancelled[waiter], others);
+    if (grants == 1 && others == 1)
+      check_value($sformatf("waiter %0d granted before its cancel's error", waiter), 1, grant_at < other_at);
+  end
+  release_all("stalled walk");
 endtask
 
 task automatic run_test();
