@@ -5,6 +5,14 @@ SDC_lock_tile := constraints/lock_tile.func.sdc
 
 .DEFAULT_GOAL := synth
 
+# SIGN-OFF VIEWS
+# Every sign-off run reads the register file's power view, so each target that runs the command needs it.
+SIGNOFF_VIEWS := build/power_views/fakeregfile_128x64.lib
+
+build/power_views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib scripts/macro_power_view.py
+	mkdir -p $(@D)
+	python3 scripts/macro_power_view.py $< $@
+
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
@@ -16,7 +24,7 @@ include ci.mk
 LEVELS := lock_bank txn_table lock_tile
 
 define early_synth_rules
-early-$(1): build/$(1)/1_synth.v
+early-$(1): build/$(1)/1_synth.v $(SIGNOFF_VIEWS)
 	signoff run signoff/$(1).toml --early build/$(1)/1_synth.v --out build/synth_scratch/early_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_synth_rules,$(level))))
@@ -32,7 +40,7 @@ early: $(addprefix early-,$(LEVELS))
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS := check-scan check-xprop check-slvt flat-timing check-clock
 
-signoff: gds abstract-lock_bank abstract-txn_table
+signoff: gds abstract-lock_bank abstract-txn_table $(SIGNOFF_VIEWS)
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; done; \

@@ -21,7 +21,7 @@ test-reference:
 
 # Lock, design, bench, coverage and mutants of one level, in a folder of its own.
 define function_rule
-function-$(1):
+function-$(1): $(SIGNOFF_VIEWS)
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/ci/function_$(1)
 endef
 $(foreach level,lock_tile lock_bank txn_table,$(eval $(call function_rule,$(level))))
@@ -38,7 +38,7 @@ ROUTED_CHECKS_txn_table := $(ROUTED_CHECKS),routing
 ROUTED_CHECKS_lock_tile := $(ROUTED_CHECKS)
 # The top's configuration reads the partitions' views at every corner (EARLY_DEPS_lock_tile).
 define routed_rule
-routed-$(1): build/$(1)/8_final.gds $(EARLY_DEPS_$(1))
+routed-$(1): build/$(1)/8_final.gds $(EARLY_DEPS_$(1)) $(SIGNOFF_VIEWS)
 	signoff run signoff/$(1).toml --only $(ROUTED_CHECKS_$(1)) --out build/ci/routed_$(1)
 endef
 $(foreach level,$(CI_LEVELS),$(eval $(call routed_rule,$(level))))

@@ -135,7 +135,7 @@ layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)))
 EARLY_DEPS_lock_tile = $(foreach level,lock_bank txn_table,$(addprefix $(FLOW_BUILD)/$(level)/$(level),.lef _ss.lib _tt.lib _ff.lib))
 
 define early_rules
-early-placed-$(1): $(FLOW_BUILD)/$(1)/5_place.def $(EARLY_DEPS_$(1))
+early-placed-$(1): $(FLOW_BUILD)/$(1)/5_place.def $(EARLY_DEPS_$(1)) $(SIGNOFF_VIEWS)
 	signoff run signoff/$(1).toml --early $$< --out $(FLOW_BUILD)/$(1)/early
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call early_rules,$(level))))

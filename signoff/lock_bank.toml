@@ -33,6 +33,8 @@ load_ff = 5.0
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+# Power counts 1.2 mW for each instance, in place of the view's energy on every clock edge.
+lib = { typical = "build/power_views/fakeregfile_128x64.lib" }
 
 # SCAN
 [[inserted]]
