@@ -135,7 +135,15 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are pins on the M9 straps. The chip feeds them from bumps on a 50 um pitch, each bump over its
-whole pad, to avoid concentrating the current at one point.
+whole pad, to avoid concentrating the current at one point. Sign-off placed the bumps as below, and a 16 um pad there
+covers two M9 straps of its rail.
+
+===== ==================== ================ =====
+Rail  Columns (x, um)      Rows (y, um)     Bumps
+===== ==================== ================ =====
+VDD   33.2 to 433.2        25 to 275        54
+VSS   55.0 to 405.0        50 to 250        40
+===== ==================== ================ =====
 
 ============ ===================================================== ==============
 Level        Grid                                                  IR-drop share

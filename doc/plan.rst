@@ -396,10 +396,16 @@ The drops of the two levels add, so the specification's 3% static IR-drop limit 
 and 2.2% at the top. At the 0.7 V typical supply that is about 5.6 mV and 15.4 mV. Each bump feeds the M9 straps over
 its whole pad, not at one point.
 
+The power grid stage draws M8 and M9 straps on a 25 um pitch for each rail. Once the tile is routed, the mesh is
+filled in with M8 straps halfway between them and M9 straps that give each rail three straps in every 25 um, so a
+bump's 16 um pad lands on two straps of its rail. M8 and M9 carry no signals, so this moves no cell or wire. Drawn at
+the power grid stage instead, the extra vias to M7 changed the placement and the global route of the top
+(runs/tile_power.rst).
+
 Each SRAM is counted at the specification's estimate of 1.2 mW, which gives 33.6 mW a bank, 9.6 mW in the
 transaction partition and 144 mW in the tile. The kit's view also charges 1.345 pJ on every edge of each of its two
 clock pins, about 5.6 mW a macro at 1.05 GHz. The power runs therefore read a run-time copy of the view without that
-table, and the macro clocks are gated by their enables behind the wrapper.
+table (``scripts/macro_power_view.py``), and the macro clocks are gated by their enables behind the wrapper.
 
 Scan
 ----
