@@ -95,11 +95,12 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
 - The tile's wires cross the partitions in the gaps of their abstracts on M2 to M6 as well as on M7. The
   abstracts show each shape's own outline, because grown outlines left partition pins open
   (runs/tile_route_closure.rst). Sign-off's DRC and LVS of the merged GDS judge the result.
-- Mutant survivors that no test at the tile's ports reaches, as argued from the RTL: in the bank
-  `bank_resolve.sv:162` and the way-14 `load` of `bank_way_slice.sv:101`; in the transaction partition a clock
-  gate's test enable, `write_valid` of entry bank 3 and `issue_choice[1]` of entry bank 3. The free-node cases
-  of the bench follow today's allocator and run on engine 0 alone.
-- Coverage misses one branch, the `else` at `rtl/bank/bank_walk.sv:118` (99.77% of branches, 100% of lines).
+- Mutant survivors of the tile's last mutant run (signoff 1.6d, 29 of 30 and 18 of 20, both bars met):
+  `bank_relay.sv:47` (one bucket bit of the north-east relay inverted, which renumbers every bucket of that engine
+  alike and shows at no port), `lock_bank.sv:454` (`!walk_write_q` stuck at 1, argued unreachable since the engine
+  resolves no request during a walk) and `status_counters.sv:60` (`capture` inverted). The last one is a gap of the
+  bench, which takes counter snapshots only when traffic has stopped; no test takes one during traffic yet.
+  Earlier runs also left, in the transaction partition, a clock gate's test enable and two enables of entry bank 3.
 - The final-netlist equivalence holds `scan_en` at 0, so shift mode is left to the scan shift simulation, and at
   the top the partitions are compared at their pins only (tools/README.rst).
 - The bucket holds 16 heads, not the planned 12, because the first synthesis came out far under the planned cell
