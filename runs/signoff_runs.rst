@@ -1,11 +1,51 @@
 Sign-off runs
 =============
 
-Whole runs of the sign-off command, one level at a time, each with ``--record`` so that runs/signoff.csv holds its
-figures. They read the clean rebuild after the rebudget. The lines below are excerpts of the command's output.
+Whole runs of the sign-off command (signoff 1.6d), one level at a time, each with ``--record`` so that
+runs/signoff.csv holds its figures. The lines below are excerpts of the command's output.
+
+Runs of record: make signoff from a clean checkout
+--------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 93f1946 built every level from its RTL to GDS
+(about 12 minutes) and ran the command on each level in turn. The layout inputs are those of ddb6e0a; the later
+commits change documents only.
+
+========== ================ ========== ========= ======== ======== =============================================
+Level      Verdict          Setup      Hold      Power    IR drop  Time
+========== ================ ========== ========= ======== ======== =============================================
+lock_bank  SIGNOFF PASS     +26.8 ps   +8.4 ps   60.5 mW  0.45%    26 minutes
+txn_table  SIGNOFF PASS     +44.9 ps   +9.6 ps   21.8 mW  0.31%    22 minutes
+TILE_ROW
+========== ================ ========== ========= ======== ======== =============================================
+
+Bank, 27 checks passed::
+
+    PASS  coverage     3 of 3 items passed, 968 s
+    PASS  mutants      2 of 2 items passed, 1072 s
+    PASS  ir           2 of 2 items passed, 1166 s
+    PASS  gatesim      24 of 24 items passed, 1448 s
+    figures: ... power_mw=60.523 period_ns=0.952 setup_slack_ns=0.026794 hold_slack_ns=0.008428
+    SIGNOFF PASS lock_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Coverage is 100% of lines and branches at both partitions (473 of 473 and 187 of 187 in the bank, 257 of 257 and
+115 of 115 in the transaction partition). Mutants: bank 30 of 30 and 18 of 20, transaction partition 27 of 30 and
+20 of 20.
+
+TILE_TEXT
+
+An earlier ``make signoff`` on commit 953528b passed both partitions the same way, with 99.67 mW a bank and
+28.16 mW in the transaction partition, and failed the tile's IR drop (4.49% on VDD and 5.82% on VSS), which led to
+the upper mesh and the register file's power view (runs/tile_power.rst). Its tile run was stopped in the routing
+rules, when the machine ran short of memory.
+
+Earlier runs
+------------
+
+The runs below read the clean rebuild after the rebudget, before the runs of record.
 
 Bank partition
---------------
+~~~~~~~~~~~~~~
 
 First run, on the layouts of commit 9172bf2, before the response slots and the rebudget. It failed gate simulation
 in every run from the all-ones start, at ``response_port.sv:128`` (``no_overrun``), an assertion that judged the
@@ -34,7 +74,7 @@ transaction partition's run below. The synthesized netlist is the same byte for 
 changed RTL still caught 30 of 30 and 18 of 20.
 
 Transaction partition
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 First run, on commit 72c181b, 22 minutes. Gate simulation failed in every run from random and all-ones starts,
 at ``bank_request_queue.sv:90`` in ``u_bank_sw``, whose RTL stands beside the partition's netlist in that bench.
@@ -55,7 +95,7 @@ A whole run after that fix was not made for lack of time. Every other check of t
 them ``ir`` (0.31%, 2.17 mV against 0.8%), ``drc``, ``lvs``, ``mutants`` and ``coverage``.
 
 Tile
-----
+~~~~
 
 The first runs, on the tile of commit 72c181b, found four faults, each fixed before the run of record:
 
@@ -110,7 +150,7 @@ What stands:
   'tool:'. Settled by run F below.
 
 Run F: the tile's equivalence and RTL checks with the bank scan inputs held
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The sign-off command's help for [[inserted]] names ``INSTANCE/PIN`` as well as ports under ``hold``. The tile's
 entry now holds ``u_bank_*/scan_in[0]`` and ``u_bank_*/scan_in[2]`` at 0 besides ``scan_en``: the tile's chains
