@@ -24,4 +24,7 @@ Tile route closure             lock_tile  final    +12.6    0      +10.3   0    
 Rebudget, clean rebuild        lock_bank  final    +14.8    0      +8.2    0         0     15,074
 Rebudget, clean rebuild        txn_table  final    +34.1    0      +9.5    0         0     6,551
 Rebudget, clean rebuild        lock_tile  final    +18.4    0      +9.3    0         0     114,301
+make signoff, 93f1946          lock_bank  signoff  +26.8    0      +8.4    0         0     15,074
+make signoff, 93f1946          txn_table  signoff  +44.9    0      +9.6    0         0     6,551
+make signoff, 93f1946          lock_tile  signoff  +24.4    0      +9.3    0         0     114,301
 ============================== ========== ======== ======== ====== ======= ========= ===== =========

@@ -37,6 +37,8 @@ M8 and M9 at 6.25 um in the power grid stage     not run      not run      42 V6
 M8 at 12.5, M9 at 6.25 um in that stage          not run      not run      global route overflow of 3 over the
                                                                            transaction partition
 Mesh filled in after routing (56e43aa)           2.05%        3.06%        324 and 240 feed points
+Mesh and power view (make signoff, 93f1946)      1.26%        1.87%        60.52 mW a bank, 21.8 mW in the
+                                                                           transaction partition
 ================================================ ============ ============ ==========================================
 
 In both trials the extra V7 arrays changed the placement and the global route of the top. M8 and M9 carry no
@@ -47,4 +49,11 @@ every 25 um. ``scripts/bump_sources.py`` writes the feed points of every bump on
 marker.
 
 The register file's view is now copied without its clock energy (``scripts/macro_power_view.py``), and every level's
-configuration reads that copy (ddb6e0a). A bank run of power and IR alone on that copy read 60.52 mW.
+configuration reads that copy (ddb6e0a). The bank then counts 60.52 mW, and the tile's drop is within its 2.2%
+share on both rails in the runs of record (runs/signoff_runs.rst)::
+
+    pass drop/VDD: 1.2646 % (at most 2.2), 8.85 mV at u_bank_ne (294.955, 218.959)
+    pass drop/VSS: 1.8727 % (at most 2.2), 13.1 mV at u_bank_sw (161.316, 68.042)
+
+The bank's own drop stays at 0.45% and the transaction partition's at 0.31%, so every path from a bump to a cell
+keeps within the 3% limit.
