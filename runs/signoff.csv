@@ -9,7 +9,7 @@ lock_bank,excepted_endpoints,0
 lock_bank,exceptions,2
 lock_bank,hold_slack_ns,0.008428
 lock_bank,period_ns,0.952
-lock_bank,power_mw,99.6715
+lock_bank,power_mw,60.5227
 lock_bank,setup_slack_ns,0.026794
 lock_bank,synth_cells,25050
 lock_bank,timed_endpoints,25226
@@ -40,7 +40,7 @@ txn_table,excepted_endpoints,0
 txn_table,exceptions,2
 txn_table,hold_slack_ns,0.009566
 txn_table,period_ns,0.952
-txn_table,power_mw,28.1552
+txn_table,power_mw,21.8017
 txn_table,setup_slack_ns,0.044949
 txn_table,synth_cells,22783
 txn_table,timed_endpoints,21798

@@ -16,7 +16,7 @@ Level      Verdict          Setup      Hold      Power    IR drop  Time
 ========== ================ ========== ========= ======== ======== =============================================
 lock_bank  SIGNOFF PASS     +26.8 ps   +8.4 ps   60.5 mW  0.45%    26 minutes
 txn_table  SIGNOFF PASS     +44.9 ps   +9.6 ps   21.8 mW  0.31%    22 minutes
-TILE_ROW
+lock_tile  not ended        +24.4 ps   +9.3 ps   see text 1.87%    over 2 hours, most of it the routing rules
 ========== ================ ========== ========= ======== ======== =============================================
 
 Bank, 27 checks passed::
@@ -32,7 +32,30 @@ Coverage is 100% of lines and branches at both partitions (473 of 473 and 187 of
 115 of 115 in the transaction partition). Mutants: bank 30 of 30 and 18 of 20, transaction partition 27 of 30 and
 20 of 20.
 
-TILE_TEXT
+Tile. The run had not ended when these records were committed, so it has no verdict line, and the tile's rows of
+runs/signoff.csv are still those of the earlier run on 44e1f06. Every check that had ended passed on its own items, except as stated below::
+
+    PASS  slack        36 of 36 items passed, 685 s
+    PASS  gatesim      24 of 24 items passed, 1229 s
+    FAIL  ir           2 of 3 items passed, 1531 s
+            fail pending/*: nothing fails under the pending row lock_tile:ir: remove the row
+    PASS  drc          3 of 3 items passed, 1836 s
+    PASS  mutants      2 of 2 items passed, 1976 s
+
+* ir: both rails within the 2.2% share (VDD 1.26%, VSS 1.87%), but the row lock_tile:ir was still in
+  signoff/pending, and a row under which nothing fails is itself a failure. A run of ir alone without the row
+  passed (``--only ir,levels``)::
+
+      pass drop/VDD: 1.2646 % (at most 2.2), 8.85 mV at u_bank_ne (294.955, 218.959)
+      pass drop/VSS: 1.8727 % (at most 2.2), 13.1 mV at u_bank_sw (161.316, 68.042)
+
+* levels: not reported before the run ended. Alone, it passed without its row (both partitions' runs of record
+  say PASS), and failed on the row while it stood.
+* routing: not finished: the router's checker re-reads every wire and checks the die in strips, 55 minutes for the first and about 20 for each later one, and it was still at work about two hours into the run when these records were committed, so there is no verdict yet
+
+The stale rows were removed. A whole tile run without them, which takes about two hours because
+of the routing rules, was not made. Tile coverage is 100% of lines and branches (971 and 429), mutants 29 of 30
+and 18 of 20, gatesim 24 of 24, equivalence and RTL proved as in run F below, DRC and LVS passed.
 
 An earlier ``make signoff`` on commit 953528b passed both partitions the same way, with 99.67 mW a bank and
 28.16 mW in the transaction partition, and failed the tile's IR drop (4.49% on VDD and 5.82% on VSS), which led to

@@ -11,14 +11,17 @@ partition (`txn_table`) and a top (`lock_tile`), with 152 macros.
 
 The picture shows the tile placed on its four bank partitions and the transaction partition.
 
-The RTL is frozen at commit db02268 (doc/plan.rst, RTL freeze). Whole sign-off runs, one a level, with their
-excerpts in runs/signoff_runs.rst and their figures in runs/signoff.csv:
+The RTL is frozen at commit db02268 (doc/plan.rst, RTL freeze). `make signoff` from a clean checkout of 93f1946 (the
+layout inputs of ddb6e0a) gave the runs of record, with their excerpts in runs/signoff_runs.rst and their figures
+in runs/signoff.csv:
 
 | Level | Verdict | What stands |
 |---|---|---|
 | `lock_bank` | SIGNOFF PASS | |
-| `txn_table` | SIGNOFF FAIL | gate simulation only, on bank RTL assertions that were then removed; gatesim alone then passed 24 of 24, and no whole run was made after it |
-| `lock_tile` | SIGNOFF FAIL | routing: the rule deck did not finish in 30 minutes on a loaded machine (patience now 3); levels: the bank GDS was streamed again after its own run, and the transaction partition's run failed; equiv and rtl open as below. LVS, DRC, slack, gatesim, mutants, coverage and IR (2.03%) passed |
+| `txn_table` | SIGNOFF PASS | |
+| `lock_tile` | not ended | routing: not finished: the router's checker re-reads every wire and checks the die in strips, 55 minutes for the first and about 20 for each later one, and it was still at work about two hours into the run when these records were committed, so there is no verdict yet; ir failed only on its stale pending row (both rails pass, 1.26% and 1.87%), and levels passed alone once its row was removed; every other check that ended passed |
+
+The design is therefore not signed off as a whole.
 
 ## Targets and results
 
@@ -33,9 +36,9 @@ excerpts in runs/signoff_runs.rst and their figures in runs/signoff.csv:
 | Tile outline | 1.6 : 1 | 458.298 x 286.470 um (1.600 : 1) | same |
 | SLVT share per level | at most 25% | 10.9%, 1.2%, 5.6% | `make check-slvt`, run D |
 | Clock insertion / skew, flat | 650 ps / 120 ps | 567 ps / 64 ps at SS | `make check-clock`, run D |
-| Static IR drop | 0.8% per partition, 2.2% at the top | 0.45% (bank), 0.31% (transaction partition), 2.03% (tile) | sign-off runs |
+| Static IR drop | 0.8% per partition, 2.2% at the top | 0.45% (bank), 0.31% (transaction partition), 1.26% VDD and 1.87% VSS (tile) | runs of record, runs/tile_power.rst |
 | Cells per level (bank, transaction, top own) | 100,000 / 70,000 / 50,000 | 25,050 / 22,783 / 24,683 synthesized | sign-off runs, synthesis of 72c181b |
-| Sign-off | SIGNOFF PASS at every level | bank PASS; transaction partition FAIL (gate simulation, fixed and rerun alone); tile FAIL (routing time-out, levels) | runs/signoff_runs.rst |
+| Sign-off | SIGNOFF PASS at every level | bank PASS, transaction partition PASS, tile not ended (see above) | runs/signoff_runs.rst |
 
 ## Running the checks
 
