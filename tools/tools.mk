@@ -3,6 +3,8 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
+# Settings that only the place-and-route program takes, sourced once the design is linked.
+PNR_SETTINGS := tools/pnr_settings.tcl
 THREADS ?= 4
 
 # Netlist simulation in four states, kit cells without timing; the caller appends the bench top, -f LIST and plusargs.
