@@ -4,6 +4,11 @@ read_verilog $build_dir/1_synth.v
 link_design $level
 load_timing
 
+# The program's own settings are kept in the database for every later stage.
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+
 # AREA
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

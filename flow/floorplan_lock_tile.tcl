@@ -60,7 +60,9 @@ place_macro -macro_name [$txn getName] -location [list $txn_x $txn_y] -orientati
 $txn setPlacementStatus LOCKED
 
 # RELAY REGIONS
-# Each bank's relay registers are kept in a box of the central column in front of its port stretch.
+# Each bank's relay registers are kept in a box of the central column in front of its port stretch,
+# beyond the channel beside the transaction partition. Their nets to the far half of the tile then
+# cross the partition on M7, where a box in line with the channel sent them down the channel itself.
 foreach inst [dict get $partitions lock_bank] {
   set name [$inst getName]
   regexp {_([ns][we])$} $name -> quadrant
@@ -74,13 +76,13 @@ foreach inst [dict get $partitions lock_bank] {
     set pin_low [expr {$pin_low eq {} ? [$box yMin] : min($pin_low, [$box yMin])}]
     set pin_high [expr {$pin_high eq {} ? [$box yMax] : max($pin_high, [$box yMax])}]
   }
-  set bank_box [$inst getBBox]
+  set txn_box [$txn getBBox]
   set depth [expr {round($::env(RELAY_DEPTH) * $dbu)}]
   if {[string index $quadrant 1] eq "w"} {
-    set x0 [$bank_box xMax]
+    set x0 [$txn_box xMin]
     set x1 [expr {$x0 + $depth}]
   } else {
-    set x1 [$bank_box xMin]
+    set x1 [$txn_box xMax]
     set x0 [expr {$x1 - $depth}]
   }
   # The part of the box beside another partition is cut off, so the relays stay above or below it.
@@ -127,4 +129,23 @@ foreach west_east {w e} {
   puts [format "floorplan: soft blockage over the %s bank channel, %.1f..%.1f x %.1f..%.1f um" \
     [expr {$west_east eq "w" ? "west" : "east"}] [expr {[$south xMin] / double($dbu)}] [expr {[$south xMax] / double($dbu)}] \
     [expr {[$south yMax] / double($dbu)}] [expr {[$north yMin] / double($dbu)}]]
+}
+
+# COLUMN CHANNELS
+# Above and below the transaction partition, the strips in line with the channels beside it are kept
+# free of placement, so that no cell pulls a north-south net into those channels.
+set txn_box [$txn getBBox]
+foreach west_east {w e} {
+  set bank_box [[$block findInst u_bank_s$west_east] getBBox]
+  if {$west_east eq "w"} {
+    lassign [list [$bank_box xMax] [$txn_box xMin]] x0 x1
+  } else {
+    lassign [list [$txn_box xMax] [$bank_box xMin]] x0 x1
+  }
+  foreach {y0 y1} [list 0 [$txn_box yMin] [$txn_box yMax] [[$block getDieArea] yMax]] {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+  }
+  puts [format "floorplan: soft blockages in line with the %s channel, %.1f..%.1f um" \
+    [expr {$west_east eq "w" ? "west" : "east"}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
 }

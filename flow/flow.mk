@@ -4,6 +4,8 @@
 PNR ?= openroad
 PNR_ARGS ?= -exit -no_init
 IMAGE_TOOL ?= openroad
+# Settings of the place-and-route program's own, beyond OpenROAD's commands (tools/tools.mk); none by default.
+PNR_SETTINGS ?=
 PYTHON ?= python3
 FLOW_BUILD ?= build
 FLOW_THREADS ?= $(or $(THREADS),4)
@@ -28,7 +30,7 @@ FLOORPLAN_DEPS_txn_table = $(FLOW_BUILD)/lock_bank/2_floorplan.def
 
 flow_env = BANK_DEF=$(FLOW_BUILD)/lock_bank/2_floorplan.def TXN_DEF=$(FLOW_BUILD)/txn_table/2_floorplan.def \
   LEVEL=$(1) LEVEL_BUILD=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_$(1)) \
+  THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_$(1)) PNR_SETTINGS=$(PNR_SETTINGS) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))"
 flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
@@ -41,7 +43,7 @@ flow_settings = flow/common.tcl flow/settings/$(1).tcl
 # STAGES
 define level_rules
 $(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) \
-    $(FLOORPLAN_DEPS_$(1)) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl $(call flow_settings,$(1))
+    $(FLOORPLAN_DEPS_$(1)) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl $(call flow_settings,$(1)) $(PNR_SETTINGS)
 	$$(call flow_run,$(1),floorplan,2_floorplan)
 $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),pdn,3_pdn)
@@ -148,6 +150,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call check_rules,$(level))))
 
 check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
+
 
 # The bad bank must fail on each planted fault, and on nothing it can't read.
 FLOORPLAN_BAD_ITEMS := utilization "macro keep-outs" "row coverage" "row segments" "pin sides" "macro orientation" \

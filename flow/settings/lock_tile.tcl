@@ -1,4 +1,7 @@
 # FLOORPLAN
+# Repair buffers nets over the partitions against crosstalk only where this is 1. No limit asks for it,
+# and at the tile it put 14,000 buffers into the channel mouths and overflowed the channels.
+set ::env(CROSSTALK_REPAIR) 0
 set ::env(PLACE_GROWTH) 1.15
 set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
 set ::env(TILE_ASPECT) 1.6
