@@ -30,7 +30,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_budget [expr {$taps * [master_area $tap_master]}]
   set core_height [expr {($cell_budget + $macro_area + $tap_budget) / $utilization / $core_width}]
 }
-# The macro rows set a floor under the height, since a narrow column may hold only one pair to a row.
+# MACRO PAIRS
+# The two register files of each entry bank stand face to face across a strip of logic. Pairs stand back
+# to back, as many to a row as the width takes, and the width left over widens their strips. The rows
+# of pairs set a floor under the height.
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
@@ -41,13 +44,16 @@ set macro_step [snap_up $macro_width $site_width]
 set halo_x $::env(MACRO_ROWS_HALO_X)
 # Two spare sites, since the macro edges are off the site grid and each row end can lose one.
 set strip [snap_up [expr {$::env(ROW_MIN_SEGMENT) + 2 * $halo_x + 2 * $site_width}] $site_width]
-set pair_width [expr {2 * $macro_step + $strip}]
-set per_row [expr {int(floor(($core_width - $strip) / $pair_width))}]
+set per_row [expr {int(floor($core_width / (2 * $macro_step + $strip)))}]
 if {$per_row < 1} {
-  error "floorplan: no macro pair fits the [format %.1f $core_width] um width with a strip to spare"
+  error "floorplan: no macro pair fits the [format %.1f $core_width] um width"
 }
+set strip [expr {floor(($core_width / $per_row - 2 * $macro_step) / $site_width + 1e-6) * $site_width}]
+set pair_width [expr {2 * $macro_step + $strip}]
 set macro_rows [expr {int(ceil([llength $macros] / 2.0 / $per_row))}]
 set stack_height [expr {$macro_rows * $macro_height + $::env(MACRO_ROWS_HALO_Y)}]
+puts [format "floorplan: height %.2f um for the utilization, %.2f um for %d rows of %d macro pairs" \
+  $core_height $stack_height $macro_rows $per_row]
 set core_height [expr {max($core_height, $stack_height)}]
 
 set rows [expr {int(ceil($core_height / $row_height))}]
@@ -60,9 +66,8 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list 0 0 $core_width $core_height]
 
 # MACRO ROWS
-# The two register files of each entry bank stand face to face across a strip. Rows of these pairs are
-# stacked from the north edge, as many pairs to a row as leave a strip of spare width between the west
-# and east halves of the row.
+# The rows of pairs stand in a band at mid-height, so that each side edge keeps a free stretch at both
+# ends for the events of the north and the south banks, and the south edge stays free for its pins.
 set pairs [dict create]
 foreach inst $macros {
   if {![regexp $::env(MACRO_PAIR_KEY) [$inst getName] -> pair]} {
@@ -72,6 +77,7 @@ foreach inst $macros {
 }
 set per_row [expr {min($per_row, [dict size $pairs])}]
 set spare [expr {$core_width - $per_row * $pair_width}]
+set band_top [expr {($core_height + $macro_rows * $macro_height) / 2}]
 set index 0
 foreach pair [lsort -integer [dict keys $pairs]] {
   set names [lsort -dictionary [dict get $pairs $pair]]
@@ -80,9 +86,8 @@ foreach pair [lsort -integer [dict keys $pairs]] {
   }
   set row [expr {$index / $per_row}]
   set column [expr {$index % $per_row}]
-  set y [expr {floor(($core_height - ($row + 1) * $macro_height) / 0.048) * 0.048}]
+  set y [expr {floor(($band_top - ($row + 1) * $macro_height) / 0.048) * 0.048}]
   set x [expr {$column * $pair_width + ($column >= $per_row / 2 ? $spare : 0)}]
-  # A single pair to a row is centred, so both side edges stay free for the event pins.
   if {$per_row == 1} {
     set x [expr {$spare / 2.0}]
   }

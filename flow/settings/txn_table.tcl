@@ -1,7 +1,7 @@
 # FLOORPLAN
 set ::env(CORE_UTILIZATION) 64
 set ::env(UTILIZATION_TOLERANCE) 2
-set ::env(PLACE_GROWTH) 1.15                ;# repair and clock tree, from the scan netlist to routing
+set ::env(PLACE_GROWTH) 1.10                ;# repair and clock tree, from the scan netlist to routing (1.095 measured)
 set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
 set ::env(TILE_ASPECT) 1.6
 set ::env(CHANNEL_WIDTH) 12.0
@@ -15,14 +15,16 @@ set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAP_DISTANCE) 25
 
 # PINS
-# Events of the west banks (nw, sw) enter on the west edge and of the east banks on the east edge;
-# responses, configuration, clock and scan leave on the south edge toward the network logic.
-set ::env(PIN_SIDES) {evt0_* left evt1_* left evt2_* right evt3_* right * bottom}
+# Events of the west banks (nw, sw) enter on the west edge and of the east banks on the east edge, each
+# bank's at the end of the edge that faces its relays; responses, configuration, clock and scan leave on
+# the south edge toward the network logic.
+set ::env(PIN_SIDES) {evt0_* left:high evt1_* left:low evt2_* right:high evt3_* right:low * bottom}
 set ::env(IO_PLACER_H) M4
 set ::env(IO_PLACER_V) M5
 set ::env(PIN_PITCH_TRACKS) 3
 # The south edge beside the register files is 23.1 um long and the 146 pins need 22.1 at their pitch.
 set ::env(PIN_SPAN_SLACK) 1.05
+set ::env(PIN_END_MARGIN) 2.0            ;# um; the top's ties and relays crowd the corners of the partition
 set ::env(PIN_LENGTH) 0.2                ;# um; the placer's shortest pins left a wire of the partition beside them
 
 # ROUTING LAYERS
