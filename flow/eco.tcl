@@ -51,6 +51,14 @@ if {[llength $unbuffered]} {
 }
 puts "eco: [llength $unbuffered] port buffers put back ([join $unbuffered {, }])"
 
+# A buffer put back costs its path up to 60 ps, so the paths are timed again on the new routes.
+if {[llength $unbuffered]} {
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: setup %.1f ps, hold %.1f ps with the port buffers back" $setup $hold]
+}
+
 # REPAIR
 # Cells change only where a check fails; the touched nets are routed again below.
 if {$setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)} {
