@@ -38,6 +38,7 @@ flow_settings = flow/common.tcl flow/settings/$(1).tcl
 
 .PHONY: place route gds $(foreach s,$(FLOW_STAGES) $(ROUTE_STAGES) abstract,$(addprefix $(s)-,$(FLOW_LEVELS))) layout-images \
   check-floorplan $(addprefix check-floorplan-,$(FLOW_LEVELS)) check-floorplan-selftest \
+  check-floorplan-routed $(addprefix check-floorplan-routed-,$(FLOW_LEVELS)) \
   $(addprefix early-placed-,$(FLOW_LEVELS))
 
 # STAGES
@@ -151,6 +152,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call check_rules,$(level))))
 
 check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
 
+# The same targets on the routed layouts, with each partition's utilization as it stands.
+define check_routed_rules
+check-floorplan-routed-$(1): $(FLOW_BUILD)/$(1)/8_final.def $(EXTRA_LEFS_$(1))
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(1) $$< --routed $(addprefix --lef ,$(EXTRA_LEFS_$(1)))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call check_routed_rules,$(level))))
+
+check-floorplan-routed: $(addprefix check-floorplan-routed-,$(FLOW_LEVELS))
 
 # The bad bank must fail on each planted fault, and on nothing it can't read.
 FLOORPLAN_BAD_ITEMS := utilization "macro keep-outs" "row coverage" "row segments" "pin sides" "macro orientation" \
@@ -164,6 +173,12 @@ check-floorplan-selftest:
 	  grep -q "^FAIL $$item:" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest.log \
 	    || { echo "check-floorplan-selftest: no failure on $$item"; exit 1; }; done
 	@! grep -q "^FAIL read:" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest.log
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py lock_bank tests/cases/floorplan_bad_bank.def --routed \
+	  > $(FLOW_BUILD)/pnr_scratch/floorplan_selftest_routed.log; test $$? -eq 1
+	@grep "utilization" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest_routed.log
+	@grep -q "^FAIL utilization:" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest_routed.log \
+	  || { echo "check-floorplan-selftest: no failure on the routed utilization"; exit 1; }
+	@! grep -q "^FAIL read:" $(FLOW_BUILD)/pnr_scratch/floorplan_selftest_routed.log
 	@echo "check-floorplan-selftest: the bad bank failed on every planted fault"
 
 # Each stage writes its DEF beside its database.

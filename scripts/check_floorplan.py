@@ -209,26 +209,37 @@ class Report:
             self.failed += 1
 
 
-def check_utilization(report, design, macros, settings):
+def check_utilization(report, design, macros, settings, routed=False):
     # The outline is sized for the cells at routing, so the growth allowance still to come is added
-    # to the placed cells.
+    # to the placed cells. A routed layout is taken as it stands, without its fill.
     units = design["units"]
     die = design["die"]
     core = (die[2] - die[0]) * (die[3] - die[1]) / units / units
     fixed = 0.0
     cells = 0.0
+    fill_cells = settings.get("FILL_CELLS", "").split()
+    if routed and not fill_cells:
+        raise ValueError("the settings name no FILL_CELLS, so fill can't be told from cells")
     for component in design["components"].values():
         master = macros[component["master"]]
         area = master["size"][0] * master["size"][1]
+        if component["master"] in fill_cells:
+            continue
         if master["class"] == "BLOCK" or component["master"].startswith("TAPCELL"):
             fixed += area
         else:
             cells += area
+    target = float(settings["CORE_UTILIZATION"])
+    tolerance = float(settings["UTILIZATION_TOLERANCE"])
+    if routed:
+        measured = 100.0 * (fixed + cells) / core
+        report.item("utilization", abs(measured - target) <= tolerance,
+                    f"{measured:.1f}% of {core:.0f} um2 routed (cells {cells:.0f}, taps and macros {fixed:.0f} um2, "
+                    f"no fill), target {target:.0f}% within {tolerance:.0f} points")
+        return
     growth = float(settings["PLACE_GROWTH"])
     placed = 100.0 * (fixed + cells) / core
     projected = 100.0 * (fixed + cells * growth) / core
-    target = float(settings["CORE_UTILIZATION"])
-    tolerance = float(settings["UTILIZATION_TOLERANCE"])
     report.item("utilization", abs(projected - target) <= tolerance,
                 f"{placed:.1f}% of {core:.0f} um2 placed, {projected:.1f}% with the {growth:.2f} growth allowance, "
                 f"target {target:.0f}% within {tolerance:.0f} points")
@@ -375,7 +386,8 @@ def check_pins(report, design, settings):
     rules = tcl_list(settings["PIN_SIDES"])
     if len(rules) % 2:
         raise ValueError("PIN_SIDES holds pattern and edge pairs")
-    rules = list(zip(rules[0::2], rules[1::2]))
+    # An edge may name the end of it that holds the stretch (left:high); the check judges the edge.
+    rules = [(pattern, side.split(":")[0]) for pattern, side in zip(rules[0::2], rules[1::2])]
     misplaced = []
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     for name, pin in signal_pins.items():
@@ -559,6 +571,8 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--limits")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--routed", action="store_true",
+                        help="judge the utilization of a routed layout as it stands, without fill")
     args = parser.parse_args()
     report = Report()
     try:
@@ -579,7 +593,7 @@ def main():
               f"{len(design['nets'])} nets")
 
         if "CORE_UTILIZATION" in settings:
-            check_utilization(report, design, macros, settings)
+            check_utilization(report, design, macros, settings, args.routed)
         if "CHANNEL_MAX" in settings:
             check_channels(report, design, macros, settings, partitions)
             check_aspect(report, design, settings)

@@ -141,6 +141,9 @@ check-flat-selftest: flat-timing-func-SS flat-timing-func-FF
 	grep -v "set_output_delay" constraints/lock_bank.func.sdc > $(CHECK_SELFTEST)/no_output_budget.sdc
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc $(CHECK_SELFTEST)/no_output_budget.sdc \
 	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest,budget-table-selftest,no output max found)
+	sed 's/^\(set_input_delay {\*}$$outside -max\) [0-9.]*/\1 0/' constraints/lock_bank.func.sdc > $(CHECK_SELFTEST)/no_input_budget.sdc
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc $(CHECK_SELFTEST)/no_input_budget.sdc \
+	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest,budget-miss-selftest,miss their budget)
 	grep -v "req_data" doc/budget_table.rst > $(CHECK_SELFTEST)/budget_table_no_request.rst
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
 	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest --before $(CHECK_SELFTEST)/budget_table_no_request.rst,budget-before-selftest,no row for req_data)

@@ -209,7 +209,12 @@ def budget(args):
 
     header = ["Port", "Dir", "Bits", "Budget", *BANKS, "Worst context", "Before rebudget", "After rebudget"]
     widths = [14, 4, 4, 7, 10, 10, 10, 10, 10, 9, 9]
+    missing = [context for context in BANKS if context not in hold_session["root"]]
+    if missing:
+        print(f"budget-table: FAIL, no tree root figure at FF for {' '.join(missing)}")
+        return 1
     latency_rows = [[f"``{context}``", f"{figures['latency']:.0f}", f"{setup_session['root'][context]:.0f}",
+                     f"{hold_session['root'][context]:.0f}",
                      f"{setup_session['latency'][(context, 'clk')][4]:.0f}",
                      f"{hold_session['latency'][(context, 'clk')][4]:.0f}"] for context in BANKS]
     out = [
@@ -255,15 +260,27 @@ def budget(args):
         "-------------",
         "",
         "The bank's constraints assume the clock at its pin after the top's tree. The flat run gives the",
-        "clock at the bank's tree root and the mean arrival at its registers, both from the tile's clock port.",
+        "clock at the bank's clock pin, where its own tree starts, and the mean arrival at its registers, both",
+        "from the tile's clock port.",
         "",
-        *list_table("Clock latency behind the budgets", [14, 10, 10, 10, 10],
-                    ["Context", "Assumed at the pin", "Flat at the root (SS)", "Flat register mean (SS)",
-                     "Flat register mean (FF)"], latency_rows),
+        *list_table("Clock latency behind the budgets", [14, 10, 10, 10, 10, 10],
+                    ["Context", "Assumed at the pin", "Flat at the pin (SS)", "Flat at the pin (FF)",
+                     "Flat register mean (SS)", "Flat register mean (FF)"], latency_rows),
         "",
     ]
     Path(args.out).write_text("\n".join(out))
     print(f"budget-table: wrote {args.out}, {len(setup_table)} buses in {len(BANKS)} contexts, setup and hold")
+    # This run's margin is the last column after a rebudget, else the one before it.
+    misses = []
+    for section, table in (("setup", setup_table), ("hold", hold_table)):
+        for row in table:
+            margin = row[-1] if args.before else row[-2]
+            if margin != "--" and float(margin) < 0:
+                misses.append(f"{row[0].strip('`')} ({section}, {row[-3].strip('`')}, {margin} ps)")
+    if misses:
+        print(f"budget-table: FAIL, {len(misses)} buses miss their budget: {', '.join(misses)}")
+        return 1
+    print("budget-table: PASS, every bus meets its budget in every context")
     return 0
 
 
