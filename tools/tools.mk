@@ -5,6 +5,10 @@ SIM := poppy
 EQUIV := eqcheck
 THREADS ?= 4
 
+# laypnr warns of every Liberty pin without a timing group (STA-9716) when it reads the views. The
+# hand-off read-back holds those pins to its own list of reserved bits, so the warning is let through.
+PNR_UNTIMED_PIN := STA-9716
+
 # Netlist simulation in four states, kit cells without timing; the caller appends the bench top, -f LIST and plusargs.
 SIM_GATES = $(SIM) sim -nospecify --threads $(THREADS) --top
 
