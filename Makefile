@@ -49,24 +49,6 @@ signoff: gds abstract-lock_bank abstract-txn_table $(SIGNOFF_VIEWS)
 	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }; \
 	echo "signoff: every level and check ran; see each level's last line for its verdict"
 
-# HAND-OFF VIEWS
-# The tile's GDS (partitions merged), the abstracts and timing views at each corner of the tile and both
-# partitions, the final netlists and parasitics of every level, the constraint sets and the budget table.
-HANDOFF := build/handoff
+include scripts/handoff.mk
 
-handoff: gds abstract-lock_tile
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp build/lock_tile/8_final.gds $(HANDOFF)/gds/lock_tile.gds
-	cp build/lock_tile/lock_tile.lef $(HANDOFF)/lef/
-	cp build/lock_tile/lock_tile_ss.lib build/lock_tile/lock_tile_tt.lib build/lock_tile/lock_tile_ff.lib $(HANDOFF)/lib/
-	cp build/lock_bank/lock_bank.lef build/txn_table/txn_table.lef $(HANDOFF)/lef/
-	cp build/lock_bank/lock_bank_*.lib build/txn_table/txn_table_*.lib $(HANDOFF)/lib/
-	for level in $(LEVELS); do \
-	  cp build/$$level/8_final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp build/$$level/8_final.spef $(HANDOFF)/spef/$$level.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/; done
-	cp doc/budget_table.rst $(HANDOFF)/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
-	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
-
-.PHONY: signoff handoff
+.PHONY: signoff
