@@ -1,35 +1,43 @@
 Integration notes
 =================
 
-The lock-table tile (``lock_tile``) is a hard block in ASAP7, planned at about 491 x 306 um. The accelerator
-carries four of them, each owning a quarter of the lock keys. A tile connects to the chip through two request and two
-response lanes of the network at its south edge, a configuration ring at its west edge, two clocks, two resets, the
-scan ports and a power mesh on M9.
+The lock-table tile (``lock_tile``) is a hard block in ASAP7 of 458.298 x 286.470 um. The accelerator carries four
+of them, each owning a quarter of the lock keys. A tile connects to the chip through two request and two response
+lanes of the network at its south edge, a configuration ring at its west edge, two clocks, two resets, the scan
+ports and a power mesh on M8 and M9. Inside it, four copies of the bank partition (``lock_bank``, the east pair
+mirrored) and the transaction partition (``txn_table``) are placed as hard blocks.
 
-The design has not been signed off yet, and no figure in these notes is measured. The figures are planned or derived
-in Lock-table tile plan, and the measured ones will come from the sign-off runs of each level.
+The figures in these notes come from two runs, named with each figure:
 
-Ports
------
+* the baseline build, which is the build of commit e3812b1 (layout inputs as in 0a35556) with ``make handoff`` run
+  on it, and
+* the runs of record, which are ``make signoff`` on commit 93f1946 (runs/signoff_runs.rst).
 
-The signals, word formats and transfer rules are given in Interface, section Ports and section Words. The pins are
-placed as follows.
+The baseline figures will be replaced by those of the closure runs. The design is not signed off as a whole yet
+(README, Open items).
 
-=========================================================== ===== =============================== ==============
-Pins                                                        Count Edge                            Clock
-=========================================================== ===== =============================== ==============
-``req0_*``, ``req1_*`` (``valid``, ``ready``, ``data``)     260   south, central column           ``clk``
-``rsp0_*``, ``rsp1_*`` (``valid``, ``ready``, ``data``)     132   south, central column           ``clk``
-``clk``                                                     1     south, central column
-``rst_n``                                                   1     south, beside the network pins  asynchronous
-``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``            17    south, beside the network pins  ``clk``, shift
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*`` 36    west, mid-height
-``scan_ring_in``, ``scan_ring_out``                         2     west, beside the ring pins      ``ring_clk``
-``VDD``, ``VSS``                                                  M9 straps over the whole tile
-=========================================================== ===== =============================== ==============
+Outline and pins
+----------------
 
-The network pins sit at four M5 tracks each. The edges of ``rst_n`` and the scan pins are planned and not yet fixed
-by a run. The exact positions are those of the hand-off LEF.
+The outline is 458.298 x 286.470 um (1.600 : 1) in the baseline build, the same in the DEF and in the hand-off
+LEF. The partitions' outlines are 177.930 x 137.430 um for a bank and 79.110 x 135.000 um for the transaction
+partition. The signals, word formats and transfer rules are given in Interface, section Ports and section Words.
+
+In the baseline build the pins are placed as follows.
+
+================================================================ ===== ====== ===== ========================
+Pins                                                             Count Edge   Layer Span (um)
+================================================================ ===== ====== ===== ========================
+``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``                   392   south  M5    x = 185.820 to 272.412
+``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,               19    south  M5    within the same span
+``scan_out[7:0]``
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,     38    west   M4    y = 140.124 to 147.228
+``scan_ring_in``, ``scan_ring_out``
+``VDD``, ``VSS``                                                       top    M9    straps over the whole tile
+================================================================ ===== ====== ===== ========================
+
+Most pins sit four tracks (0.192 um) apart, and 24 pairs on the south edge two tracks apart. The south pins of
+all groups are interleaved across the span, so the position of each pin must be taken from the hand-off LEF.
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loading 5 fF.
 
@@ -44,24 +52,43 @@ Clock        ``func``   ``shift``    Use
 ============ ========== ============ =====================================================================
 
 The two clocks are asynchronous, and the chip needs no phase or frequency relation between them. They meet only in
-the ring node's handshake, which the tile's own constraints bound. Inside the tile, every register's clock is planned
-to arrive between 560 and 640 ps after the edge at the ``clk`` pin, so the mean arrival is planned at about 600 ps.
+the ring node's handshake, which the tile's own constraints bound.
+
+The port budgets of both clocks count from the mean clock arrival at the tile's own registers, measured from the
+edge at the tile's clock pin. The baseline build gives these arrivals. The early and late values are those of
+the register nearest the mean, whose clock path the timer derates by 5% either way, and the sign-off counts its
+budgets from them.
+
+============ ====== ========== =========== ===========
+Clock        Corner Mean (ps)  Early (ps)  Late (ps)
+============ ====== ========== =========== ===========
+``clk``      SS     508.7      476.0       541.5
+``clk``      TT     359.1      335.6       382.6
+``clk``      FF     273.7      255.9       291.4
+``ring_clk`` SS     272.5      254.8       289.6
+``ring_clk`` TT     193.6      181.2       205.9
+``ring_clk`` FF     148.2      138.7       157.2
+============ ====== ========== =========== ===========
+
+The arrivals are the same in ``func`` and ``shift``.
 
 Network ports
 -------------
 
 The network budgets are 620 ps each way, for inputs and outputs alike, in a period of 952 ps. They count from the
-mean clock arrival at the tile's registers, not from the edge at the ``clk`` pin.
+mean clock arrival above, not from the edge at the ``clk`` pin.
 
-* The network's last register before the tile and its first register after it are assumed clocked at the tile's
-  mean clock arrival.
-* An input may reach its tile pin at most 620 ps after that edge, and must not change before it (minimum delay 0).
+* The network's last register before the tile and its first register after it must be clocked at the tile's mean
+  arrival of ``clk``, which is 508.7 ps at SS, 359.1 ps at TT and 273.7 ps at FF after the edge at the tile's
+  ``clk`` pin in the baseline build.
+* An input may reach its tile pin at most 620 ps after that arrival, and must not change before it (minimum
+  delay 0).
 * An output leaves the tile in time for the network to have 620 ps from the tile pin to its first register, setup
-  included, counted from the same edge.
+  included, counted from the same arrival.
 
-The chip's clock tree must therefore deliver the clock to the network's registers next to each tile at the tile's
-mean arrival. The planned arrival was about 600 ps. The flat timing of the routed tile (Project checks, run D)
-measured a mean register arrival of about 500 ps at SS and 285 ps at FF, from the tile's ``clk`` pin.
+A network register clocked later or earlier than the mean by some amount takes that amount from the network's
+share of the budget, on setup or on hold depending on the direction. The chip's clock tree must therefore deliver
+``clk`` to the network registers next to each tile at that tile's mean arrival, at every corner.
 
 Configuration ring
 ------------------
@@ -70,10 +97,10 @@ The ring is a daisy chain through every tile's ring node. It carries frames of t
 ``ring_in_frame`` and a data word, and each node passes every word to its output one ``ring_clk`` cycle later. The
 header format, the hop count and the registers are given in Interface, section Configuration ring.
 
-``ring_clk`` runs at 200 MHz, asynchronous to ``clk``. The ring ports are budgeted at 2.0 ns each way in the 5.0 ns
-period. As for the network, the budgets count from the mean arrival of ``ring_clk`` at the ring node's registers,
-and the neighbouring nodes' registers are assumed clocked at that arrival. The margin is wide at this period, but the
-skew of ``ring_clk`` between neighbouring tiles counts against the 2.0 ns.
+The ring ports are budgeted at 2.0 ns each way in the 5.0 ns period. As for the network, the budgets count from the
+mean arrival of ``ring_clk`` at the ring node's registers (272.5 ps at SS in the baseline build), and the
+neighbouring nodes' registers are assumed clocked at that arrival. The skew of ``ring_clk`` between neighbouring
+tiles counts against the 2.0 ns.
 
 Resets
 ------
@@ -92,7 +119,8 @@ Reset           Minimum length          Effect
 
 The lengths are those of Interface, section Resets. A reset of one domain alone leaves the other running. Requests
 in flight when ``rst_n`` falls are lost and get no response. From the synchronized core reset until the sweep has
-ended and the configuration has arrived, ``req0_ready`` and ``req1_ready`` are low and nothing is sent.
+ended and the configuration has arrived, ``req0_ready`` and ``req1_ready`` are low and nothing is sent. The
+constraints bound each reset pin to one period of the clock that samples it and check no hold on it.
 
 Configuration after power-up
 ----------------------------
@@ -112,65 +140,144 @@ tile in this order:
 A later change of CONTROL takes effect only after another core reset. A core reset alone never comes back on reset
 values, since the ring node sends its registers again each time.
 
-Hand-off views
---------------
+Scan
+----
 
-``make handoff`` builds the following views from a clean checkout into ``build/handoff``, with a SHA-256 manifest.
+In ``shift`` every clock runs at 10 ns (100 MHz) and ``scan_en`` is held at 1. The scan ports are budgeted at 4.0 ns
+each way in that mode, from the same mean arrivals. Clock gates have their test enable tied to ``scan_en``.
 
-========================== =============================================================================
-View                       Content
-========================== =============================================================================
-GDS                        the tile with both partitions merged
-LEF                        the tile's abstract, with pins and supply straps
-Liberty                    the tile at SS (0.63 V, 100 C), TT and FF
-netlist                    the tile and both partitions, with scan
-SPEF                       the tile and both partitions, one file a level (the kit has one RC set)
-SDC                        one set per mode, ``func`` and ``shift``, including the network port condition
-partition abstracts        LEF and Liberty of ``lock_bank`` and ``txn_table``
-budget table               each bank port's budget against its flat arrival and required time in all four
-                           placements, before and after the rebudget
-========================== =============================================================================
+========================================== ====== ==================================================================
+Chains                                     Count  Length in the baseline build (flops)
+========================================== ====== ==================================================================
+``scan_in[7:0]`` to ``scan_out[7:0]``      8      3,925 on chains 0 to 6 and 3,922 on chain 7, counted through the
+                                                  partitions (1,195 or 1,194 on a bank chain, 1,290 on a
+                                                  transaction partition chain)
+``scan_ring_in`` to ``scan_ring_out``      1      277, the ring node's flops
+========================================== ====== ==================================================================
+
+Chains 0 to 3 pass one chain each of the two west banks, and chains 4 to 7 one chain each of the two east banks and
+of the transaction partition. A load of 3,925 flops takes 39.25 us at 100 MHz.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the M9 straps. The chip feeds them from bumps on a 50 um pitch, each bump over its
-whole pad, to avoid concentrating the current at one point. Sign-off placed the bumps as below, and a 16 um pad there
-covers two M9 straps of its rail.
+``VDD`` and ``VSS`` are pins on the M9 straps. The upper mesh of the baseline build is as follows.
 
-===== ==================== ================ =====
-Rail  Columns (x, um)      Rows (y, um)     Bumps
-===== ==================== ================ =====
-VDD   33.2 to 433.2        25 to 275        54
-VSS   55.0 to 405.0        50 to 250        40
-===== ==================== ================ =====
+===== ============================================ =================================================
+Layer Straps                                       Note
+===== ============================================ =================================================
+M7    0.544 um wide, 10.8 um pitch                 join the partitions' M6 supply pins
+M8    1.6 um wide, 25 um pitch, and one more       the extra straps are added after routing
+      halfway between each pair
+M9    1.6 um wide on a 6.25 um pitch, three per    126 ``VDD`` and 130 ``VSS`` straps
+      rail in every 25 um
+===== ============================================ =================================================
 
-============ ===================================================== ==============
-Level        Grid                                                  IR-drop share
-============ ===================================================== ==============
-top          M7 straps, M8 and M9 mesh                             2.2%
-partitions   M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%
-============ ===================================================== ==============
+The chip feeds each rail from bumps on a 50 um grid of its own, with 16 um pads. Each pad covers two M9 straps of
+its rail and feeds each at three points along it, to avoid concentrating the current at one point. In the
+baseline build these positions give the following feeds.
 
-The 3% static IR-drop limit is counted from the tile's M9 pins down to the cells, so the drop in the chip's bumps and
-package is outside it. The 120 SRAM macros are counted at the specification's estimate of 1.2 mW each (144 mW in the
-tile). This figure rests on a typical-only view and is an estimate.
+===== ==================== ================ ===== ===========
+Rail  Columns (x, um)      Rows (y, um)     Bumps Feed points
+===== ==================== ================ ===== ===========
+VDD   33.2 to 433.2        25 to 275        54    324
+VSS   55.0 to 405.0        50 to 250        40    240
+===== ==================== ================ ===== ===========
 
-Scan
-----
+Each rail carries about 446 mA. This is estimated from the power of the whole runs at 0.7 V (a bank 60.5 mW and the
+transaction partition 21.8 mW in the runs of record, the top's own 48.4 mW in the whole run on 44e1f06), which
+gives about 8.3 mA a ``VDD`` bump and 11.2 mA a ``VSS`` bump. The IR-drop run's own current was not read.
 
-================================================ ====== ===========================================================
-Chains                                           Count  Content
-================================================ ====== ===========================================================
-``scan_in[7:0]`` to ``scan_out[7:0]``            8      the partition chains (4 a bank, 4 in the transaction
-                                                        partition) and the top's core flops
-``scan_ring_in`` to ``scan_ring_out``            1      the ring node's flops
-================================================ ====== ===========================================================
+The specification's 3% static IR-drop limit is counted from the tile's M9 pins down to the cells, so the drop in
+the chip's bumps and package is outside it. The drops of the two levels add, and each has its share.
 
-In ``shift`` every clock runs at 10 ns (100 MHz) and ``scan_en`` is held at 1. The scan ports are budgeted at 4.0 ns
-each way in that mode. Clock gates have their test enable tied to ``scan_en``. Each of the eight core chains holds
-3,922 to 3,925 flops, counted through the partitions (1,194 or 1,195 on a bank chain, 1,290 on a transaction
-partition chain), and the ring chain holds 277.
+============ ===================================================== ====== ==================================
+Level        Grid                                                  Share  Runs of record
+============ ===================================================== ====== ==================================
+top          M7 straps, M8 and M9 mesh                             2.2%   1.26% ``VDD``, 1.87% ``VSS``
+bank         M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.45%
+transaction  M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.31%
+============ ===================================================== ====== ==================================
+
+The 120 SRAM macros are counted at the specification's estimate of 1.2 mW each. This figure rests on a
+typical-only view and is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` takes the signed-off databases in ``build/`` as they stand and writes the views into
+``build/handoff`` with a SHA-256 manifest. It never builds a layout, and it fails on a missing database. The
+tile's own LEF and timing views are written where they are missing, one corner a session, from the constraints
+without the driving cell.
+
+=============== =========================================== ====================================================
+View            Files                                       Content
+=============== =========================================== ====================================================
+GDS             ``gds/lock_tile.gds``                       the tile with both partitions merged
+LEF             ``lef/LEVEL.lef``                           the tile and both partitions, each shape at its own
+                                                            outline
+Liberty         ``lib/LEVEL_ss.lib``, ``_tt``, ``_ff``      the tile and both partitions at SS (0.63 V, 100 C),
+                                                            TT and FF
+netlist         ``netlist/LEVEL.v``                         final netlist of each level, with scan
+SPEF            ``spef/LEVEL.spef``                         each level's own nets (the kit has one RC set)
+SDC             ``sdc/LEVEL.MODE.CORNER.sdc``               plain constraints of each level, mode and corner
+budget table    ``budget_table.rst``                        each bank port's budget against its flat arrival and
+                                                            required time in all four placements
+=============== =========================================== ====================================================
+
+The constraint sets in ``constraints/`` read a helper of the sign-off installation and the flow's variables, so
+``scripts/handoff_sdc.tcl`` writes the plain copies. It reads each set on the routed level as the sign-off does
+and writes every command with plain names and numbers. It adds the mean arrival at that corner to every port delay,
+less any source latency, which the timer adds itself. The file says in comments how each delay was made and what
+early and late arrival the sign-off counted from. One bank set serves all four placements, with the top's tree
+taken as 300 ps of source latency at each of them.
+
+Each view is read back once by the kind of tool that will consume it, and any fault fails the target.
+
+=============== ======================================== ==========================================================
+View            Read by                                  Held to
+=============== ======================================== ==========================================================
+LEF, Liberty    a timing session at each corner, with    no message while reading, one instance of each block
+                the tile's and both partitions' views    linked, the same signal pins in LEF and Liberty, an arc on
+                                                         every pin but the reserved bits, clock-to-output arcs
+                                                         slower at SS than at TT and at TT than at FF
+SDC             ``read_sdc`` on the final netlist of     no message while reading, and worst port slacks no lower
+                the level with the hand-off Liberty and  than under the committed set less 15 ps of the timer's
+                SPEF                                     reconvergence credit, and no higher than the spread of
+                                                         the reference register's early and late arrival
+GDS             KLayout                                  one top cell ``lock_tile``, bounding box within 0.05 um
+                                                         of the LEF outline, four banks (two mirrored) and one
+                                                         transaction partition placed inside it
+=============== ======================================== ==========================================================
+
+``make handoff-selftest`` shows each read-back failing on one bad input: a truncated tile LEF, a fast view with
+the slow delays, a GDS whose top cell has another name, and constraint files with an unmatched port, an unknown
+command and a missing output budget.
+
+On the baseline build every read-back passed (runs/handoff_baseline.rst). The tile's ``func`` file at SS was
+also read once by OpenROAD itself, without a message. The GDS's bounding box reaches 0.046 um below the outline and
+0.023 um above it, because the rails of the first and last rows and the vias on them are centred on the outline.
+The plain constraints timed the ports from 7.2 ps lower to 32.8 ps higher than the committed ones, the lower
+figures on outputs, where the timer credits the reference register's common clock path.
+
+The following was not checked by ``make handoff``:
+
+* DRC and LVS of the GDS, which are the sign-off's, and the tile's whole sign-off run has no verdict yet.
+* The pin shapes of the LEF against those of the GDS. Only the outline and the placements were compared.
+* The Liberty views against flat timing of the tile with its partitions.
+* The netlists and SPEF beyond linking them and reading them for the constraint check.
+* The budget table, which is copied as committed.
+
+What chip assembly must check again
+-----------------------------------
+
+* The tile beside its neighbours: spacing and density at the shared edges, including the rails and vias that reach
+  up to 0.046 um past the outline, and the chip's M8 and M9 mesh and bumps against the tile's straps.
+* The network's registers next to each tile: their ``clk`` arrival against the tile's mean arrival at every corner,
+  with the network paths timed to the 620 ps budgets.
+* The ring's next node: the ``ring_clk`` skew between neighbouring tiles against the 2.0 ns budgets, and the hold
+  of each hop.
+* The static IR drop from the bumps through the package to the tile's M9 pins, which is outside the tile's 3%.
 
 Sign-off status
 ---------------

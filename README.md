@@ -60,7 +60,8 @@ Other targets:
 | `make equivalence`, `make equivalence-final` | equivalence of each level's synthesized and final netlist to its RTL |
 | `make check-scan check-xprop flat-timing check-clock check-slvt budget-table` | the project's own checks (doc/checks.rst) |
 | `make signoff` | every level to GDS, the whole sign-off run of each level in turn, and the project's checks |
-| `make handoff` | the hand-off views in `build/handoff` (doc/integration.rst) |
+| `make handoff` | the hand-off views in `build/handoff` from the databases in `build/` as they stand, each read back by the kind of tool that consumes it (doc/integration.rst, Hand-off views) |
+| `make handoff-selftest` | each hand-off read-back on one bad view, which it must fail |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `make layout-images` | the pictures in `doc/layout/` |
 
