@@ -27,4 +27,7 @@ Rebudget, clean rebuild        lock_tile  final    +18.4    0      +9.3    0    
 make signoff, 93f1946          lock_bank  signoff  +26.8    0      +8.4    0         0     15,074
 make signoff, 93f1946          txn_table  signoff  +44.9    0      +9.6    0         0     6,551
 make signoff, 93f1946          lock_tile  signoff  +24.4    0      +9.3    0         0     114,301
+Hand-off baseline, e3812b1     lock_bank  final    +14.8    0      +8.2              0     15,074
+Hand-off baseline, e3812b1     txn_table  final    +34.1    0      +9.5              0     6,551
+Hand-off baseline, e3812b1     lock_tile  final    +17.1    0      +9.4              0     114,302
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
