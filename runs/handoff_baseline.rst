@@ -13,12 +13,12 @@ Results
 Read-back        Figures                                                              Result
 ================ ==================================================================== ========
 LEF and Liberty  449, 239 and 538 signal pins (tile, bank, transaction partition),    pass
-                 the same in both views; 56, 0 and 164 pins without an arc, all
-                 reserved bits
+                 the same in both views, and 56, 0 and 164 pins without an arc,
+                 all of them reserved bits
 Corners          clock to ``req0_ready`` of the tile 653.4, 460.1 and 349.5 ps at     pass
-                 SS, TT and FF; bank and transaction partition alike
-SDC              18 files read without a message; port slacks 7.2 ps lower to        pass
-                 32.8 ps higher than under the committed sets
+                 SS, TT and FF, and the partitions' arcs faster in the same order
+SDC              18 files read without a message, with port slacks from 7.2 ps        pass
+                 lower to 32.8 ps higher than under the committed sets
 GDS              top cell ``lock_tile``, bounding box 0.046 um past the LEF outline    pass
                  at most, four banks (two mirrored) and one transaction partition
 Self-test        six bad inputs, each failed on its own fault                         pass
