@@ -323,8 +323,15 @@ Floorplan
 
 Two banks sit on each side of the central column, the west pair in R0 and the east pair mirrored (MY), so the inner
 edge of every bank faces the column. The central column holds the top's network logic at its south end, under the
-transaction partition. The top's relay registers stand in the channels beside each bank's port pins, so all four
-banks see the same wire at their boundary.
+transaction partition. The top's relay registers stand in front of each bank's port pins, so all four banks see
+the same wire at their boundary.
+
+The partitions own M1 to M6. Their abstracts close those layers over the whole outline, pins apart, so the top
+routes only in the channels and on M7 over the partitions, and a top wire never runs beside a partition wire that
+the partition's own extraction did not see. Each bank's relays stand in the central column just beyond the side
+channel, and the strips of the column in line with the side channels hold no cells, so the nets between the north
+and south halves of the tile cross the transaction partition on M7. The transaction partition takes each bank's
+events at the end of its side edge that faces that bank's relays (runs/tile_channel_routing.rst).
 
 In a bank the macros stand in 9 columns of 4. The two macros of one head share a column, eight columns hold the 16
 heads, and the column nearest the inner edge holds the waiter nodes with its pins toward the logic. The plan had the
@@ -340,14 +347,23 @@ Clocking
 --------
 
 One trunk runs from ``clk`` at the south edge up the central column to the five partition clock pins, each on the
-edge facing the column. The top's tree reaches each partition pin at about 300 ps, and each partition's own tree adds
-about 300 ps.
+edge facing the column.
 
-Every register's clock, in the top and in the partitions, must arrive between 560 and 640 ps after the edge at the
-``clk`` pin. That keeps insertion at most 650 ps and skew at most 80 ps, measured flat, against the specification's
-650 ps and 120 ps. The bank constraint set assumes the same source latency (the top's 300 ps) in all four
-placements. The network port registers sit at the south end, close to the mean arrival, because the port budgets are
-counted from it.
+The plan had every register's clock arrive between 560 and 640 ps after the edge at the ``clk`` pin, with the top's
+tree reaching each partition pin at about 300 ps and each partition's own tree adding about 300 ps. The trees came
+out shorter. On M5 and above with BUFx12 cells, the top's tree reaches the bank pins at about 250 ps at SS and a
+bank's own tree adds about 240 ps, so the registers' late arrivals lie between about 490 and 565 ps at SS (the
+measured figures of each run are in Budget table, section Clock latency, and Project checks, section Clock window).
+We restate the window from that measurement and do not build the trees out to the planned one. Delay added only to
+reach 560 ps would add clock power and, through the 5% derate on every cell and wire of the tree, about 4 ps of
+pessimism to every port path, which has no common clock path to credit. The specification's limits stay: insertion
+at most 650 ps and skew at most 120 ps, measured flat.
+
+The bank constraint set assumes a source latency of 300 ps at the bank's clock pin in all four placements, and it
+stays so, since the rebudget was made once. Its port budgets count from the mean arrival at the bank's registers,
+so the assumed latency drops out of them except through the derate on it, where 300 ps is the pessimistic side of
+the measured 240 to 260 ps. The network port registers sit at the south end, close to the mean arrival, because the
+port budgets are counted from it.
 
 The two clocks meet only in the ring node's handshake, where the data is held stable while the request and
 acknowledge pass their synchronizers. Those paths are bounded by a maximum delay in the constraints, each with its
@@ -459,8 +475,12 @@ growth, the macro rows and the 12 um channels:
 Level              Outline               Derived from
 ================== ===================== ==============================================================
 lock_bank          177.930 x 137.430 um  cell and macro area at 62%, nine macro columns of four
-txn_table          79.110 x 135.000 um   the central column between the channels, 64% at most
+txn_table          79.110 x 130.680 um   the central column between the channels, 64% with the measured growth
 lock_tile          458.298 x 286.470 um  two banks and a 12 um channel high, 1.600 : 1
 ================== ===================== ==============================================================
 
-The tile's outline is the one to join the locked limits.
+The tile's outline is the one to join the locked limits. The locked limits now bound each level's die area by these
+outlines, the transaction partition's at 79.110 x 135.000 um. That partition's outline was first set by a stack of
+four macro rows, one pair to a row, which left it at 61.3% once routed. Its pairs now stand two to a row, back to
+back, in a band at mid-height, so its height follows from its area at 64% with the measured growth of 1.10 from the
+scan netlist to routing. The 4.3 um of height that this frees in the central column goes to the top's logic.
