@@ -124,6 +124,17 @@ module lock_tile_tb;
   longint total_accepted = 0;
   longint total_responses = 0;
 
+  // counts after every core cycle, kept while a snapshot taken in traffic is judged
+  typedef struct packed {
+    longint at;
+    bit [6:0][31:0] counts;                    // accepted, then one per response status
+  } count_sample_t;
+
+  bit count_logging = 0;
+  count_sample_t count_log[$];
+  longint snapshot_write_cycle = -1;           // core cycle when a SNAPSHOT write's data word went to the node
+  longint ring_captured_cycle = -1;            // core cycle when the last read's data word left the node
+
   // HOLDINGS
   // Locks that the model has granted and no request has released yet, for the traffic generator.
   typedef struct packed {
@@ -472,6 +483,14 @@ module lock_tile_tb;
       if (valid_now[lane] === 1'b1 && rsp_ready[lane] && power_up_done)
         take_response(lane, data_now[lane]);
     end
+    if (count_logging) begin
+      count_sample_t sample;
+      sample.at = cycle;
+      sample.counts[0] = accepted[31:0];
+      for (int status = 0; status < 6; status++)
+        sample.counts[status + 1] = status_count[status][31:0];
+      count_log.push_back(sample);
+    end
     last_valid = valid_now;
     last_ready = rsp_ready;
     last_data[0] = data_now[0];
@@ -599,6 +618,7 @@ module lock_tile_tb;
           if (frame_now !== 1'b0)
             fail("ring read data word carries the frame bit");
           ring_captured = data_now;
+          ring_captured_cycle = cycle;
           ring_captures++;
         end
         else if (frame_now !== expected.frame || data_now !== expected.data)
@@ -649,6 +669,8 @@ module lock_tile_tb;
           expected.write = 1;
           if (expected.address == 8'h01)
             lanes_unsettled = 1;
+          if (expected.address == 8'h02)
+            snapshot_write_cycle = cycle;
           if (expected.address == 8'h01 && lane_write_reset_offset >= 0) begin
             core_reset_at = cycle + 1 + lane_write_reset_offset;
             core_reset_at_length = 8;

@@ -1473,6 +1473,85 @@ task automatic snapshot_counters(string when);
   check_counters(when);
 endtask
 
+// A snapshot asked for in traffic must hold the counts of one core cycle, all seven from the same cycle,
+// between the cycle its write's data word goes to the node and the read that finds it no longer pending.
+task automatic snapshot_in_traffic(int round);
+  string names [7];
+  bit [15:0] value;
+  bit [6:0][31:0] held;
+  longint window_start;
+  longint window_end;
+  int samples;
+  longint earliest;
+  longint latest;
+  count_sample_t opening;
+  count_sample_t closing;
+  names = '{"ACCEPTED", "GRANTED", "DIED", "OVERFLOW", "CANCELLED", "WOUNDED", "ERROR"};
+
+  // ask while both lanes carry requests and every response is taken at once
+  response_mode = 0;
+  generate_traffic = 1;
+  tick(150 + 41 * round);
+  count_log.delete();
+  count_logging = 1;
+  ring_write(8'h02, 16'h0001);
+  window_start = snapshot_write_cycle;
+  value = 16'h0001;
+  for (int poll = 0; poll < 20 && value != 0; poll++)
+    ring_read(8'h02, value);
+  window_end = ring_captured_cycle;
+  count_logging = 0;
+  check_value($sformatf("SNAPSHOT pending clears in traffic, round %0d", round), 0, value);
+
+  // the copy read while the core counts on
+  for (int counter = 0; counter < 7; counter++) begin
+    bit [15:0] low;
+    bit [15:0] high;
+    ring_read(8'(8'h10 + 2 * counter), low);
+    ring_read(8'(8'h11 + 2 * counter), high);
+    held[counter] = {high, low};
+  end
+
+  // one core cycle of the window whose seven counts are the snapshot
+  samples = 0;
+  earliest = -1;
+  latest = -1;
+  foreach (count_log[index])
+    if (count_log[index].at >= window_start && count_log[index].at <= window_end) begin
+      if (samples == 0)
+        opening = count_log[index];
+      closing = count_log[index];
+      samples++;
+      if (count_log[index].counts == held) begin
+        if (earliest < 0)
+          earliest = count_log[index].at;
+        latest = count_log[index].at;
+      end
+    end
+  checks++;
+  if (samples == 0)
+    fail($sformatf("snapshot in traffic, round %0d: no core cycle logged from %0d to %0d", round, window_start,
+                   window_end));
+  else if (earliest < 0) begin
+    fail($sformatf("snapshot in traffic, round %0d: the counters hold the counts of no core cycle from %0d to %0d",
+                   round, window_start, window_end));
+    for (int counter = 0; counter < 7; counter++)
+      $display("  %s: read %0d, counted %0d at the write and %0d at the pending read", names[counter],
+               held[counter], opening.counts[counter], closing.counts[counter]);
+  end
+  else
+    $display("snapshot in traffic, round %0d: counts of cycles %0d to %0d of a window of %0d cycles (accepted %0d)",
+             round, earliest - window_start, latest - window_start, window_end - window_start, held[0]);
+
+  // traffic really flowed across the window
+  if (samples > 0) begin
+    check_value($sformatf("requests accepted in the window of snapshot %0d", round), 1,
+                closing.counts[0] != opening.counts[0]);
+    check_value($sformatf("grants sent in the window of snapshot %0d", round), 1,
+                closing.counts[1] != opening.counts[1]);
+  end
+endtask
+
 // RING
 task automatic test_ring();
   bit [15:0] value;
@@ -1576,6 +1655,17 @@ task automatic test_ring();
   check_counters("first snapshot, read after more traffic");
   snapshot_counters("second snapshot");
   release_all("counters");
+
+  // snapshots in traffic, with contention and cancels so that more than two counters move
+  contend_percent = 20;
+  cancel_percent = 2;
+  for (int round = 0; round < 4; round++)
+    snapshot_in_traffic(round);
+  generate_traffic = 0;
+  contend_percent = 3;
+  cancel_percent = 0;
+  settle("snapshots in traffic");
+  release_all("snapshots in traffic");
 endtask
 
 // BACKPRESSURE
