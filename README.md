@@ -98,12 +98,42 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
 - The tile's wires cross the partitions in the gaps of their abstracts on M2 to M6 as well as on M7. The
   abstracts show each shape's own outline, because grown outlines left partition pins open
   (runs/tile_route_closure.rst). Sign-off's DRC and LVS of the merged GDS judge the result.
-- Mutant survivors of the tile's last mutant run (signoff 1.6d, 29 of 30 and 18 of 20, both bars met):
-  `bank_relay.sv:47` (one bucket bit of the north-east relay inverted, which renumbers every bucket of that engine
-  alike and shows at no port), `lock_bank.sv:454` (`!walk_write_q` stuck at 1, argued unreachable since the engine
-  resolves no request during a walk) and `status_counters.sv:60` (`capture` inverted). The last one is a gap of the
-  bench, which takes counter snapshots only when traffic has stopped; no test takes one during traffic yet.
-  Earlier runs also left, in the transaction partition, a clock gate's test enable and two enables of entry bank 3.
+- Mutant survivors of the mutant runs on the bench with counter snapshots in traffic (signoff 1.6d, `--only
+  mutants` on commit c648389): tile 29 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of
+  30 and 20 of 20, so both bars are met at every level. The figures are those of the tile's run on 0a35556, before
+  the change, and of the partitions' runs of record. No survivor is killed by a test. One is a miss, and the other
+  seven are argued equivalent here because the command's proof did not finish for them:
+  - `status_counters.sv:60` (tile, `capture` inverted, so the snapshot register follows the counters in every
+    cycle except the capture cycle). This is a miss. The ring run now takes four snapshots in traffic and checks
+    that the seven counters hold the counts of one core cycle between the SNAPSHOT write and the read that finds
+    it no longer pending. The mutant passes that check with the counts of cycle 24 or 25 of a 42-cycle window,
+    where the design gives cycle 11 or 12. The interface specification (Configuration ring) sets no tighter bound
+    on the capture, so no test written from it can tell the two apart. On silicon the mutant lets the ring node
+    sample a snapshot that changes while it is sampled, and a zero-delay RTL simulation cannot show that.
+  - `bank_relay.sv:47` (tile, bit 125, the top bucket bit, of the north-east relay's bank request word inverted).
+    Every request of that engine has the same bit inverted, so its buckets are renumbered one to one. The engine
+    uses the bucket only as a row address and in equality compares, its clearing sweep writes every row, and no
+    event or response carries a bucket, so no port can differ.
+  - `lock_bank.sv:454` (tile, `!walk_write_q` stuck at 1 in `pick_second && !walk_write_q`). `pick_second` needs
+    `loop_allocate_q`, which is set only by an acquire that takes a free head. A walk starts only at the resolve of
+    a release or a cancel, which clears that register, and no request resolves while the walk runs. The register
+    is therefore still clear in every cycle in which `walk_write_q` is set.
+  - `bank_resolve.sv:162` (bank, `present` stuck at 1 in `present && release_ok`). Without a head of the key the
+    engine resolves against an all-zero head, or against the previous request's head just freed with both counts
+    at zero, so `release_ok` is 0 whenever `present` is.
+  - `bank_way_slice.sv:101` (bank, way 14's `load` stuck at 1 as the enable of `write_head_q`). The register is
+    used only for the write and the forward, both gated by `written`. That bit is set only in the cycle after a
+    load, when the register holds the same head with or without the mutant.
+  - `clock_gate.sv:9` (transaction partition, test enable inverted at the write clock gate of one register file
+    of entry bank 2). The clock then runs in every cycle, but the macro writes only with its write enable, which
+    is unchanged.
+  - `entry_bank.sv:225` (transaction partition, `write_valid` of entry bank 3 stuck at 1). The write register and
+    its row always hold the bank's latest write to that row, or zero after a reset, which the clearing sweep has
+    also written. Writing them again changes nothing. A read of that row is then forwarded from the last write,
+    which holds the same entry.
+  - `entry_bank.sv:80` (transaction partition, `issue_choice[1]` of entry bank 3 stuck at 1 in the read enable of
+    its first file). This adds only reads of that file in cycles where the entry comes from the other file or from
+    a forward, and the read data are then not selected.
 - The final-netlist equivalence holds `scan_en` at 0, so shift mode is left to the scan shift simulation, and at
   the top the partitions are compared at their pins only (tools/README.rst).
 - The bucket holds 16 heads, not the planned 12, because the first synthesis came out far under the planned cell
