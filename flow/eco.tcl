@@ -32,7 +32,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {[llength $cells] == 0 || [lsearch -glob $cells TIE*] >= 0 || [lsearch -glob $cells *BUF*] >= 0} {
+  # Sign-off wants the buffer alone on the port's net.
+  if {[llength $cells] == 0 || [lsearch -glob $cells TIE*] >= 0 || ([llength $cells] == 1 && [string match *BUF* [lindex $cells 0]])} {
     continue
   }
   if {[$bterm getName] in $clock_ports} {
