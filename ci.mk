@@ -30,16 +30,11 @@ $(foreach level,lock_tile lock_bank txn_table,$(eval $(call function_rule,$(leve
 # The sign-off command's layout and timing groups on each routed level. A failure that signoff/pending
 # doesn't list (an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
 # unconnected supply, an unrouted net, a routing violation or negative slack) fails the step.
-# The tile's routing rules run longer than 30 minutes, so CI leaves them to the whole run; its final
-# stage already fails on any router marker and its extraction on any open net.
-ROUTED_CHECKS := placement,macros,grid,parasitics,corners,slack,clocks,electrical,constrained,sdc,exceptions
-ROUTED_CHECKS_lock_bank := $(ROUTED_CHECKS),routing
-ROUTED_CHECKS_txn_table := $(ROUTED_CHECKS),routing
-ROUTED_CHECKS_lock_tile := $(ROUTED_CHECKS)
+ROUTED_CHECKS := placement,macros,grid,parasitics,corners,slack,clocks,electrical,constrained,sdc,exceptions,routing
 # The top's configuration reads the partitions' views at every corner (EARLY_DEPS_lock_tile).
 define routed_rule
 routed-$(1): build/$(1)/8_final.gds $(EARLY_DEPS_$(1)) $(SIGNOFF_VIEWS)
-	signoff run signoff/$(1).toml --only $(ROUTED_CHECKS_$(1)) --out build/ci/routed_$(1)
+	signoff run signoff/$(1).toml --only $(ROUTED_CHECKS) --out build/ci/routed_$(1)
 endef
 $(foreach level,$(CI_LEVELS),$(eval $(call routed_rule,$(level))))
 

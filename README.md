@@ -45,8 +45,8 @@ The design is therefore not signed off as a whole.
 The test command is `make ci` (what `.ci/run` runs). It runs the reference model's cases, the floorplan check's
 self-test, the sign-off command's lock, design, bench, coverage and mutant checks at every level, the flow at full
 size (every level through detailed routing, fill and GDS, the tile on its partitions' routed views), the floorplan
-check, the sign-off command's layout and timing groups on every routed level (the tile without its routing rules,
-which take over 30 minutes), the scan shift and reset simulations
+check, the sign-off command's layout and timing groups with the routing rules on every routed level, the scan
+shift and reset simulations
 of the netlists and the SLVT share with their self-tests, the early sign-off of every placed level, and the
 equivalence of the synthesized and of the final netlists to the RTL with a self-test of the latter. It ends with a
 line of passed and failed steps, and each step's log is in `build/ci/`.
