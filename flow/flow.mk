@@ -131,7 +131,11 @@ doc/layout/%.png: $(FLOW_BUILD)/%/5_place.def flow/image.tcl scripts/layout_imag
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_image.py $< $@ --width $(IMAGE_WIDTH_$*) \
 	  --tool $(IMAGE_TOOL) --log $(FLOW_BUILD)/$*/image.log $(addprefix --lef ,$(EXTRA_LEFS_$*))
 
-layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)))
+doc/layout/%_routed.png: $(FLOW_BUILD)/%/8_final.def flow/image.tcl scripts/layout_image.py $$(EXTRA_LEFS_$$*)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_image.py $< $@ --width $(IMAGE_WIDTH_$*) \
+	  --tool $(IMAGE_TOOL) --log $(FLOW_BUILD)/$*/image_routed.log $(addprefix --lef ,$(EXTRA_LEFS_$*))
+
+layout-images: $(addprefix doc/layout/,$(addsuffix .png,$(FLOW_LEVELS)) $(addsuffix _routed.png,$(FLOW_LEVELS)))
 
 # EARLY SIGN-OFF OF THE PLACED LEVELS
 # The top's configuration reads the partitions' views at every corner.
