@@ -30,4 +30,10 @@ make signoff, 93f1946          lock_tile  signoff  +24.4    0      +9.3    0    
 Hand-off baseline, e3812b1     lock_bank  final    +14.8    0      +8.2              0     15,074
 Hand-off baseline, e3812b1     txn_table  final    +34.1    0      +9.5              0     6,551
 Hand-off baseline, e3812b1     lock_tile  final    +17.1    0      +9.4              0     114,302
+Channel routing, closed        lock_tile  grt      -54.8                   1,930
+Channel routing, strips        lock_tile  grt      +17.6           +9.4    1
+Channel routing, pin ends      lock_tile  route    +15.4           +8.2    0         158
+Channel routing, cut OBS       lock_tile  final    -21.5    0      +10.1   0         0
+Channel routing, ECO timed     txn_table  final    +40.4    0      +13.4   0         0     6,467
+Channel routing, ECO timed     lock_tile  final    +12.9    0      +8.0    0         0     113,597
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
