@@ -89,6 +89,41 @@ On the last layout the sign-off command's layout and timing groups (placement to
 setup and +6.3 ps hold, and its routing rules passed in 3 minutes, where they had run for more than two hours on
 the open abstracts.
 
+Flat timing at the network ports
+--------------------------------
+
+Flat timing across both levels on that layout (make flat-timing, budget-table) missed where the tile alone met::
+
+    func   SS     setup      -24.0     -291.2        36
+    func   FF     hold        -4.3       -9.1         5
+    budget-table: FAIL, 1 buses miss their budget: evt_data (hold, u_bank_se, -2 ps)
+
+The setup misses are the response lanes' data outputs, from ``u_response_N.front`` through the slot multiplexers
+and the port buffer. The hold misses are request inputs into ``u_ingress.word_seen``. The constraints count the
+network budgets from the register nearest the mean clock arrival. On the partitions' views the tile sees only its
+own registers, so that register is a top register whose clock path the port registers share almost to the leaf,
+and the common path is credited back. Flat, the mean takes in the partitions' 24,428 registers, the register
+nearest it sits in a partition, and only the trunk is shared. The ports then read about 30 ps worse in setup and
+13 ps worse in hold, and the bank outputs' hold into the relays likewise.
+
+We tried three ways of covering that difference in the tile:
+
+======================================== ============ ============ ============ =================================
+Attempt                                  Tile setup   Flat setup   Flat hold    Outcome
+======================================== ============ ============ ============ =================================
+none (margins 10 and 5 ps, hold 8 ps)    +12.9        -24.0        -4.3         budget table misses by 2 ps
+setup margins 40 ps, hold margin 18 ps   +5.9 (+2.2)  -29.2        +5.2         a port buffer missing at rsp1_ready
+input port buffers held from the tree    -1.4                                   route ends at +0.4 ps
+hold margin 18 ps alone                  -0.2                                   ECO puts back 32 port buffers
+hold margin 15 ps alone                                                         global route overflows once
+======================================== ============ ============ ============ =================================
+
+Tile setup is the flow's final figure, with sign-off's in brackets where it was run. The routed repair takes out
+the buffers of input ports where they cost time, and the ECO stage puts them back, which cost up to 97 ps. Held
+from the tree on, they cost the same inside the route. The larger margins trade the input paths' setup against
+their hold. None of the attempts closed the flat setup of the response outputs, so the layout of record keeps the
+first settings, and the flat misses stand in signoff/pending with their figures.
+
 What stands
 -----------
 
