@@ -212,6 +212,34 @@ the trees meet the insertion and skew limits but arrive up to about 60 ps before
 to 640 ps. doc/budget_table.rst is from this run, and every bank bus fits its rebudgeted constraints in
 every placement.
 
+Run E, the build of record
+--------------------------
+
+Run E (2026-12-23, 17:45 UTC) is the project's checks of ``make signoff`` from a clean checkout of commit 59b1d52,
+with the partitions closed on M1 to M6, the transaction partition at 64% and the tile routed in the channels
+(lock_bank 9_eco, txn_table 8_final, lock_tile 9_mesh, all extracted). The routed floorplan check passed (bank
+61.6%, transaction partition 62.6%), scan shift passed on every chain (4, 4 and 9) and every control output was
+known after reset.
+
+.. code-block:: text
+
+   func   SS     setup      -24.0     -291.2        36
+   func   FF     hold        -4.3       -9.1         5
+   shift  SS     setup     5114.8        0.0         0
+   shift  FF     hold        -4.3       -9.1         5
+   budget-table: FAIL, 1 buses miss their budget: evt_data (hold, u_bank_se, -2 ps)
+   func SS clk: PASS, insertion 561.3 ps (limit 650), skew across levels 72.4 ps (limit 120), tile tree built
+   func FF clk: PASS, insertion 311.1 ps (limit 650), skew across levels 50.5 ps (limit 120), tile tree built
+   check-slvt lock_bank: PASS, 4108 SLVT of 37787 cells, 10.9% (limit 25%)
+   check-slvt txn_table: PASS, 346 SLVT of 27516 cells, 1.3% (limit 25%)
+   check-slvt lock_tile: PASS, 1796 SLVT of 33706 cells, 5.3% (limit 25%)
+
+The setup misses are the response lanes' data outputs and the hold misses five request inputs, where the tile
+alone on its partitions' views meets both. The cause and the attempts are in Tile routing in the channels, section
+Flat timing at the network ports. Every boundary between the levels has positive slack. The late register
+arrivals at SS run from 489 to 561 ps over both levels, the window that the plan now states (Lock-table tile plan,
+Clocking). doc/budget_table.rst is from this run.
+
 Limits of the checks
 --------------------
 

@@ -351,7 +351,7 @@ edge facing the column.
 
 The plan had every register's clock arrive between 560 and 640 ps after the edge at the ``clk`` pin, with the top's
 tree reaching each partition pin at about 300 ps and each partition's own tree adding about 300 ps. The trees came
-out shorter. On M5 and above with BUFx12 cells, the top's tree reaches the bank pins at about 250 ps at SS and a
+out shorter. On M5 and above with BUFx12 cells, the top's tree reaches the bank pins at 227 to 249 ps at SS and a
 bank's own tree adds about 240 ps, so the registers' late arrivals lie between about 490 and 565 ps at SS (the
 measured figures of each run are in Budget table, section Clock latency, and Project checks, section Clock window).
 We restate the window from that measurement and do not build the trees out to the planned one. Delay added only to
@@ -362,7 +362,7 @@ at most 650 ps and skew at most 120 ps, measured flat.
 The bank constraint set assumes a source latency of 300 ps at the bank's clock pin in all four placements, and it
 stays so, since the rebudget was made once. Its port budgets count from the mean arrival at the bank's registers,
 so the assumed latency drops out of them except through the derate on it, where 300 ps is the pessimistic side of
-the measured 240 to 260 ps. The network port registers sit at the south end, close to the mean arrival, because the
+the measured 227 to 249 ps. The network port registers sit at the south end, close to the mean arrival, because the
 port budgets are counted from it.
 
 The two clocks meet only in the ring node's handshake, where the data is held stable while the request and
