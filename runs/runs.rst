@@ -36,4 +36,7 @@ Channel routing, pin ends      lock_tile  route    +15.4           +8.2    0    
 Channel routing, cut OBS       lock_tile  final    -21.5    0      +10.1   0         0
 Channel routing, ECO timed     txn_table  final    +40.4    0      +13.4   0         0     6,467
 Channel routing, ECO timed     lock_tile  final    +12.9    0      +8.0    0         0     113,597
+Hand-off, 59b1d52              lock_bank  final    +14.8    0      +8.2              0     15,074
+Hand-off, 59b1d52              txn_table  final    +40.4    0      +13.4             0     6,467
+Hand-off, 59b1d52              lock_tile  final    +12.9    0      +8.0              0     113,597
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
