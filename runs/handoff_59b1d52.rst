@@ -38,18 +38,18 @@ From the tile's ``func`` read-back at SS::
 Against the baseline
 --------------------
 
-================================ ====================== ======================
-Figure                           Baseline, e3812b1      59b1d52
-================================ ====================== ======================
-Transaction partition outline    79.110 x 135.000 um    79.110 x 130.680 um
-Tile pins, edges and spans       unchanged              unchanged
-Mean ``clk`` arrival, SS/TT/FF   508.7, 359.1, 273.7 ps 499.2, 352.0, 268.3 ps
-Mean ``ring_clk``, SS/TT/FF      272.5, 193.6, 148.2 ps 322.4, 230.8, 178.0 ps
-Tile ``clk`` spread at SS        65.5 ps               66.3 ps
-GDS past the outline             0.046 um               0.023 um
-Port slacks, plain - committed   -7.2 to +32.8 ps       -0.5 to +33.2 ps
-Tile max out slack, committed    +15.3 ps               -23.3 ps
-================================ ====================== ======================
+================================ ======================== ========================
+Figure                           Baseline, e3812b1        59b1d52
+================================ ======================== ========================
+Transaction partition outline    79.110 x 135.000 um      79.110 x 130.680 um
+Tile pins, edges and spans       south M5, west M4        the same spans
+Mean ``clk`` arrival, SS/TT/FF   508.7, 359.1, 273.7 ps   499.2, 352.0, 268.3 ps
+Mean ``ring_clk``, SS/TT/FF      272.5, 193.6, 148.2 ps   322.4, 230.8, 178.0 ps
+Tile ``clk`` spread at SS        65.5 ps                  66.3 ps
+GDS past the outline             0.046 um                 0.023 um
+Port slacks, plain - committed   -7.2 to +32.8 ps         -0.5 to +33.2 ps
+Tile max out slack, committed    +15.3 ps                 -23.3 ps
+================================ ======================== ========================
 
 Scan chain lengths, bump feeds and the strap counts are the same as in the baseline.
 
