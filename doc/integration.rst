@@ -9,21 +9,22 @@ mirrored) and the transaction partition (``txn_table``) are placed as hard block
 
 The figures in these notes come from two runs, named with each figure:
 
-* the baseline build, which is the build of commit e3812b1 (layout inputs as in 0a35556) with ``make handoff`` run
-  on it, and
-* the runs of record, which are ``make signoff`` on commit 93f1946 (runs/signoff_runs.rst).
+* the build of record, commit 59b1d52 (make signoff from a clean checkout), with ``make handoff`` run on it (run
+  record Hand-off views on the build of 59b1d52), and
+* the earlier runs of record, which are ``make signoff`` on commit 93f1946 (run record Sign-off runs).
 
-The baseline figures will be replaced by those of the closure runs. The design is not signed off as a whole yet
-(README, Open items).
+The design is not signed off as a whole yet (README, Open items).
 
 Outline and pins
 ----------------
 
-The outline is 458.298 x 286.470 um (1.600 : 1) in the baseline build, the same in the DEF and in the hand-off
-LEF. The partitions' outlines are 177.930 x 137.430 um for a bank and 79.110 x 135.000 um for the transaction
-partition. The signals, word formats and transfer rules are given in Interface, section Ports and section Words.
+The outline is 458.298 x 286.470 um (1.600 : 1) in the build of record, the same in the DEF and in the hand-off LEF.
+The partitions' outlines are 177.930 x 137.430 um for a bank and 79.110 x 130.680 um for the transaction partition,
+derived for 64% utilization. The banks stand in the four corners, and the transaction partition is placed with its
+lower left corner at (189.648, 77.760) um, in the central column between them. The signals, word formats and
+transfer rules are given in Interface, section Ports and section Words.
 
-In the baseline build the pins are placed as follows.
+In the build of record the pins are placed as follows.
 
 ================================================================ ===== ====== ===== ========================
 Pins                                                             Count Edge   Layer Span (um)
@@ -41,6 +42,28 @@ all groups are interleaved across the span, so the position of each pin must be 
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loading 5 fF.
 
+Routing at the partitions' boundary
+-----------------------------------
+
+Chip assembly sees each partition closed on M1 to M6 over its whole outline. The partitions' abstracts obstruct
+those layers from edge to edge, and their edge pins are reached from outside the outline. The tile's own wires use
+M2 to M7 only in the channels and in the central column, and only M7 over the partitions, where they share the
+layer with the M7 supply straps. M8 and M9 carry the supply mesh alone.
+
+============================== =========================================== ============
+Region                         Extent (um)                                 Width (um)
+============================== =========================================== ============
+bank channels, west and east   y = 137.430 to 149.040                      11.61
+side channels of the column    x = 177.930 to 189.648 and 268.758 to       11.72
+                               280.368, beside the transaction partition
+central column                 x = 177.930 to 280.368, above and below     102.44
+                               the transaction partition
+============================== =========================================== ============
+
+The transaction partition's register files stand in pairs, two to a row, in a band at mid-height, and its event
+pins sit at the ends of its side edges, 2 um short of the corners, nearest to the banks' relay cells above and
+below it.
+
 Clocks
 ------
 
@@ -55,19 +78,19 @@ The two clocks are asynchronous, and the chip needs no phase or frequency relati
 the ring node's handshake, which the tile's own constraints bound.
 
 The port budgets of both clocks count from the mean clock arrival at the tile's own registers, measured from the
-edge at the tile's clock pin. The baseline build gives these arrivals. The early and late values are those of
-the register nearest the mean, whose clock path the timer derates by 5% either way, and the sign-off counts its
-budgets from them.
+edge at the tile's clock pin. The build of record gives these arrivals, as the hand-off's constraint generator
+reports them. The early and late values are those of the register nearest the mean, whose clock path the timer
+derates by 5% either way, and the sign-off counts its budgets from them.
 
 ============ ====== ========== =========== ===========
 Clock        Corner Mean (ps)  Early (ps)  Late (ps)
 ============ ====== ========== =========== ===========
-``clk``      SS     508.7      476.0       541.5
-``clk``      TT     359.1      335.6       382.6
-``clk``      FF     273.7      255.9       291.4
-``ring_clk`` SS     272.5      254.8       289.6
-``ring_clk`` TT     193.6      181.2       205.9
-``ring_clk`` FF     148.2      138.7       157.2
+``clk``      SS     499.2      466.0       532.3
+``clk``      TT     352.0      329.8       374.3
+``clk``      FF     268.3      251.6       285.3
+``ring_clk`` SS     322.4      301.8       343.0
+``ring_clk`` TT     230.8      216.1       245.6
+``ring_clk`` FF     178.0      166.7       189.3
 ============ ====== ========== =========== ===========
 
 The arrivals are the same in ``func`` and ``shift``.
@@ -79,8 +102,8 @@ The network budgets are 620 ps each way, for inputs and outputs alike, in a peri
 mean clock arrival above, not from the edge at the ``clk`` pin.
 
 * The network's last register before the tile and its first register after it must be clocked at the tile's mean
-  arrival of ``clk``, which is 508.7 ps at SS, 359.1 ps at TT and 273.7 ps at FF after the edge at the tile's
-  ``clk`` pin in the baseline build.
+  arrival of ``clk``, which is 499.2 ps at SS, 352.0 ps at TT and 268.3 ps at FF after the edge at the tile's
+  ``clk`` pin in the build of record.
 * An input may reach its tile pin at most 620 ps after that arrival, and must not change before it (minimum
   delay 0).
 * An output leaves the tile in time for the network to have 620 ps from the tile pin to its first register, setup
@@ -98,7 +121,7 @@ The ring is a daisy chain through every tile's ring node. It carries frames of t
 header format, the hop count and the registers are given in Interface, section Configuration ring.
 
 The ring ports are budgeted at 2.0 ns each way in the 5.0 ns period. As for the network, the budgets count from the
-mean arrival of ``ring_clk`` at the ring node's registers (272.5 ps at SS in the baseline build), and the
+mean arrival of ``ring_clk`` at the ring node's registers (322.4 ps at SS in the build of record), and the
 neighbouring nodes' registers are assumed clocked at that arrival. The skew of ``ring_clk`` between neighbouring
 tiles counts against the 2.0 ns.
 
@@ -147,7 +170,7 @@ In ``shift`` every clock runs at 10 ns (100 MHz) and ``scan_en`` is held at 1. T
 each way in that mode, from the same mean arrivals. Clock gates have their test enable tied to ``scan_en``.
 
 ========================================== ====== ==================================================================
-Chains                                     Count  Length in the baseline build (flops)
+Chains                                     Count  Length in the build of record (flops)
 ========================================== ====== ==================================================================
 ``scan_in[7:0]`` to ``scan_out[7:0]``      8      3,925 on chains 0 to 6 and 3,922 on chain 7, counted through the
                                                   partitions (1,195 or 1,194 on a bank chain, 1,290 on a
@@ -161,7 +184,7 @@ of the transaction partition. A load of 3,925 flops takes 39.25 us at 100 MHz.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the M9 straps. The upper mesh of the baseline build is as follows.
+``VDD`` and ``VSS`` are pins on the M9 straps. The upper mesh of the build of record is as follows.
 
 ===== ============================================ =================================================
 Layer Straps                                       Note
@@ -175,7 +198,7 @@ M9    1.6 um wide on a 6.25 um pitch, three per    126 ``VDD`` and 130 ``VSS`` s
 
 The chip feeds each rail from bumps on a 50 um grid of its own, with 16 um pads. Each pad covers two M9 straps of
 its rail and feeds each at three points along it, to avoid concentrating the current at one point. In the
-baseline build these positions give the following feeds.
+build of record these positions give the following feeds.
 
 ===== ==================== ================ ===== ===========
 Rail  Columns (x, um)      Rows (y, um)     Bumps Feed points
@@ -184,15 +207,19 @@ VDD   33.2 to 433.2        25 to 275        54    324
 VSS   55.0 to 405.0        50 to 250        40    240
 ===== ==================== ================ ===== ===========
 
+The current and IR-drop figures below come from the earlier runs of record on 93f1946 and the whole run on
+44e1f06, not from the build of record. They will be replaced by those of the sign-off run of 59b1d52 once it has
+ended.
+
 Each rail carries about 446 mA. This is estimated from the power of the whole runs at 0.7 V (a bank 60.5 mW and the
-transaction partition 21.8 mW in the runs of record, the top's own 48.4 mW in the whole run on 44e1f06), which
-gives about 8.3 mA a ``VDD`` bump and 11.2 mA a ``VSS`` bump. The IR-drop run's own current was not read.
+transaction partition 21.8 mW in the runs of record on 93f1946, the top's own 48.4 mW in the whole run on 44e1f06),
+which gives about 8.3 mA a ``VDD`` bump and 11.2 mA a ``VSS`` bump. The IR-drop run's own current was not read.
 
 The specification's 3% static IR-drop limit is counted from the tile's M9 pins down to the cells, so the drop in
 the chip's bumps and package is outside it. The drops of the two levels add, and each has its share.
 
 ============ ===================================================== ====== ==================================
-Level        Grid                                                  Share  Runs of record
+Level        Grid                                                  Share  Runs of record, 93f1946
 ============ ===================================================== ====== ==================================
 top          M7 straps, M8 and M9 mesh                             2.2%   1.26% ``VDD``, 1.87% ``VSS``
 bank         M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.45%
@@ -205,7 +232,7 @@ typical-only view and is an estimate.
 Hand-off views
 --------------
 
-``make handoff`` takes the signed-off databases in ``build/`` as they stand and writes the views into
+``make handoff`` takes the layout databases in ``build/`` as they stand and writes the views into
 ``build/handoff`` with a SHA-256 manifest. It never builds a layout, and it fails on a missing database. The
 tile's own LEF and timing views are written where they are missing, one corner a session, from the constraints
 without the driving cell.
@@ -214,8 +241,8 @@ without the driving cell.
 View            Files                                       Content
 =============== =========================================== ====================================================
 GDS             ``gds/lock_tile.gds``                       the tile with both partitions merged
-LEF             ``lef/LEVEL.lef``                           the tile and both partitions, each shape at its own
-                                                            outline
+LEF             ``lef/LEVEL.lef``                           the tile and both partitions, the partitions closed
+                                                            on M1 to M6 over their outline
 Liberty         ``lib/LEVEL_ss.lib``, ``_tt``, ``_ff``      the tile and both partitions at SS (0.63 V, 100 C),
                                                             TT and FF
 netlist         ``netlist/LEVEL.v``                         final netlist of each level, with scan
@@ -254,15 +281,20 @@ GDS             KLayout                                  one top cell ``lock_til
 the slow delays, a GDS whose top cell has another name, and constraint files with an unmatched port, an unknown
 command and a missing output budget.
 
-On the baseline build every read-back passed (runs/handoff_baseline.rst). The tile's ``func`` file at SS was
-also read once by OpenROAD itself, without a message. The GDS's bounding box reaches 0.046 um below the outline and
-0.023 um above it, because the rails of the first and last rows and the vias on them are centred on the outline.
-The plain constraints timed the ports from 7.2 ps lower to 32.8 ps higher than the committed ones, the lower
-figures on outputs, where the timer credits the reference register's common clock path.
+On the build of record every read-back passed, and so did the self-test (run record Hand-off views on the build
+of 59b1d52). The GDS's bounding box reaches 0.023 um below the outline and 0.023 um above it, as far as the
+partitions' obstructions on M5 reach past their own outlines. The plain constraints timed the ports from 0.5 ps
+lower to 33.2 ps higher than the committed ones, the lower figures on outputs, where the timer credits the
+reference register's common clock path.
+
+Note that in the generator's session the committed tile constraints leave the response data outputs 23.3 ps short
+of their budget at SS (``rsp0_data[30]``), close to the open flat miss on the same outputs. The plain file shows
+them at +2.0 ps, because it counts from the mean arrival.
 
 The following was not checked by ``make handoff``:
 
-* DRC and LVS of the GDS, which are the sign-off's, and the tile's whole sign-off run has no verdict yet.
+* DRC and LVS of the GDS, which are the sign-off's, and the sign-off run of 59b1d52 has not ended.
+* The plain constraint files by any reader but the target's own sessions.
 * The pin shapes of the LEF against those of the GDS. Only the outline and the placements were compared.
 * The Liberty views against flat timing of the tile with its partitions.
 * The netlists and SPEF beyond linking them and reading them for the constraint check.
@@ -271,8 +303,8 @@ The following was not checked by ``make handoff``:
 What chip assembly must check again
 -----------------------------------
 
-* The tile beside its neighbours: spacing and density at the shared edges, including the rails and vias that reach
-  up to 0.046 um past the outline, and the chip's M8 and M9 mesh and bumps against the tile's straps.
+* The tile beside its neighbours: spacing and density at the shared edges, including the shapes that reach up to
+  0.023 um past the outline, and the chip's M8 and M9 mesh and bumps against the tile's straps.
 * The network's registers next to each tile: their ``clk`` arrival against the tile's mean arrival at every corner,
   with the network paths timed to the 620 ps budgets.
 * The ring's next node: the ``ring_clk`` skew between neighbouring tiles against the 2.0 ns budgets, and the hold
