@@ -252,7 +252,7 @@ budget table    ``budget_table.rst``                        each bank port's bud
                                                             required time in all four placements
 =============== =========================================== ====================================================
 
-The constraint sets in ``constraints/`` read a helper of the sign-off installation and the flow's variables, so
+The constraint sets in ``constraints/`` read a procedure file of the sign-off installation and the flow's variables, so
 ``scripts/handoff_sdc.tcl`` writes the plain copies. It reads each set on the routed level as the sign-off does
 and writes every command with plain names and numbers. It adds the mean arrival at that corner to every port delay,
 less any source latency, which the timer adds itself. The file says in comments how each delay was made and what
