@@ -252,12 +252,12 @@ budget table    ``budget_table.rst``                        each bank port's bud
                                                             required time in all four placements
 =============== =========================================== ====================================================
 
-The constraint sets in ``constraints/`` read a procedure file of the sign-off installation and the flow's variables, so
-``scripts/handoff_sdc.tcl`` writes the plain copies. It reads each set on the routed level as the sign-off does
+The constraint sets in ``constraints/`` read a procedure file of the sign-off installation and the flow's variables,
+so ``scripts/handoff_sdc.tcl`` writes the plain copies. It reads each set on the routed level as the sign-off does
 and writes every command with plain names and numbers. It adds the mean arrival at that corner to every port delay,
 less any source latency, which the timer adds itself. The file says in comments how each delay was made and what
-early and late arrival the sign-off counted from. One bank set serves all four placements, with the top's tree
-taken as 300 ps of source latency at each of them.
+early and late arrival the sign-off counted from. One bank set serves all four placements, with the top's tree taken
+as 300 ps of source latency at each of them.
 
 Each view is read back once by the kind of tool that will consume it, and any fault fails the target.
 
