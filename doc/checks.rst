@@ -215,7 +215,8 @@ every placement.
 Run E, the build of record
 --------------------------
 
-Run E (2026-12-23, 17:45 UTC) is the project's checks of ``make signoff`` from a clean checkout of commit 59b1d52,
+Run E is the project's checks of ``make signoff`` from a clean checkout of commit 59b1d52 (2026-12-23, 17:45 UTC,
+and again at 19:20 UTC in the run of record on the same build, with the same figures),
 with the partitions closed on M1 to M6, the transaction partition at 64% and the tile routed in the channels
 (lock_bank 9_eco, txn_table 8_final, lock_tile 9_mesh, all extracted). The routed floorplan check passed (bank
 61.6%, transaction partition 62.6%), scan shift passed on every chain (4, 4 and 9) and every control output was
@@ -238,7 +239,7 @@ The setup misses are the response lanes' data outputs and the hold misses five r
 alone on its partitions' views meets both. The cause and the attempts are in Tile routing in the channels, section
 Flat timing at the network ports. Every boundary between the levels has positive slack. The late register
 arrivals at SS run from 489 to 561 ps over both levels, the window that the plan now states (Lock-table tile plan,
-Clocking). doc/budget_table.rst is from this run.
+Clocking). doc/budget_table.rst is from the second of these runs.
 
 Limits of the checks
 --------------------

@@ -17,31 +17,31 @@ lock_bank,wire_length_um,523491
 lock_tile,bench_cycles,4630
 lock_tile,bench_idle_latency_cycles,15
 lock_tile,bench_requests_per_cycle,2
-lock_tile,cell_area_um2,5731.91
+lock_tile,cell_area_um2,5367.63
 lock_tile,core_area_um2,131289
 lock_tile,die_area_um2,131289
 lock_tile,excepted_endpoints,952
 lock_tile,exceptions,18
-lock_tile,hold_slack_ns,0.009451
+lock_tile,hold_slack_ns,0.006348
 lock_tile,max_delays_ns,15.952
 lock_tile,period_ns,0.952
-lock_tile,power_mw,48.3714
-lock_tile,setup_slack_ns,0.024413
+lock_tile,power_mw,283.394
+lock_tile,setup_slack_ns,0.008138
 lock_tile,synth_cells,24678
 lock_tile,timed_endpoints,31450
-lock_tile,wire_length_um,542124
+lock_tile,wire_length_um,512264
 txn_table,bench_cycles,4630
 txn_table,bench_idle_latency_cycles,15
 txn_table,bench_requests_per_cycle,2
-txn_table,cell_area_um2,4216.58
-txn_table,core_area_um2,10679.9
-txn_table,die_area_um2,10679.9
+txn_table,cell_area_um2,4166.19
+txn_table,core_area_um2,10338.1
+txn_table,die_area_um2,10338.1
 txn_table,excepted_endpoints,0
 txn_table,exceptions,2
-txn_table,hold_slack_ns,0.009566
+txn_table,hold_slack_ns,0.013368
 txn_table,period_ns,0.952
-txn_table,power_mw,21.8017
-txn_table,setup_slack_ns,0.044949
+txn_table,power_mw,21.7468
+txn_table,setup_slack_ns,0.049631
 txn_table,synth_cells,22783
 txn_table,timed_endpoints,21798
-txn_table,wire_length_um,273182
+txn_table,wire_length_um,245043

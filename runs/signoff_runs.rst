@@ -4,8 +4,73 @@ Sign-off runs
 Whole runs of the sign-off command (signoff 1.6d), one level at a time, each with ``--record`` so that
 runs/signoff.csv holds its figures. The lines below are excerpts of the command's output.
 
-Runs of record: make signoff from a clean checkout
---------------------------------------------------
+Runs of record: make signoff on 59b1d52
+---------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 59b1d52 built every level from its RTL to GDS and
+ran the command on each level in turn on 2026-12-23 from 17:47 UTC. This build has the partitions closed on M1 to
+M6, the transaction partition at 64% and the top routed in the channels and on M7 (Tile routing in the channels). A
+first call of the same target with ``--record --release`` built the levels but stopped each sign-off at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the record was written in a run of its own, on the same build.
+
+========== ================ ========== ========= ======== ================= =========
+Level      Verdict          Setup      Hold      Power    IR drop VDD / VSS Time
+========== ================ ========== ========= ======== ================= =========
+lock_bank  SIGNOFF PASS     +26.8 ps   +8.4 ps   60.5 mW  0.45% / 0.45%     31 min
+txn_table  SIGNOFF PASS     +49.6 ps   +13.4 ps  21.7 mW  0.46% / 0.41%     30 min
+lock_tile  SIGNOFF PASS     +8.1 ps    +6.3 ps   283.4 mW 1.27% / 1.86%     31 min
+========== ================ ========== ========= ======== ================= =========
+
+The checks that took longest, in seconds from the start of each run::
+
+    lock_bank  ir 1857, power 1706, gatesim 1577, mutants 1117, timing checks 1103, drc 1027, coverage 964, routing 949
+    txn_table  ir 1788, power 1716, gatesim 1514, mutants 1173, timing checks 1141, drc 1107, coverage 1028, routing 148
+    lock_tile  mutants 1825, drc 1726, ir 1425, gatesim 1369, power 1239, coverage 1097, routing 903, lvs 531
+
+Bank::
+
+    PASS  routing      6 of 6 items passed, 949 s
+    PASS  mutants      2 of 2 items passed, 1118 s
+            all 100 % (at least 85), 30 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+    PASS  ir           2 of 2 items passed, 1858 s
+            drop/VSS 0.45186 % (at most 0.8), 3.16 mV at port_buffer9056 (177.633, 90.72)
+    SIGNOFF PASS lock_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Transaction partition::
+
+    PASS  routing      6 of 6 items passed, 148 s
+    PASS  mutants      2 of 2 items passed, 1174 s
+            all 90 % (at least 85), 27 of 30 caught; control 100 % (at least 70), 20 of 20 caught
+    PASS  ir           2 of 2 items passed, 1788 s
+            drop/VDD 0.46129 % (at most 0.8), 3.23 mV at clkbuf_leaf_0_clk (30.078, 80.19)
+    SIGNOFF PASS txn_table: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Tile::
+
+    PASS  rtl          7 of 7 items passed, 409 s
+            7,382 of 7,398 registers proved, 0 differences in 64 random runs of 20,000 cycles
+    PASS  routing      6 of 6 items passed, 903 s
+    PASS  drc          3 of 3 items passed, 1726 s
+    PASS  ir           2 of 2 items passed, 1425 s
+            drop/VDD 1.2659 % (at most 2.2), 8.86 mV at u_bank_ne (294.955, 218.959)
+            drop/VSS 1.8599 % (at most 2.2), 13 mV at u_bank_sw (161.316, 68.042)
+    PASS  mutants      2 of 2 items passed, 1825 s
+            all 96.667 % (at least 85), 29 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+    PASS  levels       2 of 2 items passed
+    SIGNOFF PASS lock_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile's routing rules, which had not ended in two hours on the open abstracts, took 15 minutes here while the
+other checks ran beside them, and 3 minutes alone on the same layout. The tile's power is the whole tile's, with
+the partitions' own.
+
+The die area goals of the locked limits pass at every level (24,453, 10,338 and 131,289 um2). The project's checks
+of the same run are run E in Project checks.
+
+Make signoff on 93f1946
+-----------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 93f1946 built every level from its RTL to GDS
 (about 12 minutes) and ran the command on each level in turn. The layout inputs are those of ddb6e0a; the later

@@ -7,38 +7,64 @@ transactions and answers on two response lanes, and a configuration ring at 200 
 has four copies of one hardened bank partition (`lock_bank`, the east pair mirrored), a hardened transaction
 partition (`txn_table`) and a top (`lock_tile`), with 152 macros.
 
-![Tile after placement](doc/layout/lock_tile.png)
+![Tile after routing](doc/layout/lock_tile_routed.png)
 
-The picture shows the tile placed on its four bank partitions and the transaction partition.
+The picture shows the routed tile. The partitions are closed on M1 to M6, so the top's wires run only in the
+channels and in the central column, and on M7 over the partitions.
 
-The RTL is frozen at commit db02268 (doc/plan.rst, RTL freeze). `make signoff` from a clean checkout of 93f1946 (the
-layout inputs of ddb6e0a) gave the runs of record, with their excerpts in runs/signoff_runs.rst and their figures
+The RTL is frozen at commit db02268 (doc/plan.rst, RTL freeze). `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 59b1d52 gave the runs of record on 2026-12-23 (17:47 to 19:28 UTC), with their excerpts in runs/signoff_runs.rst and their figures
 in runs/signoff.csv:
 
-| Level | Verdict | What stands |
-|---|---|---|
-| `lock_bank` | SIGNOFF PASS | |
-| `txn_table` | SIGNOFF PASS | |
-| `lock_tile` | not ended | routing: not finished: the router's checker re-reads every wire and checks the die in strips, 55 minutes for the first and about 20 for each later one, and it was still at work about two hours into the run when these records were committed, so there is no verdict yet; ir failed only on its stale pending row (both rails pass, 1.26% and 1.87%), and levels passed alone once its row was removed; every other check that ended passed |
+| Level | Verdict | Setup / hold | Time |
+|---|---|---|---|
+| `lock_bank` | SIGNOFF PASS | +26.8 / +8.4 ps | 31 min |
+| `txn_table` | SIGNOFF PASS | +49.6 / +13.4 ps | 30 min |
+| `lock_tile` | SIGNOFF PASS | +8.1 / +6.3 ps | 31 min (routing rules 15 min) |
 
-The design is therefore not signed off as a whole.
+The project's checks of the same run:
+
+| Check | Result |
+|---|---|
+| floorplan of the routed levels (`check-floorplan-routed`) | pass: bank 61.6%, transaction partition 62.6% |
+| scan shift (`check-scan`) | pass: 4, 4 and 9 chains shifted and traced |
+| reset (`check-xprop`) | pass: every control output known after reset at every level |
+| SLVT share (`check-slvt`) | pass: 10.9%, 1.3% and 5.3% |
+| flat timing (`flat-timing`) | fail: setup -24.0 ps on 36 response outputs, hold -4.3 ps on 5 request inputs (signoff/pending) |
+| bank budgets (`budget-table`) | fail: `evt_data` hold -2 ps in `u_bank_se` (signoff/pending) |
+| clock window (`check-clock`) | pass: insertion 561.3 ps and skew 72.4 ps flat at SS |
+
+Every level gives SIGNOFF PASS, but two of the project's checks of that run fail, so the design is not signed
+off as a whole. Flat timing across both levels misses where the tile alone on its partitions' views meets, because
+flat the network budgets count from a partition register (runs/tile_channel_routing.rst). Both misses stand in
+signoff/pending with their figures after three attempts. Release 1.0 has not been declared: the command's release
+bars compare every figure with a record written in a run of its own, and the release runs had not all ended when
+these records were written (runs/signoff_runs.rst).
 
 ## Targets and results
 
+Figures of the runs of record unless another run is named.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 952 ps, 29 ps setup uncertainty | setup WNS after routing: bank +14.8 ps, transaction partition +34.1 ps, tile +18.4 ps; flat across both levels +4.8 ps | clean rebuild of 72c181b, runs/tile_route_closure.rst and doc/checks.rst (run D) |
-| Hold, FF | 8 ps uncertainty | +8.2, +9.5 and +9.3 ps (bank, transaction partition, tile); flat +4.2 ps | same |
+| Core clock, SS 0.63 V 100 C | 952 ps, 29 ps setup uncertainty | setup slack: bank +26.8 ps, transaction partition +49.6 ps, tile +8.1 ps; flat across both levels -24.0 ps | runs of record, flat timing of the same build |
+| Hold, FF | 8 ps uncertainty | +8.4, +13.4 and +6.3 ps (bank, transaction partition, tile); flat -4.3 ps | same |
+| Shift mode (100 MHz) | both clocks' shift periods | setup and hold in `shift` pass at every level; flat shift hold -4.3 ps at the same request inputs | same |
 | Requests per cycle, uniform keys | at least 1.98 | 2.000 | bench `+test=workload` |
 | Idle latency, pin to pin | at most 16 cycles | 15 | same |
-| Bank port budgets in all four placements | worst context fits | every bus, after one rebudget (worst +29 ps setup, +6 ps hold) | doc/budget_table.rst |
-| Channels between partitions | at most 12 um | 11.61 to 11.72 um | clean rebuild of 72c181b |
-| Tile outline | 1.6 : 1 | 458.298 x 286.470 um (1.600 : 1) | same |
-| SLVT share per level | at most 25% | 10.9%, 1.2%, 5.6% | `make check-slvt`, run D |
-| Clock insertion / skew, flat | 650 ps / 120 ps | 567 ps / 64 ps at SS | `make check-clock`, run D |
-| Static IR drop | 0.8% per partition, 2.2% at the top | 0.45% (bank), 0.31% (transaction partition), 1.26% VDD and 1.87% VSS (tile) | runs of record, runs/tile_power.rst |
-| Cells per level (bank, transaction, top own) | 100,000 / 70,000 / 50,000 | 25,050 / 22,783 / 24,683 synthesized | sign-off runs, synthesis of 72c181b |
-| Sign-off | SIGNOFF PASS at every level | bank PASS, transaction partition PASS, tile not ended (see above) | runs/signoff_runs.rst |
+| Network port budgets | 620 ps each way from the mean clock arrival | met on the tile's views; flat as above | runs of record |
+| Ring port budgets | 2.0 ns each way | met | runs of record |
+| Bank port budgets in all four placements | worst context fits | every bus but `evt_data` hold in `u_bank_se` (-2 ps) | doc/budget_table.rst, build of 59b1d52 |
+| Utilization, routed | bank 62%, transaction partition 64% (within 2 points) | 61.6% and 62.6% | `make check-floorplan-routed`, build of 59b1d52 |
+| Channels between partitions | at most 12 um | 11.61 to 11.72 um | same build |
+| Routing layers | partitions M1 to M6, top to M7 | partitions closed on M1 to M6 in their abstracts; top wires on M2 to M7 in the channels and on M7 over the partitions | runs/tile_channel_routing.rst |
+| Supply layers | M8 and M9 for power | M8 and M9 mesh, bumps on M9 | runs/tile_power.rst |
+| Outlines | tile 1.6 : 1; locked die areas | tile 458.298 x 286.470 um (1.600 : 1), bank 177.930 x 137.430 um, transaction partition 79.110 x 130.680 um | same build |
+| SLVT share per level | at most 25% | 10.9%, 1.3%, 5.3% | `make check-slvt`, same build |
+| Clock insertion / skew, flat | 650 ps / 120 ps | 561.3 ps / 72.4 ps at SS | `make check-clock`, same build |
+| Static IR drop | 0.8% per partition, 2.2% at the top | bank 0.45% (both rails), transaction partition 0.46% VDD and 0.41% VSS, tile 1.27% VDD and 1.86% VSS | runs of record |
+| Cells and macros per level (bank, transaction, top own) | 100,000 / 70,000 / 50,000 cells | 25,086 / 22,791 / 24,683 synthesized; 36 / 8 / 0 macros (152 in the tile) | synthesis of 59b1d52 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels; flat timing and the bank budget table of the same run miss (signoff/pending) | runs/signoff_runs.rst |
 
 ## Running the checks
 
@@ -89,21 +115,28 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
 
 ## Open items
 
-- Not signed off as a whole: see the table above. The tile's equivalence and RTL checks hold the banks' first
+- Not signed off as a whole: see the tables above. The tile's equivalence and RTL checks hold the banks' first
   and third scan inputs at 0 besides `scan_en`, since the tile's chains feed them from tile flops where the RTL
   ties them to the tile's ports; the bank's own checks prove that no bank register reads them with `scan_en` at 0
   (signoff/lock_tile.toml, [[inserted]]). Both passed so (equiv 943 of 943 macro inputs, rtl 7,377 of 7,398
   registers proved and the other 21 equal in 64 random runs of 20,000 cycles; run F in runs/signoff_runs.rst).
-- The clock trees meet the insertion and skew limits (567 ps and 64 ps flat at SS), but the registers' late
-  arrivals run from 503 to 567 ps, up to about 60 ps before the plan's window of 560 to 640 ps.
-- The tile's wires cross the partitions in the gaps of their abstracts on M2 to M6 as well as on M7. The
-  abstracts show each shape's own outline, because grown outlines left partition pins open
-  (runs/tile_route_closure.rst). Sign-off's DRC and LVS of the merged GDS judge the result.
+- Flat timing across both levels misses by 24.0 ps of setup at the response outputs and 4.3 ps of hold at five
+  request inputs, and the bank's `evt_data` hold budget by 2 ps in `u_bank_se`, where the tile on its partitions'
+  views meets every port. Flat, the network budgets count from a partition register, which shares only the trunk of
+  the tree with the top's port registers. Three attempts in the tile's margins and port buffers did not close it
+  (runs/tile_channel_routing.rst, section Flat timing at the network ports), and the items stand in
+  signoff/pending.
+- The clock trees arrive earlier than the plan's window of 560 to 640 ps (late arrivals 489 to 561 ps flat at SS).
+  The plan now states the measured window and why the trees are not built out to the old one (doc/plan.rst,
+  Clocking). The bank constraint set keeps its assumed 300 ps at the clock pin, against 227 to 249 ps measured at
+  SS and 122 to 144 ps at FF (doc/budget_table.rst, Clock latency).
 - Mutant survivors of the mutant runs on the bench with counter snapshots in traffic (signoff 1.6d, `--only
   mutants` on commit c648389): tile 29 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of
-  30 and 20 of 20, so both bars are met at every level. The figures are those of the tile's run on 0a35556, before
-  the change, and of the partitions' runs of record. No survivor is killed by a test. One is a miss, and the other
-  seven are argued equivalent here because the command's proof did not finish for them:
+  30 and 20 of 20, so both bars are met at every level. The runs of record on 59b1d52, which include the change,
+  gave the same figures at every level. No survivor is killed by a test. One is a miss, and the other
+  seven are argued equivalent here because the command's proof did not finish for them. On the same commit,
+  `--only bench,coverage` passes at every level, with every run passing and coverage at 100% of lines and branches
+  (tile 971 and 429, bank 473 and 187, transaction partition 257 and 115):
   - `status_counters.sv:60` (tile, `capture` inverted, so the snapshot register follows the counters in every
     cycle except the capture cycle). This is a miss. The ring run now takes four snapshots in traffic and checks
     that the seven counters hold the counts of one core cycle between the SNAPSHOT write and the read that finds
