@@ -11,9 +11,10 @@ The figures in these notes come from two runs, named with each figure:
 
 * the build of record, commit 59b1d52 (make signoff from a clean checkout), with ``make handoff`` run on it (run
   record Hand-off views on the build of 59b1d52), and
-* the earlier runs of record, which are ``make signoff`` on commit 93f1946 (run record Sign-off runs).
+* the runs of record of ``make signoff`` on the same build (run record Sign-off runs).
 
-The design is not signed off as a whole yet (README, Open items).
+Every level gives SIGNOFF PASS there, but flat timing across the levels misses at the network ports, so the
+design is not signed off as a whole (README, Open items).
 
 Outline and pins
 ----------------
@@ -207,26 +208,21 @@ VDD   33.2 to 433.2        25 to 275        54    324
 VSS   55.0 to 405.0        50 to 250        40    240
 ===== ==================== ================ ===== ===========
 
-The current and IR-drop figures below come from the earlier runs of record on 93f1946 and the whole run on
-44e1f06, not from the build of record. They will be replaced by those of the sign-off run of 59b1d52 once it has
-ended.
-
-Each rail carries about 446 mA. This is estimated from the power of the whole runs at 0.7 V (a bank 60.5 mW and the
-transaction partition 21.8 mW in the runs of record on 93f1946, the top's own 48.4 mW in the whole run on 44e1f06),
-which gives about 8.3 mA a ``VDD`` bump and 11.2 mA a ``VSS`` bump. The IR-drop run's own current was not read.
+Each rail carries about 405 mA: the tile's whole run of record on 59b1d52 gives 283.4 mW with its partitions, at
+0.7 V. That is about 7.5 mA a ``VDD`` bump and 10.1 mA a ``VSS`` bump. The IR-drop run's own current was not read.
 
 The specification's 3% static IR-drop limit is counted from the tile's M9 pins down to the cells, so the drop in
 the chip's bumps and package is outside it. The drops of the two levels add, and each has its share.
 
 ============ ===================================================== ====== ==================================
-Level        Grid                                                  Share  Runs of record, 93f1946
+Level        Grid                                                  Share  Runs of record, 59b1d52
 ============ ===================================================== ====== ==================================
-top          M7 straps, M8 and M9 mesh                             2.2%   1.26% ``VDD``, 1.87% ``VSS``
-bank         M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.45%
-transaction  M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.31%
+top          M7 straps, M8 and M9 mesh                             2.2%   1.27% ``VDD``, 1.86% ``VSS``
+bank         M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.45% on both
+transaction  M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.46% ``VDD``, 0.41% ``VSS``
 ============ ===================================================== ====== ==================================
 
-The 120 SRAM macros are counted at the specification's estimate of 1.2 mW each. This figure rests on a
+The 152 register-file macros are counted at the specification's estimate of 1.2 mW each. This figure rests on a
 typical-only view and is an estimate.
 
 Hand-off views
