@@ -66,6 +66,18 @@ The tile's routing rules, which had not ended in two hours on the open abstracts
 other checks ran beside them, and 3 minutes alone on the same layout. The tile's power is the whole tile's, with
 the partitions' own.
 
+Release runs
+~~~~~~~~~~~~
+
+On the same build, after the record was written, ``signoff run --release`` ran on each level in turn with its own
+output folder::
+
+    SIGNOFF PASS lock_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txn_table: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lock_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars add the comparison with runs/signoff.csv, which every level passed.
+
 The die area goals of the locked limits pass at every level (24,453, 10,338 and 131,289 um2). The project's checks
 of the same run are run E in Project checks.
 
