@@ -37,10 +37,12 @@ The project's checks of the same run:
 Every level gives SIGNOFF PASS, but two of the project's checks of that run fail, so the design is not signed
 off as a whole. Flat timing across both levels misses where the tile alone on its partitions' views meets, because
 flat the network budgets count from a partition register (runs/tile_channel_routing.rst). Both misses stand in
-signoff/pending with their figures after three attempts. Release 1.0 is declared on commit 59b1d52 (tag `v1.0`), with the design not signed off as a whole for the two
+signoff/pending with their figures after three attempts.
+
+Release 1.0 is declared on commit 59b1d52 (tag `v1.0`), with the design not signed off as a whole for the two
 misses above. From its clean checkout, `make signoff` built every level, the runs of record wrote the record, the
-command's release bars (`signoff run --release`) gave SIGNOFF PASS at `lock_bank` and `txn_table` and SIGNOFF PASS at
-`lock_tile` on the same build (2026-12-23, 19:22 to 20:50 UTC), and `make handoff` built the hand-off views and read
+command's release bars (`signoff run --release`) gave SIGNOFF PASS at every level
+on the same build (2026-12-23, 19:22 to 20:50 UTC), and `make handoff` built the hand-off views and read
 each back (runs/handoff_59b1d52.rst). The later commits add records and documents only.
 
 ## Targets and results
