@@ -468,6 +468,17 @@ RTL freeze
 The RTL is frozen at commit db02268 (the response slots of each lane and the removed credit assertions). From
 here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
+Changes after freeze:
+
+* Release 1.1, response lanes (rtl/top/response_port.sv): the pins' multiplexers take their select from six copies
+  of the slot pointer, each serving eight adjacent pins, in place of the one pointer for all 46 pins. Reason: the
+  flat timing report of the runs of record of release 1.0, whose 36 setup misses (worst -24.0 ps) were the
+  response data outputs, with 68.7 ps of the worst path in the pointer's fanout tree (Flat timing at the network
+  ports, closure at the cause, section Where the time goes). The function, the 15-cycle idle latency and the rule
+  that ``rspN_ready`` reaches only the pointers and the valid bits, never the data registers' enables, stay; the
+  copies change with the pointer and always equal it. The bench, coverage and equivalence of the tile ran
+  unchanged and passed, and the tile's mutant bars held (29/30 and 18/20, the same three survivors).
+
 At freeze the utilization targets give these outlines, from the synthesized area of each level with its
 growth, the macro rows and the 12 um channels:
 

@@ -21,12 +21,16 @@ module response_port
 );
 
   localparam int USED_BITS = 45;
+  // Pins that one copy of the slot pointer selects: six copies for the 45 data bits and the valid.
+  localparam int PIN_GROUP = 8;
+  localparam int PIN_COPIES = (USED_BITS + 1 + PIN_GROUP - 1) / PIN_GROUP;
 
   logic [USED_BITS-1:0] entry [RSP_QUEUE_DEPTH];
   logic [1:0][USED_BITS-1:0] slot_used;
   logic [1:0] slot_valid;
-  logic front;                                 // slot at the pins
-  logic [USED_BITS-1:0] front_used;
+  logic front;                                 // slot at the pins, for the lane's own logic
+  logic [PIN_COPIES-1:0] front_pin;            // copies of front, each selecting a few pins
+  logic [2:0] front_status;                    // status field of the slot at the pins
   logic fire;
   logic take;
   logic target;                                // slot that takes the next word
@@ -95,12 +99,25 @@ module response_port
 
   // PIN SLOTS
   // Two slots take turns at the pins, and a registered pointer selects the one in front. A slot loads only
-  // while it is known to be empty, so pin_ready reaches the pointer and the valid bits alone, and never the
+  // while it is known to be empty, so pin_ready reaches the pointers and the valid bits alone, and never the
   // enables of the 45 data registers, which the network's input budget could not reach through hold buffers.
-  assign front_used = slot_used[front];
-  assign pin_valid = slot_valid[front];
-  assign pin_data = {{(RSP_BITS - USED_BITS){1'b0}}, front_used};
-  assign fire = pin_valid & pin_ready;
+  // The pins' multiplexers take their select from copies of the pointer, each serving PIN_GROUP adjacent pins,
+  // so that a pin's path is a register, a multiplexer and the port buffer, without the fanout tree that one
+  // pointer for all 46 pins needed. The copies change with the pointer and always equal it.
+  logic [USED_BITS:0] pin_used;                // the 45 data bits and, on top, the valid
+  for (genvar bit_index = 0; bit_index <= USED_BITS; bit_index++) begin : g_pin
+    localparam int COPY = bit_index / PIN_GROUP;
+    if (bit_index < USED_BITS) begin : g_data
+      assign pin_used[bit_index] = front_pin[COPY] ? slot_used[1][bit_index] : slot_used[0][bit_index];
+    end else begin : g_valid
+      assign pin_used[bit_index] = front_pin[COPY] ? slot_valid[1] : slot_valid[0];
+    end
+  end
+
+  assign front_status = slot_used[front][28:26];
+  assign pin_valid = pin_used[USED_BITS];
+  assign pin_data = {{(RSP_BITS - USED_BITS){1'b0}}, pin_used[USED_BITS-1:0]};
+  assign fire = slot_valid[front] & pin_ready;
 
   // An empty front takes the next word, else the slot behind it does when that is empty.
   assign take = next_valid & ~(slot_valid[0] & slot_valid[1]);
@@ -109,8 +126,10 @@ module response_port
   always_ff @(posedge clk) begin
     if (!reset_n | !reset_sync_n) begin
       front <= 1'b0;
+      front_pin <= '0;
     end else if (fire) begin
       front <= ~front;
+      front_pin <= ~front_pin;
     end
   end
 
@@ -146,7 +165,7 @@ module response_port
   assign port_credit = consumed;
 
   always_ff @(posedge clk) begin
-    sent_status <= front_used[28:26];
+    sent_status <= front_status;
   end
 
 endmodule
