@@ -5,6 +5,9 @@ SIM := poppy
 EQUIV := eqcheck
 # Settings that only the place-and-route program takes, sourced once the design is linked.
 PNR_SETTINGS := tools/pnr_settings.tcl
+# The router's own report of overflow that lies only in the layer adjustment's reserve, for the gate
+# before detailed routing.
+PNR_GATE := tools/pnr_gate.tcl
 THREADS ?= 4
 
 # laypnr warns of every Liberty pin without a timing group (STA-9716) when it reads the views. The
