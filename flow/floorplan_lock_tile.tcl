@@ -59,63 +59,36 @@ set txn [lindex [dict get $partitions txn_table] 0]
 place_macro -macro_name [$txn getName] -location [list $txn_x $txn_y] -orientation R0 -exact
 $txn setPlacementStatus LOCKED
 
-# RELAY REGIONS
-# Each bank's relay registers are kept in a box of the central column in front of its port stretch,
-# beyond the channel beside the transaction partition. Their nets to the far half of the tile then
-# cross the partition on M7, where a box in line with the channel sent them down the channel itself.
-foreach inst [dict get $partitions lock_bank] {
-  set name [$inst getName]
-  regexp {_([ns][we])$} $name -> quadrant
-  set pin_low {}
-  set pin_high {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set pin_low [expr {$pin_low eq {} ? [$box yMin] : min($pin_low, [$box yMin])}]
-    set pin_high [expr {$pin_high eq {} ? [$box yMax] : max($pin_high, [$box yMax])}]
-  }
-  set txn_box [$txn getBBox]
-  set depth [expr {round($::env(RELAY_DEPTH) * $dbu)}]
-  if {[string index $quadrant 1] eq "w"} {
-    set x0 [$txn_box xMin]
-    set x1 [expr {$x0 + $depth}]
-  } else {
-    set x1 [$txn_box xMax]
-    set x0 [expr {$x1 - $depth}]
-  }
-  # The part of the box beside another partition is cut off, so the relays stay above or below it.
-  foreach other $macros {
-    if {$other eq $inst} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box xMin] < $x1 && $x0 < [$other_box xMax] && [$other_box yMin] < $pin_high && $pin_low < [$other_box yMax]} {
-      if {[$other_box yMin] - $pin_low > $pin_high - [$other_box yMax]} {
-        set pin_high [expr {[$other_box yMin] - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-      } else {
-        set pin_low [expr {[$other_box yMax] + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-      }
-    }
-  }
-  set region [odb::dbRegion_create $block relay_$quadrant]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $pin_low $x1 $pin_high
-  set count 0
-  foreach cell [$block getInsts] {
-    if {[string match "u_relay_$quadrant.*" [$cell getName]]} {
+# RESPONSE PIN REGISTERS
+# The response lanes' pins lie on the south edge under the central column, while the lanes' queues sit
+# in front of the transaction partition's response ports. The pin slots, their valid bits and the
+# slot pointer with its copies are kept in a band along that edge, so that a pin's path is a register,
+# a multiplexer and the port buffer; the queue reaches the slots in a whole cycle. The request lanes'
+# input registers are left to placement: held in the same band, they drew the switch south, and the
+# global route overflowed in the east channel (5,866 tracks).
+set txn_box [$txn getBBox]
+set depth [expr {round($::env(RESPONSE_PIN_DEPTH) * $dbu)}]
+set die_y0 [[$block getDieArea] yMin]
+set region [odb::dbRegion_create $block response_pins]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$txn_box xMin] $die_y0 [$txn_box xMax] [expr {$die_y0 + $depth}]
+set count 0
+foreach cell [$block getInsts] {
+  set name [$cell getName]
+  foreach pattern {u_response_*.slot_used* u_response_*.slot_valid* u_response_*.front_pin* u_response_*.front$*} {
+    if {[string match $pattern $name]} {
       $region addInst $cell
       incr count
+      break
     }
   }
-  if {$count == 0} {
-    error "floorplan: no cells of u_relay_$quadrant"
-  }
-  puts [format "floorplan: %d relay cells of %s in %.1f..%.1f x %.1f..%.1f um" $count $name \
-    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
-    [expr {$pin_low / double($dbu)}] [expr {$pin_high / double($dbu)}]]
 }
+if {$count == 0} {
+  error "floorplan: no response pin registers"
+}
+puts [format "floorplan: %d response pin registers in %.1f..%.1f x %.1f..%.1f um" $count \
+  [expr {[$txn_box xMin] / double($dbu)}] [expr {[$txn_box xMax] / double($dbu)}] \
+  [expr {$die_y0 / double($dbu)}] [expr {($die_y0 + $depth) / double($dbu)}]]
 
 # BANK CHANNELS
 # The channels between the north and south banks carry the ring and the nets along the banks' inner

@@ -14,6 +14,14 @@ proc port_net {name} {
 }
 set scan_enable [port_net scan_en]
 
+# REGIONS
+# A swapped flop is a new instance, and the swap left every region of the floorplan without members,
+# so each region's members are recorded here by name and put back after the swap.
+set region_members [dict create]
+foreach region [$block getRegions] {
+  dict set region_members [$region getName] [lmap inst [$region getRegionInsts] {$inst getName}]
+}
+
 # SCAN FLOPS
 # The kit's scan flops have QN only, like the plain DFFHQN flops that synthesis maps to, so the swap
 # keeps the polarity and only adds SE and SI.
@@ -48,6 +56,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $swapped flops swapped to scan flops"
+foreach region [$block getRegions] {
+  set names [dict get $region_members [$region getName]]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan: [$region getName] lost its member $name"
+    }
+    if {[$inst getRegion] ne $region} {
+      $region addInst $inst
+    }
+  }
+  set count [llength [$region getRegionInsts]]
+  if {$count != [llength $names]} {
+    error "scan: [$region getName] holds $count cells after the swap, against [llength $names] before"
+  }
+  puts "scan: [$region getName] keeps its $count cells"
+}
 
 # CLOCK GATE TEST ENABLES
 set gates 0
