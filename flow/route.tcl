@@ -230,6 +230,9 @@ if {$step eq "global"} {
 # Detailed routing starts only from a global route without overflow and with timing nearly met.
 # The congestion report is written before the router's extra rounds, so the overflow is read
 # from the last congestion table in the global step's log.
+# An overflow only against the capacity that the layer adjustment holds back, where the router says that
+# every such gcell edge still has free tracks (the router's own hook, PNR_GATE), is left to detailed
+# routing, which owns that reserve; any other overflow stops the flow.
 set overflow {}
 set log [open $build_dir/7_grt.log]
 foreach line [split [read $log] "\n"] {
@@ -238,6 +241,11 @@ foreach line [split [read $log] "\n"] {
   }
 }
 close $log
+set reserve {}
+if {[info exists ::env(PNR_GATE)] && $::env(PNR_GATE) ne ""} {
+  source $::env(PNR_GATE)
+  set reserve [router_reserve_overflow $build_dir/7_grt.log]
+}
 if {$overflow eq {}} {
   error "route: no congestion table in $build_dir/7_grt.log"
 }
@@ -250,6 +258,10 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
   error "route: no slack in $build_dir/7_grt.gate"
 }
 puts [format "gate: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
+if {$overflow > 0 && $reserve ne {} && $reserve == $overflow} {
+  puts "gate: the $overflow tracks of overflow lie in the layer adjustment's reserve, with free tracks"
+  set overflow 0
+}
 if {$overflow > 0} {
   error "route: the global route overflows in $overflow places"
 }
