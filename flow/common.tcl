@@ -33,9 +33,18 @@ foreach lib $::env(EXTRA_LIBS) {
   read_liberty [regsub {_ss\.lib$} $lib _[string tolower $corner].lib]
 }
 
+# The level's constraints, and the flow's own margins beyond them (FLOW_MARGINS), which never go
+# into a timing view that a partition hands on.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::env(FLOW_MARGINS)] && $::env(FLOW_MARGINS) ne "" && ![info exists ::env(SDC_VIEWS)]} {
+    source $::env(FLOW_MARGINS)
+  }
+}
+
 proc load_timing {} {
   global platform
-  read_sdc $::env(SDC_FILE)
+  read_constraints
   source $platform/setRC.tcl
   # The platform's clock wire value is M3-like; the tree is routed on M5 and above.
   set_wire_rc -clock -layer M5

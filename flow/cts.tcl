@@ -63,7 +63,7 @@ detailed_placement
 # PORT BUDGETS
 # The budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 6_cts.tree

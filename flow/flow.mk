@@ -6,6 +6,8 @@ PNR_ARGS ?= -exit -no_init
 IMAGE_TOOL ?= openroad
 # Settings of the place-and-route program's own, beyond OpenROAD's commands (tools/tools.mk); none by default.
 PNR_SETTINGS ?=
+# The router's report of overflow within the layer adjustment's reserve (tools/tools.mk); none by default.
+PNR_GATE ?=
 PYTHON ?= python3
 FLOW_BUILD ?= build
 FLOW_THREADS ?= $(or $(THREADS),4)
@@ -17,6 +19,9 @@ ROUTE_STAGES := cts grt route eco final gds
 SDC_lock_bank ?= constraints/lock_bank.func.sdc
 SDC_txn_table ?= constraints/txn_table.func.sdc
 SDC_lock_tile ?= constraints/lock_tile.func.sdc
+# The flow's margins beyond the signed-off constraints, generated from a flat timing run by
+# scripts/flow_margins.py (make flow-margins); sign-off and the hand-off never read them.
+FLOW_MARGINS_lock_tile ?= constraints/lock_tile.flow_margins.sdc
 
 # Partition views that the top reads. They are written from the routed partitions; with
 # ABSTRACT_SOURCE=5_place they come from the placed ones, a fallback for a partition that doesn't route.
@@ -30,7 +35,7 @@ FLOORPLAN_DEPS_txn_table = $(FLOW_BUILD)/lock_bank/2_floorplan.def
 
 flow_env = BANK_DEF=$(FLOW_BUILD)/lock_bank/2_floorplan.def TXN_DEF=$(FLOW_BUILD)/txn_table/2_floorplan.def \
   LEVEL=$(1) LEVEL_BUILD=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_$(1)) PNR_SETTINGS=$(PNR_SETTINGS) \
+  THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_$(1)) FLOW_MARGINS=$(FLOW_MARGINS_$(1)) PNR_SETTINGS=$(PNR_SETTINGS) PNR_GATE=$(PNR_GATE) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))"
 flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
@@ -43,7 +48,7 @@ flow_settings = flow/common.tcl flow/settings/$(1).tcl
 
 # STAGES
 define level_rules
-$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) \
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(SDC_$(1)) $(FLOW_MARGINS_$(1)) $(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) \
     $(FLOORPLAN_DEPS_$(1)) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl $(call flow_settings,$(1)) $(PNR_SETTINGS)
 	$$(call flow_run,$(1),floorplan,2_floorplan)
 $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(call flow_settings,$(1))

@@ -73,6 +73,9 @@ check-xprop: $(addprefix check-xprop-,$(CHECK_LEVELS))
 # FLAT TIMING
 # One session for each mode and corner: setup at SS, hold at FF.
 CHECK_FLAT := $(CHECKS_BUILD)/flat
+# Paths reported stage by stage in both the flat and the tile's own session (scripts/port_groups.tcl):
+# the worst of each class that missed in the runs of record of release 1.0.
+PORT_PATHS ?= max:-to:rsp0_data[30] min:-from:req0_data[16] min:-through:u_bank_se/evt_data[19]
 define flat_rules
 flat-timing-$(1)-$(2): $$(CHECK_EXPORTS_lock_tile)
 	$$(call check_tool,PNR,flat-timing)
@@ -80,6 +83,7 @@ flat-timing-$(1)-$(2): $$(CHECK_EXPORTS_lock_tile)
 	NETLISTS="$$(CHECK_NETLISTS_lock_tile)" TOP_SPEF=$(CHECKS_BUILD)/lock_tile/final.spef \
 	  PARTITIONS="$$(foreach context,$(CHECK_CONTEXTS),$$(subst :, $(CHECKS_BUILD)/,$$(context)))" \
 	  TOP_TREE=$$(CHECK_TOP_TREE) MODE=$(1) CORNER=$(2) OUT_DIR=$(CHECK_FLAT)/$(1)_$(2) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  PORT_PATHS="$(PORT_PATHS)" \
 	  THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR) $(PNR_ARGS) scripts/flat_timing.tcl > $(CHECK_FLAT)/$(1)_$(2)/session.log 2>&1 \
 	  || { tail -n 20 $(CHECK_FLAT)/$(1)_$(2)/session.log; exit 1; }
 endef
@@ -97,6 +101,23 @@ budget-table: flat-timing-func-SS flat-timing-func-FF
 	cp doc/budget_table.rst $(CHECK_FLAT)/budget_table_earlier.rst
 	$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
 	  --out doc/budget_table.rst --run "$(CHECK_RUN)" --before $(CHECK_FLAT)/budget_table_earlier.rst
+
+# FLOW MARGINS
+# The tile's own timing of its final layout on the partitions' views, set beside flat timing of the same
+# layout, gives the flow's margins at the network ports and the relays (scripts/flow_margins.py). The
+# file is committed, and renewed by hand from a flat run: make flow-margins.
+CHECK_VIEWS := $(CHECKS_BUILD)/views
+view-timing: $(FLOW_BUILD)/lock_tile/$(FINAL_SOURCE_lock_tile).odb check-export-lock_bank
+	$(call check_tool,PNR,view-timing)
+	@mkdir -p $(CHECK_VIEWS)
+	$(call flow_env,lock_tile) EXTRA_LIBS_FF="$(EXTRA_LIBS_FF_lock_tile)" FINAL_SOURCE=$(FINAL_SOURCE_lock_tile) \
+	  OUT_DIR=$(CHECK_VIEWS) PORT_PATHS="$(PORT_PATHS)" BANK_BOUNDARY=$(CHECKS_BUILD)/lock_bank/boundary.tcl $(CHECK_PIN) $(PNR) $(PNR_ARGS) \
+	  scripts/view_timing.tcl > $(CHECK_VIEWS)/session.log 2>&1 || { tail -n 20 $(CHECK_VIEWS)/session.log; exit 1; }
+
+flow-margins: flat-timing-func-SS flat-timing-func-FF view-timing
+	$(CHECK_PYTHON) scripts/flow_margins.py --flat $(CHECK_FLAT) --views $(CHECK_VIEWS) --sdc constraints/lock_bank.func.sdc \
+	  --tile-sdc constraints/lock_tile.func.sdc --out $(FLOW_MARGINS_lock_tile) \
+	  --run "the flat timing run and the tile's timing on its views $(CHECK_RUN)"
 
 # CLOCK WINDOW AND SLVT SHARE
 check-clock: flat-timing-func-SS flat-timing-func-FF
@@ -147,6 +168,9 @@ check-flat-selftest: flat-timing-func-SS flat-timing-func-FF
 	grep -v "req_data" doc/budget_table.rst > $(CHECK_SELFTEST)/budget_table_no_request.rst
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flat_report.py budget $(CHECK_FLAT) --sdc constraints/lock_bank.func.sdc \
 	  --out $(CHECK_SELFTEST)/budget_table.rst --run selftest --before $(CHECK_SELFTEST)/budget_table_no_request.rst,budget-before-selftest,no row for req_data)
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/flow_margins.py --flat $(CHECK_SELFTEST)/flat --views $(CHECK_SELFTEST)/flat \
+	  --sdc constraints/lock_bank.func.sdc --tile-sdc constraints/lock_tile.func.sdc --out $(CHECK_SELFTEST)/margins.sdc \
+	  --run selftest,flow-margins-selftest,missing)
 
 check-clock-selftest: flat-timing-func-SS flat-timing-func-FF
 	@mkdir -p $(CHECK_SELFTEST)/clock
@@ -171,6 +195,7 @@ check-slvt-selftest: check-export-lock_bank
 checks-selftest: check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest
 
 .PHONY: check-export check-scan check-xprop flat-timing budget-table check-clock check-slvt checks-selftest \
+  view-timing flow-margins \
   check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest \
   $(addprefix check-export-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
   $(addprefix check-xprop-,$(CHECK_LEVELS)) $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))

@@ -230,6 +230,36 @@ foreach {instance folder} $partitions {
   puts $summary "root $mode $corner $instance [expr {$times eq {} ? "none" : [format %.1f [lindex $times 2]]}]"
 }
 report_clock_latency -digits 1 > $out/clock_latency.rpt
+
+# PORT GROUPS
+# Each network port's and bank output's worst slack, for the flow's margins (scripts/flow_margins.py).
+source [file join [file dirname [info script]] port_groups.tcl]
+proc flat_through {bank port leaf_pins} {
+  return [lmap name $leaf_pins {get_pins $bank/$name}]
+}
+set banks {}
+set bank_folder {}
+foreach {instance folder} $partitions {
+  if {[string match u_bank_* $instance]} {
+    lappend banks $instance flat_through
+    set bank_folder $folder
+  }
+}
+port_group_slacks $out/groups.txt $check $banks $bank_folder/boundary.tcl
+port_paths_report $out/paths.rpt $check
+
+# REFERENCE
+# The register that the network budgets count from, and the clock's early and late arrival at it and at
+# each partition's clock pin, for the flow's margins (scripts/flow_margins.py).
+set reference [lindex [at_mean_arrival clk] end]
+set file [open $out/reference.txt w]
+puts $file "reference $check [region [get_full_name $reference]] [get_full_name $reference]\
+  [join [lmap value [lrange [clock_arrival $reference] 1 2] {format %.1f $value}]]"
+foreach {instance folder} $partitions {
+  set pin [get_pins $instance/[lindex [dict get [boundary $folder] clk] 1 0]]
+  puts $file "partition $check $instance [join [lmap value [lrange [clock_arrival $pin] 1 2] {format %.1f $value}]]"
+}
+close $file
 report_clock_skew -[expr {$check eq "max" ? "setup" : "hold"}] -digits 1 > $out/clock_skew.rpt
 puts $summary "end"
 close $summary
