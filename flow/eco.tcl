@@ -62,10 +62,13 @@ if {[llength $unbuffered]} {
 
 # REPAIR
 # Cells change only where a check fails; the touched nets are routed again below.
-if {$setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)} {
+# A level's ECO_SETUP_MARGIN keeps setup slack beyond the flow's own reading, where the level's sign-off
+# read its paths worse.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+if {$setup < $setup_margin || $hold < $::env(HOLD_SLACK_MARGIN)} {
   global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -few_cells
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
   detailed_placement
@@ -101,20 +104,41 @@ proc rip_up {names} {
   global_route -end_incremental -allow_congestion
 }
 set report $build_dir/9_eco.drc.rpt
-for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
-  if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
-    if {![regexp {DRT-1231} $message]} {
-      error $message
+proc route_rounds {} {
+  global report
+  for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
+    if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+      if {![regexp {DRT-1231} $message]} {
+        error $message
+      }
+      rip_up [lmap {- name} [regexp -all -inline {net (\S+)} $message] {set name}]
+      continue
     }
-    rip_up [lmap {- name} [regexp -all -inline {net (\S+)} $message] {set name}]
-    continue
+    set names [marker_nets $report]
+    puts "eco: round $round leaves markers on [llength $names] nets"
+    if {![llength $names]} {
+      break
+    }
+    rip_up $names
   }
-  set names [marker_nets $report]
-  puts "eco: round $round leaves markers on [llength $names] nets"
-  if {![llength $names]} {
-    break
+}
+route_rounds
+
+# SECOND REPAIR
+# With a setup margin, the paths are timed again on the extracted wires of the new routes, since
+# the estimate on global routes read long wires shorter, and those under the margin are repaired once more,
+# by cells that grow or gain speed alone, so that no other path loses what the first repair gave it.
+if {$setup_margin > 0} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  set setup [sta::worst_slack -max]
+  puts [format "eco: setup %.1f ps on extracted wires after the first repair" $setup]
+  if {$setup < $setup_margin} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -few_cells -skip_size_down
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    route_rounds
   }
-  rip_up $names
 }
 finish_route
 detailed_route -check_only -output_drc $build_dir/9_eco.drc.rpt

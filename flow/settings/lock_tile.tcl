@@ -13,7 +13,7 @@ set ::env(ROW_COVERAGE_MIN) 0.85
 set ::env(MACRO_ROWS_HALO_X) 0.54
 set ::env(MACRO_ROWS_HALO_Y) 0.54
 set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_tile.tcl
-set ::env(RELAY_DEPTH) 20.0                ;# um of the central column in front of a bank's ports
+set ::env(RESPONSE_PIN_DEPTH) 12.0         ;# um of the central column above the south edge, for the response pin registers
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAP_DISTANCE) 25
 
@@ -85,3 +85,7 @@ set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t
 
 # ECO
 set ::env(ECO_ROUTE_ROUNDS) 4
+# The tile's own sign-off, on its own extraction, read the worst request input 20.4 ps worse than the flow
+# (req0_data[94]: -1.9 ps against +18.5 ps), 26 ps of it on the stage that drives the long wire to the input
+# register, so the ECO keeps 30 ps of setup slack where the flow's own constraints leave less.
+set ::env(ECO_SETUP_MARGIN) 30
