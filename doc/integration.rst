@@ -9,12 +9,11 @@ mirrored) and the transaction partition (``txn_table``) are placed as hard block
 
 The figures in these notes come from two runs, named with each figure:
 
-* the build of record, commit 59b1d52 (make signoff from a clean checkout), with ``make handoff`` run on it (run
-  record Hand-off views on the build of 59b1d52), and
-* the runs of record of ``make signoff`` on the same build (run record Sign-off runs).
+* the build of release candidate 1.1, commit eae7f9d, with ``make handoff`` run on the build in which its layout was
+  made (run record Hand-off views of release candidate 1.1), and
+* the runs of record of ``make signoff`` on a clean checkout of the same commit (run record Sign-off runs).
 
-Every level gives SIGNOFF PASS there, but flat timing across the levels misses at the network ports, so the
-design is not signed off as a whole (README, Open items).
+The README gives the sign-off state of each level and of flat timing across the levels.
 
 Outline and pins
 ----------------
@@ -86,12 +85,12 @@ derates by 5% either way, and the sign-off counts its budgets from them.
 ============ ====== ========== =========== ===========
 Clock        Corner Mean (ps)  Early (ps)  Late (ps)
 ============ ====== ========== =========== ===========
-``clk``      SS     499.2      466.0       532.3
-``clk``      TT     352.0      329.8       374.3
-``clk``      FF     268.3      251.6       285.3
-``ring_clk`` SS     322.4      301.8       343.0
-``ring_clk`` TT     230.8      216.1       245.6
-``ring_clk`` FF     178.0      166.7       189.3
+``clk``      SS     559.6      522.9       596.2
+``clk``      TT     395.1      370.0       420.2
+``clk``      FF     300.9      281.9       319.9
+``ring_clk`` SS     298.6      279.0       318.3
+``ring_clk`` TT     213.0      199.0       227.0
+``ring_clk`` FF     164.0      153.3       174.7
 ============ ====== ========== =========== ===========
 
 The arrivals are the same in ``func`` and ``shift``.
@@ -103,7 +102,7 @@ The network budgets are 620 ps each way, for inputs and outputs alike, in a peri
 mean clock arrival above, not from the edge at the ``clk`` pin.
 
 * The network's last register before the tile and its first register after it must be clocked at the tile's mean
-  arrival of ``clk``, which is 499.2 ps at SS, 352.0 ps at TT and 268.3 ps at FF after the edge at the tile's
+  arrival of ``clk``, which is 559.6 ps at SS, 395.1 ps at TT and 300.9 ps at FF after the edge at the tile's
   ``clk`` pin in the build of record.
 * An input may reach its tile pin at most 620 ps after that arrival, and must not change before it (minimum
   delay 0).
@@ -122,7 +121,7 @@ The ring is a daisy chain through every tile's ring node. It carries frames of t
 header format, the hop count and the registers are given in Interface, section Configuration ring.
 
 The ring ports are budgeted at 2.0 ns each way in the 5.0 ns period. As for the network, the budgets count from the
-mean arrival of ``ring_clk`` at the ring node's registers (322.4 ps at SS in the build of record), and the
+mean arrival of ``ring_clk`` at the ring node's registers (298.6 ps at SS in the build of record), and the
 neighbouring nodes' registers are assumed clocked at that arrival. The skew of ``ring_clk`` between neighbouring
 tiles counts against the 2.0 ns.
 
@@ -173,14 +172,14 @@ each way in that mode, from the same mean arrivals. Clock gates have their test 
 ========================================== ====== ==================================================================
 Chains                                     Count  Length in the build of record (flops)
 ========================================== ====== ==================================================================
-``scan_in[7:0]`` to ``scan_out[7:0]``      8      3,925 on chains 0 to 6 and 3,922 on chain 7, counted through the
+``scan_in[7:0]`` to ``scan_out[7:0]``      8      3,926 on chains 0 to 6 and 3,927 on chain 7, counted through the
                                                   partitions (1,195 or 1,194 on a bank chain, 1,290 on a
                                                   transaction partition chain)
 ``scan_ring_in`` to ``scan_ring_out``      1      277, the ring node's flops
 ========================================== ====== ==================================================================
 
 Chains 0 to 3 pass one chain each of the two west banks, and chains 4 to 7 one chain each of the two east banks and
-of the transaction partition. A load of 3,925 flops takes 39.25 us at 100 MHz.
+of the transaction partition. A load of 3,927 flops takes 39.27 us at 100 MHz.
 
 Power
 -----
@@ -277,19 +276,16 @@ GDS             KLayout                                  one top cell ``lock_til
 the slow delays, a GDS whose top cell has another name, and constraint files with an unmatched port, an unknown
 command and a missing output budget.
 
-On the build of record every read-back passed, and so did the self-test (run record Hand-off views on the build
-of 59b1d52). The GDS's bounding box reaches 0.023 um below the outline and 0.023 um above it, as far as the
-partitions' obstructions on M5 reach past their own outlines. The plain constraints timed the ports from 0.5 ps
-lower to 33.2 ps higher than the committed ones, the lower figures on outputs, where the timer credits the
-reference register's common clock path.
-
-Note that in the generator's session the committed tile constraints leave the response data outputs 23.3 ps short
-of their budget at SS (``rsp0_data[30]``), close to the open flat miss on the same outputs. The plain file shows
-them at +2.0 ps, because it counts from the mean arrival.
+On the build of record every read-back passed, and so did the self-test (run record Hand-off views of release
+candidate 1.1). The GDS's bounding box reaches 0.023 um below the outline and 0.023 um above it, as far as the
+partitions' obstructions on M5 reach past their own outlines. The plain constraints timed the ports from 11.5 ps
+lower to 36.6 ps higher than the committed ones, the lower figures where the timer credits the reference
+register's common clock path. In the generator's session the tile's worst output has +56.6 ps under the committed
+constraints at SS and its worst input +13.1 ps.
 
 The following was not checked by ``make handoff``:
 
-* DRC and LVS of the GDS, which are the sign-off's, and the sign-off run of 59b1d52 has not ended.
+* DRC and LVS of the GDS, which are the sign-off's (run record Sign-off runs).
 * The plain constraint files by any reader but the target's own sessions.
 * The pin shapes of the LEF against those of the GDS. Only the outline and the placements were compared.
 * The Liberty views against flat timing of the tile with its partitions.

@@ -39,4 +39,18 @@ Channel routing, ECO timed     lock_tile  final    +12.9    0      +8.0    0    
 Hand-off, 59b1d52              lock_bank  final    +14.8    0      +8.2              0     15,074
 Hand-off, 59b1d52              txn_table  final    +40.4    0      +13.4             0     6,467
 Hand-off, 59b1d52              lock_tile  final    +12.9    0      +8.0              0     113,597
+Flat ports: pointer copies     lock_tile  grt      +1.5            +9.4    1
+Flat ports: port by port       lock_tile  grt      -22.4           +8.2    0
+Flat ports: response band      lock_tile  final    +0.4     0      +7.9    0         0
+Flat ports: relay boxes held   lock_tile  grt      -372.7          +0.8    4,106
+Flat ports: partition pins     lock_tile  grt      +6.6            +8.1    4
+Flat ports: partition pins     lock_tile  final    +10.1    0      +7.1    0         0
+Flat ports: input band         lock_tile  grt      -129.1          +3.7    5,866
+Flat ports: second margins     lock_tile  grt      -178.3          +1.4    6
+Flat ports: ECO clock port     lock_tile  final    -40.2    0      +8.7    0         0
+Flat ports: ECO margin 30 ps   lock_tile  final    +11.4    0      +7.1    0         0
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
+
+Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
+(Flat timing at the network ports, closure at the cause). Where their overflow is 4 or 6 tracks, it lies within
+the layer adjustment's reserve with free tracks; the row of 1 track was read before the gate knew that reserve.
