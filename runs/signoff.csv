@@ -17,19 +17,19 @@ lock_bank,wire_length_um,523491
 lock_tile,bench_cycles,4630
 lock_tile,bench_idle_latency_cycles,15
 lock_tile,bench_requests_per_cycle,2
-lock_tile,cell_area_um2,5367.63
+lock_tile,cell_area_um2,5561.64
 lock_tile,core_area_um2,131289
 lock_tile,die_area_um2,131289
 lock_tile,excepted_endpoints,952
 lock_tile,exceptions,18
-lock_tile,hold_slack_ns,0.006348
+lock_tile,hold_slack_ns,0.008472
 lock_tile,max_delays_ns,15.952
 lock_tile,period_ns,0.952
-lock_tile,power_mw,283.394
-lock_tile,setup_slack_ns,0.008138
-lock_tile,synth_cells,24678
-lock_tile,timed_endpoints,31450
-lock_tile,wire_length_um,512264
+lock_tile,power_mw,284.417
+lock_tile,setup_slack_ns,0.000551
+lock_tile,synth_cells,24655
+lock_tile,timed_endpoints,31498
+lock_tile,wire_length_um,572473
 txn_table,bench_cycles,4630
 txn_table,bench_idle_latency_cycles,15
 txn_table,bench_requests_per_cycle,2
