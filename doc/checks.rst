@@ -241,6 +241,34 @@ Flat timing at the network ports. Every boundary between the levels has positive
 arrivals at SS run from 489 to 561 ps over both levels, the window that the plan now states (Lock-table tile plan,
 Clocking). doc/budget_table.rst is from the second of these runs.
 
+Run F, release 1.1
+------------------
+
+Run F is the project's checks of ``make signoff`` from a clean checkout of commit a2a8948 (2026-12-24, 05:21 to
+05:29 UTC), release 1.1: the partitions as in run E, and the tile with the response pin band, six copies of each
+response lane's slot pointer, the flow margins and the ECO margin (lock_bank 9_eco, txn_table 8_final,
+lock_tile 9_mesh, all extracted). The routed floorplan check passed (bank 61.6%, transaction partition 62.6%),
+scan shift passed on every chain (4, 4 and 9) and every control output was known after reset.
+
+.. code-block:: text
+
+   func   SS     setup       14.8        0.0         0
+   func   FF     hold         4.4        0.0         0
+   shift  SS     setup     4974.2        0.0         0
+   shift  FF     hold         4.4        0.0         0
+   flat-timing: PASS, 0 of 4 sessions with negative slack, 0 boundaries without a path
+   budget-table: PASS, every bus meets its budget in every context
+   func SS clk: PASS, insertion 607.0 ps (limit 650), skew across levels 57.4 ps (limit 120), tile tree built
+   func FF clk: PASS, insertion 334.6 ps (limit 650), skew across levels 39.7 ps (limit 120), tile tree built
+   check-slvt lock_bank: PASS, 4108 SLVT of 37787 cells, 10.9% (limit 25%)
+   check-slvt txn_table: PASS, 346 SLVT of 27516 cells, 1.3% (limit 25%)
+   check-slvt lock_tile: PASS, 3112 SLVT of 35135 cells, 8.9% (limit 25%)
+
+The worst boundary between the levels is +46.9 ps of hold at FF, from the transaction partition's event credit to
+the north-west relay. The same checks on a clean checkout of eae7f9d, whose layouts are the same, gave the same
+figures in the run that wrote the record of release 1.1 (2026-12-24, 03:06 UTC). doc/budget_table.rst is from
+that run; run F's table differs from it in the run time alone.
+
 Limits of the checks
 --------------------
 

@@ -207,14 +207,15 @@ VDD   33.2 to 433.2        25 to 275        54    324
 VSS   55.0 to 405.0        50 to 250        40    240
 ===== ==================== ================ ===== ===========
 
-Each rail carries about 405 mA: the tile's whole run of record on 59b1d52 gives 283.4 mW with its partitions, at
-0.7 V. That is about 7.5 mA a ``VDD`` bump and 10.1 mA a ``VSS`` bump. The IR-drop run's own current was not read.
+Each rail carries about 406 mA: the tile's whole sign-off run in ``make signoff`` on a clean checkout of a2a8948
+(release 1.1) gives 284.4 mW with its partitions, at 0.7 V. That is about 7.5 mA a ``VDD`` bump and 10.2 mA a
+``VSS`` bump. The IR-drop run's own current was not read.
 
 The specification's 3% static IR-drop limit is counted from the tile's M9 pins down to the cells, so the drop in
 the chip's bumps and package is outside it. The drops of the two levels add, and each has its share.
 
 ============ ===================================================== ====== ==================================
-Level        Grid                                                  Share  Runs of record, 59b1d52
+Level        Grid                                                  Share  make signoff, a2a8948
 ============ ===================================================== ====== ==================================
 top          M7 straps, M8 and M9 mesh                             2.2%   1.27% ``VDD``, 1.86% ``VSS``
 bank         M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.45% on both
