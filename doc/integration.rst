@@ -10,8 +10,10 @@ mirrored) and the transaction partition (``txn_table``) are placed as hard block
 The figures in these notes come from two runs, named with each figure:
 
 * the build of release candidate 1.1, commit eae7f9d, with ``make handoff`` run on the build in which its layout was
-  made (run record Hand-off views of release candidate 1.1), and
-* the runs of record of ``make signoff`` on a clean checkout of the same commit (run record Sign-off runs).
+  made, and again with the same figures on the build of ``make signoff`` in a clean checkout of release 1.1,
+  commit a2a8948 (run record Hand-off views of release candidate 1.1), and
+* the sign-off runs of ``make signoff`` on clean checkouts of eae7f9d and a2a8948, whose layouts are the same (run
+  record Sign-off runs).
 
 The README gives the sign-off state of each level and of flat timing across the levels.
 

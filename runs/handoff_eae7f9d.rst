@@ -53,11 +53,23 @@ The tile's registers are clocked later than in 1.0 (the tree has one more level)
 limit (607.0 ps insertion at SS against 650). The twelve copies of the slot pointers add one flop to each of chains
 0 to 6 and five to chain 7.
 
+Again on the clean checkout of release 1.1
+------------------------------------------
+
+``make handoff`` and ``make handoff-selftest`` ran again on 2026-12-24 (05:29 to 05:41 UTC) in the fresh clone of
+a2a8948, release 1.1, on the build of its ``make signoff`` (runs/signoff_runs.rst, Release 1.1), after that target
+had ended and beside the release bars' run of ``lock_bank``, which reads no file that the hand-off writes. Every
+read-back passed with the figures above: 18 constraint files read without a warning, the tile's ``func`` read-back
+at SS with the same four lines, the three corner arcs as in the table (lock_bank 423.9, 296.7 and 224.8 ps,
+transaction partition 349.1, 242.7 and 182.5 ps), the GDS with one top cell and its 0.023 um gap. The self-test
+failed on each of its six bad inputs::
+
+    handoff: 39 files in build/handoff, every view read back
+    handoff-selftest: every read-back failed on its bad input
+
 Not run
 -------
 
-* The hand-off was not run in the clean checkout of the release; the layouts there are checked to be the same by
-  the sign-off's record item, not by comparing hand-off files.
 * DRC and LVS of the GDS, the LEF pin shapes against the GDS, and the Liberty views against flat timing are not
   checked by the target.
 * ``make handoff`` is not a step of CI.

@@ -49,6 +49,9 @@ Flat ports: input band         lock_tile  grt      -129.1          +3.7    5,866
 Flat ports: second margins     lock_tile  grt      -178.3          +1.4    6
 Flat ports: ECO clock port     lock_tile  final    -40.2    0      +8.7    0         0
 Flat ports: ECO margin 30 ps   lock_tile  final    +11.4    0      +7.1    0         0
+make signoff, a2a8948          lock_bank  signoff  +26.8    0      +8.4    0         0     15,074
+make signoff, a2a8948          txn_table  signoff  +49.6    0      +13.4   0         0     6,467
+make signoff, a2a8948          lock_tile  signoff  +0.6     0      +8.5    0         0
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
