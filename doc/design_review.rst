@@ -170,8 +170,10 @@ Plan review
      - Every register's clock arrives in one window of 560 to 640 ps.
      - the flat clock script
      - Not run in this pass. In run D (Project checks) ``check-clock`` passed with 567.3 ps insertion and 64.4 ps skew
-       at SS, but the late arrivals run from 503 to 567 ps, up to about 60 ps before the 560 to 640 ps window. The
-       window is not met.
+       at SS, but the late arrivals run from 503 to 567 ps, up to about 60 ps before the 560 to 640 ps window. In run
+       F (release 1.1) it passed with 607.0 ps and 57.4 ps, and the late arrivals run from 549.6 to 607.0 ps: the
+       top's and the transaction partition's registers are inside the window, the banks' earliest up to 10.4 ps
+       before it. The window is not met at the banks.
    * - 15
      - The macro view charges 1.345 pJ on every clock edge of two clock pins, about 5.6 mW a macro against the
        specification's 1.2 mW.
@@ -332,7 +334,7 @@ against the plan. Each changed the specification or the design as stated.
      - The partition views are written from the routed partitions, and the tile is built on them.
      - ``make flat-timing``, ``make check-clock`` (Project checks)
      - Not run in this pass. Run D (Project checks) gave flat setup of +4.8 ps at SS and hold of +4.2 ps at FF, and
-       ``check-clock`` passed there.
+       ``check-clock`` passed there. Run F (release 1.1) gave +14.8 ps and +4.4 ps, and ``check-clock`` passed.
    * - 30
      - ``rsp0_ready`` enabled the 45 pin data registers of its lane. The port's 620 ps counts from the mean clock
        arrival, and the 5% derate acts on the whole insertion of a port path (no common clock path), so about
@@ -344,7 +346,9 @@ against the plan. Each changed the specification or the design as stated.
      - ``+test=backpressure``, ``+test=workload``, the tile's route (runs, Tile route closure)
      - ``backpressure`` and ``workload`` passed (bench, 715f114, 2026-12-23). The route was not run in this pass. Tile
        route closure ended at +12.6 ps setup and +10.3 ps hold with no router marker, and the clean rebuild of 72c181b
-       at +18.4 ps and +9.3 ps (Runs).
+       at +18.4 ps and +9.3 ps (Runs). In release 1.1 each lane's pins take their select from six copies of the
+       pointer; the tile's sign-off on a clean checkout of a2a8948 passed at +0.6 ps setup and +8.5 ps hold, and
+       flat timing at +14.8 ps and +4.4 ps (Sign-off runs, Release 1.1).
    * - 31
      - Two credit assertions in the top's queues fired at the first clock edge of gate simulation from an all-ones
        start, three edges before the reset passed its synchronizer and registered copy.
