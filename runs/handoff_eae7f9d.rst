@@ -58,7 +58,8 @@ Again on the clean checkout of release 1.1
 
 ``make handoff`` and ``make handoff-selftest`` ran again on 2026-12-24 (05:29 to 05:41 UTC) in the fresh clone of
 a2a8948, release 1.1, on the build of its ``make signoff`` (runs/signoff_runs.rst, Release 1.1), after that target
-had ended and beside the release bars' run of ``lock_bank``, which reads no file that the hand-off writes. Every
+had ended and beside the first run of the release bars on ``lock_bank``, which reads no file that the hand-off
+writes (a restart of the machine ended that run; the release bars ran again in a second fresh clone). Every
 read-back passed with the figures above: 18 constraint files read without a warning, the tile's ``func`` read-back
 at SS with the same four lines, the three corner arcs as in the table (lock_bank 423.9, 296.7 and 224.8 ps,
 transaction partition 349.1, 242.7 and 182.5 ps), the GDS with one top cell and its 0.023 um gap. The self-test

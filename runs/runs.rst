@@ -52,6 +52,9 @@ Flat ports: ECO margin 30 ps   lock_tile  final    +11.4    0      +7.1    0    
 make signoff, a2a8948          lock_bank  signoff  +26.8    0      +8.4    0         0     15,074
 make signoff, a2a8948          txn_table  signoff  +49.6    0      +13.4   0         0     6,467
 make signoff, a2a8948          lock_tile  signoff  +0.6     0      +8.5    0         0
+release bars, a2a8948          lock_bank  signoff  +26.8    0      +8.4    0         0     15,074
+release bars, a2a8948          txn_table  signoff  +49.6    0      +13.4   0         0     6,467
+release bars, a2a8948          lock_tile  signoff  +0.6     0      +8.5    0         0
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints

@@ -1,8 +1,88 @@
 Sign-off runs
 =============
 
-Whole runs of the sign-off command (signoff 1.6d), one level at a time, each with ``--record`` so that
-runs/signoff.csv holds its figures. The lines below are excerpts of the command's output.
+Whole runs of the sign-off command (signoff 1.6d), one level at a time. A run with ``--record`` writes its
+figures to runs/signoff.csv, and every other run compares its figures with that file. The lines below are
+excerpts of the command's output.
+
+Release 1.1: make signoff and the release bars on a2a8948
+---------------------------------------------------------
+
+Commit a2a8948 holds the layout inputs of eae7f9d and the record of eae7f9d's build. ``make -j3 signoff``, with
+no arguments, in a fresh clone of a2a8948 with an empty build folder built every level from its RTL to GDS (03:47
+to 03:52 UTC on 2026-12-24) and ran the command on each level in turn, then the project's checks. The target
+ended with exit code 0 at 05:29 UTC::
+
+    SIGNOFF PASS lock_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txn_table: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lock_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: every level and check ran; see each level's last line for its verdict
+
+========== ================ ========== ========= ========= ================= =========
+Level      Verdict          Setup      Hold      Power     IR drop VDD / VSS Time
+========== ================ ========== ========= ========= ================= =========
+lock_bank  SIGNOFF PASS     +26.8 ps   +8.4 ps   60.5 mW   0.45% / 0.45%     26 min
+txn_table  SIGNOFF PASS     +49.6 ps   +13.4 ps  21.7 mW   0.46% / 0.41%     30 min
+lock_tile  SIGNOFF PASS     +0.6 ps    +8.5 ps   284.4 mW  1.27% / 1.86%     33 min
+========== ================ ========== ========= ========= ================= =========
+
+The record item compared every figure with runs/signoff.csv and passed at each level (17, 17 and 18 items), and
+the tile's levels item read both partitions' PASS. The tile's worst paths, both at the request inputs::
+
+    setup/func/SS  0.000551 ns (at least 0), req0_data[102] to u_ingress.word_seen[102]$_DFF_P_/D
+    hold/func/FF   0.008472 ns (at least 0), req1_data[91] to u_ingress.word_seen[210]$_DFF_P_/D
+    drop/VDD       1.2687 % (at most 2.2), 8.88 mV at u_bank_ne (294.955, 218.959)
+    drop/VSS       1.8634 % (at most 2.2), 13 mV at u_bank_sw (161.316, 68.042)
+    PASS  mutants  2 of 2 items passed, 1960 s
+            survivors: bank_relay.sv:47, lock_bank.sv:454, status_counters.sv:60 (29 of 30, 18 of 20)
+
+The project's checks of the same target::
+
+    flat-timing: PASS, 0 of 4 sessions with negative slack, 0 boundaries without a path
+      func SS setup 14.8 ps, func FF hold 4.4 ps, shift SS setup 4974.2 ps, shift FF hold 4.4 ps
+    budget-table: PASS, every bus meets its budget in every context
+    func SS clk: PASS, insertion 607.0 ps (limit 650), skew across levels 57.4 ps (limit 120), tile tree built
+    func FF clk: PASS, insertion 334.6 ps (limit 650), skew across levels 39.7 ps (limit 120), tile tree built
+    check-slvt lock_tile: PASS, 3112 SLVT of 35135 cells, 8.9% (limit 25%)
+    check-scan lock_tile: 9 of 9 chains shifted (3,926 or 3,927 registers each, and 277 on the ring chain)
+
+The routed floorplan check (bank 61.6%, transaction partition 62.6%), the scan shift of the partitions and the
+reset check passed too. The budget table that this run wrote differs from the committed one in its run time
+alone.
+
+The release bars, started on that build right after the target ended, were ended by a restart of the machine
+before any verdict, and the build folder went with it. ``make -j3 signoff SIGNOFF_ARGS=--release`` then ran in a
+second fresh clone of a2a8948 with an empty build folder (2026-12-24, 05:58 to 07:37 UTC): it built every level
+again from its RTL to GDS (about 6 minutes), ran ``signoff run signoff/LEVEL.toml --release`` on each level in
+turn and then the project's checks, and ended with exit code 0::
+
+    SIGNOFF PASS lock_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txn_table: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lock_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: every level and check ran; see each level's last line for its verdict
+
+Each level's report.json reads release true, verdict PASS and no check left unrun. The figures are those of the
+plain run above, and the record item passed at each level (17, 17 and 18 items)::
+
+    lock_bank  setup/func/SS 0.026794 ns, hold/func/FF 0.008428 ns, power 60.523 mW, drop 0.44714 / 0.45186 %
+    txn_table  setup/func/SS 0.049631 ns, hold/func/FF 0.013368 ns, power 21.747 mW, drop 0.46129 / 0.41086 %
+    lock_tile  setup/func/SS 0.000551 ns, hold/func/FF 0.008472 ns, power 284.42 mW, drop 1.2687 / 1.8634 %
+    lock_tile  levels: build/signoff/lock_bank/report.json says PASS, build/signoff/txn_table/report.json says PASS
+    mutants    lock_bank 30 of 30, 18 of 20; txn_table 27 of 30, 20 of 20; lock_tile 29 of 30, 18 of 20
+
+The longest check of each level took 30, 30 and 31 minutes (gate simulation at the bank, IR drop at the
+transaction partition, mutants at the tile). The project's checks of the same target all passed with the figures
+of the plain run: flat timing at +14.8 ps setup (func SS), +4.4 ps hold (func and shift FF) and +4974.2 ps shift
+setup; the budget table with every bus in every context (the file it wrote differs from the committed one in its
+run time alone); clock insertion 607.0 ps and skew 57.4 ps at SS; SLVT 10.9%, 1.3% and 8.9%; routed utilization
+61.6% and 62.6% with channels of 11.61 to 11.72 um; 4, 4 and 9 scan chains shifted and traced; every control
+output known after reset.
+
+The logs of both targets were in their build folders; the excerpts here were copied from them.
+
+The figures in runs/signoff.csv at a2a8948 come from ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+eae7f9d (2026-12-24, 01:35 to 03:12 UTC). It gave SIGNOFF PASS at the three levels with the figures above and
+passed every project check. Its log was lost with the machine that ran it; its figures are those of the csv file.
 
 Runs of record: make signoff on 59b1d52
 ---------------------------------------
