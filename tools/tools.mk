@@ -118,7 +118,9 @@ equivalence: eqcheck
 # The last netlist of the layout flow against the RTL, with scan_en held at 0. The target never
 # builds a layout, and a missing netlist fails. The kit's physical-only cells (fill, tap and decap)
 # are taken out of the copy, so that no_guess can refuse any other cell that has no model.
-# Synthesis stages are not given as hints, since the layout has changed the netlist since then.
+# The synthesis stages of the level are given as hints: they only guide the search, and the checker's
+# certificate is checked as without them. Where they are missing the run fails. With the response
+# lanes' pointer copies the tile found no relation between its registers without them (exit 2).
 EQ_FINAL_DIR ?= build/equivalence_final
 EQ_FINAL_NETLIST_lock_bank ?= build/lock_bank/8_final.v
 EQ_FINAL_NETLIST_txn_table ?= build/txn_table/8_final.v
@@ -127,19 +129,24 @@ EQ_FINAL_WALL_S ?= 900
 EQ_PHYSICAL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLER FILLERxp5 TAPCELL TAPCELL_WITH_FILLER \
   DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10))
 
-# Level $(1) in folder $(2) on netlist $(3).
+# The synthesis stages of level $(1) from folder $(3) into the run's folder $(2).
+eq_stages_copy = { test -d $(3) || { echo "equivalence: FAIL, no synthesis stages $(3) ($(1))"; exit 1; }; } && \
+  cp -r $(3) $(2)/in/stages
+
+# Level $(1) in folder $(2) on netlist $(3), with the synthesis stages in folder $(4) as hints if named.
 eq_final_run = rm -rf $(2) && mkdir -p $(2)/in && \
   { test -f $(3) || { echo "equivalence: FAIL, no netlist $(3) ($(1))"; exit 1; }; } && \
+  $(if $(4),$(call eq_stages_copy,$(1),$(2),$(4)) &&) \
   ls -l --time-style=+%F.%R $(3) > $(2)/source.txt && sha256sum $(3) >> $(2)/source.txt && \
   $(call eq_reference,$(1),$(2),1) && \
   cp $(3) $(2)/in/net.v && \
   $(call eq_job,$(1)) SCAN=1 WALL=$(EQ_FINAL_WALL_S) NO_GUESS=1 PHYSICAL="$(EQ_PHYSICAL_CELLS)" \
-    bash tools/eqcheck_job.sh $(2)
+    $(if $(4),HINTS=in/stages) bash tools/eqcheck_job.sh $(2)
 
 define eq_final_rules
 equivalence-final-$(1): $$(EQ_LIBS) tools/eqcheck_job.sh tools/eq_netlist.py
 	@echo "equivalence-final-$(1): $$(EQ_FINAL_NETLIST_$(1))"
-	@start=$$$$(date +%s); $$(call eq_final_run,$(1),$(EQ_FINAL_DIR)/$(1),$$(EQ_FINAL_NETLIST_$(1))); \
+	@start=$$$$(date +%s); $$(call eq_final_run,$(1),$(EQ_FINAL_DIR)/$(1),$$(EQ_FINAL_NETLIST_$(1)),$(SYNTH_SCRATCH)/eq_$(1)/in/stages); \
 	  status=$$$$?; echo "equivalence-final-$(1): $$$$(( $$$$(date +%s) - start )) s"; exit $$$$status
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_final_rules,$(level))))
