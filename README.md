@@ -12,15 +12,26 @@ partition (`txn_table`) and a top (`lock_tile`), with 152 macros.
 The picture shows the routed tile. The partitions are closed on M1 to M6, so the top's wires run only in the
 channels and in the central column, and on M7 over the partitions.
 
-The RTL is frozen at commit db02268 (doc/plan.rst, RTL freeze). `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of 59b1d52 gave the runs of record on 2026-12-23 (17:47 to 19:28 UTC), with their excerpts in runs/signoff_runs.rst and their figures
-in runs/signoff.csv:
+The RTL is frozen at commit db02268, with one change after the freeze, in release 1.1: six copies of each
+response lane's slot pointer (doc/plan.rst, RTL freeze).
 
-| Level | Verdict | Setup / hold | Time |
-|---|---|---|---|
-| `lock_bank` | SIGNOFF PASS | +26.8 / +8.4 ps | 31 min |
-| `txn_table` | SIGNOFF PASS | +49.6 / +13.4 ps | 30 min |
-| `lock_tile` | SIGNOFF PASS | +8.1 / +6.3 ps | 31 min (routing rules 15 min) |
+## Releases
+
+Releases are named by commit. The repository holds no tags.
+
+Release 1.1 is commit a2a8948. From a fresh clone of that commit, `make signoff` built every level from its RTL to
+GDS and gave SIGNOFF PASS at every level, the record and the levels check included, and every project check
+passed (2026-12-24, 03:47 to 05:29 UTC). The release bars that were then started on that build were ended by a
+restart of the machine before any verdict. In a second fresh clone of a2a8948, `make signoff
+SIGNOFF_ARGS=--release` built every level again from its RTL and ran `signoff run --release` on each level, then
+the project's checks: SIGNOFF PASS at every level with the release bars, and every project check passed
+(2026-12-24, 05:58 to 07:37 UTC). Their excerpts are in runs/signoff_runs.rst (Release 1.1).
+
+| Level | Verdict | Setup / hold | Power | Time |
+|---|---|---|---|---|
+| `lock_bank` | SIGNOFF PASS | +26.8 / +8.4 ps | 60.5 mW | 26 min |
+| `txn_table` | SIGNOFF PASS | +49.6 / +13.4 ps | 21.7 mW | 30 min |
+| `lock_tile` | SIGNOFF PASS | +0.6 / +8.5 ps | 284.4 mW | 33 min |
 
 The project's checks of the same run:
 
@@ -29,46 +40,72 @@ The project's checks of the same run:
 | floorplan of the routed levels (`check-floorplan-routed`) | pass: bank 61.6%, transaction partition 62.6% |
 | scan shift (`check-scan`) | pass: 4, 4 and 9 chains shifted and traced |
 | reset (`check-xprop`) | pass: every control output known after reset at every level |
-| SLVT share (`check-slvt`) | pass: 10.9%, 1.3% and 5.3% |
-| flat timing (`flat-timing`) | fail: setup -24.0 ps on 36 response outputs, hold -4.3 ps on 5 request inputs (signoff/pending) |
-| bank budgets (`budget-table`) | fail: `evt_data` hold -2 ps in `u_bank_se` (signoff/pending) |
-| clock window (`check-clock`) | pass: insertion 561.3 ps and skew 72.4 ps flat at SS |
+| SLVT share (`check-slvt`) | pass: 10.9%, 1.3% and 8.9% |
+| flat timing (`flat-timing`) | pass: setup +14.8 ps at SS, hold +4.4 ps at FF, in both modes |
+| bank budgets (`budget-table`) | pass: every bus meets its budget in all four placements |
+| clock window (`check-clock`) | pass: insertion 607.0 ps and skew 57.4 ps flat at SS |
 
-Every level gives SIGNOFF PASS, but two of the project's checks of that run fail, so the design is not signed
-off as a whole. Flat timing across both levels misses where the tile alone on its partitions' views meets, because
-flat the network budgets count from a partition register (runs/tile_channel_routing.rst). Both misses stand in
-signoff/pending with their figures after three attempts.
+The figures in runs/signoff.csv at a2a8948 come from `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
+eae7f9d (2026-12-24, 01:35 to 03:12 UTC), which gave the same verdicts and figures; a2a8948 adds only that record
+and the budget table of that run. The hand-off views were built and read back on the candidate's working build of eae7f9d, and
+again on the build of the first clean checkout of a2a8948 with the same figures (runs/handoff_eae7f9d.rst).
 
-Release 1.0 is declared on commit 59b1d52 (tag `v1.0`), with the design not signed off as a whole for the two
-misses above. From its clean checkout, `make signoff` built every level, the runs of record wrote the record, the
-command's release bars (`signoff run --release`) gave SIGNOFF PASS at every level
-on the same build (2026-12-23, 19:22 to 20:50 UTC), and `make handoff` built the hand-off views and read
-each back (runs/handoff_59b1d52.rst). The later commits add records and documents only.
+What changed since release 1.0 (59b1d52), all of it at the top; the partitions' layouts, the signed-off and
+handed-over constraint sets and the bank's rebudget are unchanged:
+
+- Each response lane's pins take their select from six copies of the slot pointer, eight adjacent pins each, so a
+  pin's path is register, multiplexer and port buffer (rtl/top/response_port.sv).
+- The response lanes' pin slots, valid bits and pointer copies stand in a 12 um band under their pins along the
+  south edge; the scan swap now keeps region members, and the relay regions, which had never held their cells,
+  are removed (flow/floorplan_lock_tile.tcl, flow/scan.tcl).
+- The tile's flow reads margins measured from flat timing, beyond the signed-off constraints
+  (constraints/lock_tile.flow_margins.sdc, written by `make flow-margins`), and its ECO keeps 30 ps of setup
+  slack with a second repair on extracted wires.
+- The route gate leaves to detailed routing the overflow that lies only within the layer adjustment's reserve.
+- Flat timing passes in both modes (setup +14.8 ps, hold +4.4 ps, against -24.0 and -4.3 ps) and the bank budget
+  table fits in every placement, so signoff/pending is empty. The tile's own sign-off slack is +0.6 ps of setup
+  and +8.5 ps of hold (1.0: +8.1 and +6.3 ps). The record of the flat paths, what the 24.0, 4.3 and 2 ps were
+  made of and the tries that did not stand is runs/flat_port_closure.rst.
+
+Release 1.0 is commit 59b1d52, and its own clean checkout does not sign off. `make signoff` from it rebuilds the
+same layouts and figures, but gives SIGNOFF FAIL at `txn_table` (record: die and core area 10,338 against 10,680
+um2 recorded, wire length) and at `lock_tile` (record: power 283.4 mW against 48.4 mW recorded, cell area, wire
+length; levels: the transaction partition's FAIL), because runs/signoff.csv at that commit still held an earlier
+layout's figures. The record of its layouts was committed after it, in 45c124d, and its release bars were run on
+a build that held that record. Release 1.0 also left flat timing and the bank budget table failing.
+
+The test command (`make ci`, run by `.ci/run`) fails at a2a8948 itself: on a fresh clone of e41d46b, whose files
+that CI reads are those of a2a8948, `.ci/run` with an empty HOME took 2,316 s and ended with 21 steps passed and
+`equivalence-final` failed, since the checker gave no answer on the tile's final netlist (exit 2, no relation
+found between the registers). Commit 364a0ff gives the checker the synthesis stages as hints, which only guide
+its search (tools/README.rst); the tile then passes in 7 s, and a netlist with one gate changed still fails. That
+commit changes nothing that `make signoff` reads. `.ci/run` with an empty HOME on a fresh clone of 364a0ff
+(2026-12-24, 09:08 to 09:43 UTC) passed all 22 steps in 2,137 s.
 
 ## Targets and results
 
-Figures of the runs of record unless another run is named.
+Figures of the release runs (`make signoff` on a clean checkout of a2a8948) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 952 ps, 29 ps setup uncertainty | setup slack: bank +26.8 ps, transaction partition +49.6 ps, tile +8.1 ps; flat across both levels -24.0 ps | runs of record, flat timing of the same build |
-| Hold, FF | 8 ps uncertainty | +8.4, +13.4 and +6.3 ps (bank, transaction partition, tile); flat -4.3 ps | same |
-| Shift mode (100 MHz) | both clocks' shift periods | setup and hold in `shift` pass at every level; flat shift hold -4.3 ps at the same request inputs | same |
+| Core clock, SS 0.63 V 100 C | 952 ps, 29 ps setup uncertainty | setup slack: bank +26.8 ps, transaction partition +49.6 ps, tile +0.6 ps; flat across both levels +14.8 ps | release runs, flat timing of the same build |
+| Hold, FF | 8 ps uncertainty | +8.4, +13.4 and +8.5 ps (bank, transaction partition, tile); flat +4.4 ps | same |
+| Shift mode (100 MHz) | both clocks' shift periods | setup and hold in `shift` pass at every level; flat shift setup +4974.2 ps, hold +4.4 ps | same |
 | Requests per cycle, uniform keys | at least 1.98 | 2.000 | bench `+test=workload` |
 | Idle latency, pin to pin | at most 16 cycles | 15 | same |
-| Network port budgets | 620 ps each way from the mean clock arrival | met on the tile's views; flat as above | runs of record |
-| Ring port budgets | 2.0 ns each way | met | runs of record |
-| Bank port budgets in all four placements | worst context fits | every bus but `evt_data` hold in `u_bank_se` (-2 ps) | doc/budget_table.rst, build of 59b1d52 |
-| Utilization, routed | bank 62%, transaction partition 64% (within 2 points) | 61.6% and 62.6% | `make check-floorplan-routed`, build of 59b1d52 |
-| Channels between partitions | at most 12 um | 11.61 to 11.72 um | same build |
+| Network port budgets | 620 ps each way from the mean clock arrival | met on the tile's views and flat | release runs |
+| Ring port budgets | 2.0 ns each way | met | release runs |
+| Bank port budgets in all four placements | worst context fits | every bus in every placement | doc/budget_table.rst, record run of eae7f9d; the same figures in the release build |
+| Utilization, routed | bank 62%, transaction partition 64% (within 2 points) | 61.6% and 62.6% | `make check-floorplan-routed`, release build |
+| Channels between partitions | at most 12 um | 11.61 to 11.72 um | `make check-floorplan-routed`, release build |
 | Routing layers | partitions M1 to M6, top to M7 | partitions closed on M1 to M6 in their abstracts; top wires on M2 to M7 in the channels and on M7 over the partitions | runs/tile_channel_routing.rst |
 | Supply layers | M8 and M9 for power | M8 and M9 mesh, bumps on M9 | runs/tile_power.rst |
-| Outlines | tile 1.6 : 1; locked die areas | tile 458.298 x 286.470 um (1.600 : 1), bank 177.930 x 137.430 um, transaction partition 79.110 x 130.680 um | same build |
-| SLVT share per level | at most 25% | 10.9%, 1.3%, 5.3% | `make check-slvt`, same build |
-| Clock insertion / skew, flat | 650 ps / 120 ps | 561.3 ps / 72.4 ps at SS | `make check-clock`, same build |
-| Static IR drop | 0.8% per partition, 2.2% at the top | bank 0.45% (both rails), transaction partition 0.46% VDD and 0.41% VSS, tile 1.27% VDD and 1.86% VSS | runs of record |
-| Cells and macros per level (bank, transaction, top own) | 100,000 / 70,000 / 50,000 cells | 25,086 / 22,791 / 24,683 synthesized; 36 / 8 / 0 macros (152 in the tile) | synthesis of 59b1d52 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels; flat timing and the bank budget table of the same run miss (signoff/pending) | runs/signoff_runs.rst |
+| Outlines | tile 1.6 : 1; locked die areas | tile 458.298 x 286.470 um (1.600 : 1), bank 177.930 x 137.430 um, transaction partition 79.110 x 130.680 um | release runs (goals pass) |
+| SLVT share per level | at most 25% | 10.9%, 1.3%, 8.9% | `make check-slvt`, release build |
+| Clock insertion / skew, flat | 650 ps / 120 ps | 607.0 ps / 57.4 ps at SS | `make check-clock`, release build |
+| Static IR drop | 0.8% per partition, 2.2% at the top | bank 0.45% (both rails), transaction partition 0.46% VDD and 0.41% VSS, tile 1.27% VDD and 1.86% VSS | release runs |
+| Cells and macros per level (bank, transaction, top own) | 100,000 / 70,000 / 50,000 cells | 25,050 / 22,783 / 24,655 synthesized; 36 / 8 / 0 macros (152 in the tile) | release runs (synth_cells) |
+| Sign-off | SIGNOFF PASS at every level, every project check passing | SIGNOFF PASS at all three levels, plain and with the release bars; every project check passes | runs/signoff_runs.rst, Release 1.1 |
 
 ## Running the checks
 
@@ -119,25 +156,32 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
 
 ## Open items
 
-- Not signed off as a whole: see the tables above. The tile's equivalence and RTL checks hold the banks' first
+- The tile's equivalence and RTL checks hold the banks' first
   and third scan inputs at 0 besides `scan_en`, since the tile's chains feed them from tile flops where the RTL
   ties them to the tile's ports; the bank's own checks prove that no bank register reads them with `scan_en` at 0
   (signoff/lock_tile.toml, [[inserted]]). Both passed so (equiv 943 of 943 macro inputs, rtl 7,377 of 7,398
-  registers proved and the other 21 equal in 64 random runs of 20,000 cycles; run F in runs/signoff_runs.rst).
-- Flat timing across both levels misses by 24.0 ps of setup at the response outputs and 4.3 ps of hold at five
-  request inputs, and the bank's `evt_data` hold budget by 2 ps in `u_bank_se`, where the tile on its partitions'
-  views meets every port. Flat, the network budgets count from a partition register, which shares only the trunk of
-  the tree with the top's port registers. Three attempts in the tile's margins and port buffers did not close it
-  (runs/tile_channel_routing.rst, section Flat timing at the network ports), and the items stand in
-  signoff/pending.
-- The clock trees arrive earlier than the plan's window of 560 to 640 ps (late arrivals 489 to 561 ps flat at SS).
-  The plan now states the measured window and why the trees are not built out to the old one (doc/plan.rst,
-  Clocking). The bank constraint set keeps its assumed 300 ps at the clock pin, against 227 to 249 ps measured at
-  SS and 122 to 144 ps at FF (doc/budget_table.rst, Clock latency).
+  registers proved and the other 21 equal in 64 random runs of 20,000 cycles; run F in runs/signoff_runs.rst). In
+  the release runs the tile's RTL check rests 15 of 23,322 compare points, bits of `u_ingress.hash_word`, on
+  20,000 random cycles and not on a proof.
+- Flat timing and the bank budget table pass on release 1.1, with margins that only the tile's flow reads
+  (`constraints/lock_tile.flow_margins.sdc`, from `make flow-margins`). They were measured on one layout, the
+  first with the response band, and the budgets' reference register, the one nearest the mean clock arrival, moves
+  from layout to layout, flat and in the tile's own timing: a later change to the top should be followed by `make
+  flat-timing budget-table`, and the margins taken again where a port falls short
+  (runs/flat_port_closure.rst). The worst flat hold at the request inputs is +4.4 ps.
+- The tile's own sign-off reads long top wires slower than the flow does: a request input was 20.4 ps worse
+  there than in the flow. The tile's ECO keeps 30 ps of setup slack and repairs again on extracted wires for it
+  (flow/settings/lock_tile.tcl). Even so the tile's sign-off setup slack is only +0.6 ps, at `req0_data[102]`
+  into `u_ingress.word_seen`, against +11.4 ps in the flow's own final timing. The relay regions of the earlier floorplan never held their cells, because the
+  scan swap emptied every region; the swap now keeps them, and the relay regions are gone.
+- The clock trees arrive within the plan's window of 560 to 640 ps at the tile's registers now (mean 559.6 ps,
+  late arrivals up to 607.0 ps flat at SS), with the partitions' registers earlier (doc/budget_table.rst, Clock
+  latency). The bank constraint set keeps its assumed 300 ps at the clock pin.
 - Mutant survivors of the mutant runs on the bench with counter snapshots in traffic (signoff 1.6d, `--only
   mutants` on commit c648389): tile 29 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of
   30 and 20 of 20, so both bars are met at every level. The runs of record on 59b1d52, which include the change,
-  gave the same figures at every level. No survivor is killed by a test. One is a miss, and the other
+  gave the same figures at every level, and so did the release runs on a2a8948, with the response lanes' pointer
+  copies. No survivor is killed by a test. One is a miss, and the other
   seven are argued equivalent here because the command's proof did not finish for them. On the same commit,
   `--only bench,coverage` passes at every level, with every run passing and coverage at 100% of lines and branches
   (tile 971 and 429, bank 473 and 187, transaction partition 257 and 115):
