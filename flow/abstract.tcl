@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing.tcl
 
 # The routed partition once it exists, else the placed one (ABSTRACT_SOURCE).
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "5_place"}]
@@ -16,7 +17,7 @@ if {$source eq "5_place"} {
   set ::clock_tree_built 1
   load_timing
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_routed ${source}_[string tolower $corner] $build_dir/$source.def
 }
 write_timing_model -library_name ${level}_[string tolower $corner] $build_dir/${level}_[string tolower $corner].lib
 

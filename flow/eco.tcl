@@ -8,10 +8,9 @@ set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed 9_eco.before
 report_stage 9_eco.before
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -129,7 +128,7 @@ route_rounds
 # the estimate on global routes read long wires shorter, and those under the margin are repaired once more,
 # by cells that grow or gain speed alone, so that no other path loses what the first repair gave it.
 if {$setup_margin > 0} {
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_routed 9_eco.repair
   set setup [sta::worst_slack -max]
   puts [format "eco: setup %.1f ps on extracted wires after the first repair" $setup]
   if {$setup < $setup_margin} {
@@ -144,5 +143,5 @@ finish_route
 detailed_route -check_only -output_drc $build_dir/9_eco.drc.rpt
 
 save_stage 9_eco
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed 9_eco $build_dir/9_eco.def
 report_stage 9_eco

@@ -44,9 +44,7 @@ write_verilog $build_dir/8_final.v
 write_sdc $build_dir/8_final.sdc
 
 # TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/8_final.spef
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed 8_final $build_dir/8_final.def
 report_stage 8_final
 
 if {$markers > 0} {

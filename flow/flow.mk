@@ -4,6 +4,8 @@
 PNR ?= openroad
 PNR_ARGS ?= -exit -no_init
 IMAGE_TOOL ?= openroad
+# Routed wires are extracted by the open extractor, which sign-off runs too (flow/timing.tcl).
+EXTRACT_TOOL ?= openroad
 # Settings of the place-and-route program's own, beyond OpenROAD's commands (tools/tools.mk); none by default.
 PNR_SETTINGS ?=
 # The router's report of overflow within the layer adjustment's reserve (tools/tools.mk); none by default.
@@ -35,7 +37,7 @@ FLOORPLAN_DEPS_txn_table = $(FLOW_BUILD)/lock_bank/2_floorplan.def
 
 flow_env = BANK_DEF=$(FLOW_BUILD)/lock_bank/2_floorplan.def TXN_DEF=$(FLOW_BUILD)/txn_table/2_floorplan.def \
   LEVEL=$(1) LEVEL_BUILD=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_$(1)) FLOW_MARGINS=$(FLOW_MARGINS_$(1)) PNR_SETTINGS=$(PNR_SETTINGS) PNR_GATE=$(PNR_GATE) \
+  THREADS=$(FLOW_THREADS) EXTRACT_TOOL=$(EXTRACT_TOOL) SDC_FILE=$(SDC_$(1)) FLOW_MARGINS=$(FLOW_MARGINS_$(1)) PNR_SETTINGS=$(PNR_SETTINGS) PNR_GATE=$(PNR_GATE) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))"
 flow_run = $(call flow_env,$(1)) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
@@ -57,11 +59,11 @@ $(FLOW_BUILD)/$(1)/4_scan.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scan.tcl $(call
 	$$(call flow_run,$(1),scan,4_scan)
 $(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),place,5_place)
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/timing.tcl flow/extract.tcl
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 $$(call flow_run,$(1),abstract,abstract_ss)
-$(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(EXTRA_LIBS_$(1):_ss.lib=_tt.lib)
+$(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/timing.tcl flow/extract.tcl $(EXTRA_LIBS_$(1):_ss.lib=_tt.lib)
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 CORNER=TT $$(call flow_run,$(1),abstract,abstract_tt)
-$(FLOW_BUILD)/$(1)/$(1)_ff.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(EXTRA_LIBS_$(1):_ss.lib=_ff.lib)
+$(FLOW_BUILD)/$(1)/$(1)_ff.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/timing.tcl flow/extract.tcl $(EXTRA_LIBS_$(1):_ss.lib=_ff.lib)
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 CORNER=FF $$(call flow_run,$(1),abstract,abstract_ff)
 abstract-$(1): $(addprefix $(FLOW_BUILD)/$(1)/$(1),.lef _ss.lib _tt.lib _ff.lib)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
@@ -86,7 +88,7 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_BLOCKS_lock_tile = $(FLOW_BUILD)/lock_bank/8_final.gds $(FLOW_BUILD)/txn_table/8_final.gds
 route_run = $(call flow_env,$(1)) THREADS=$(ROUTE_THREADS) SDC_SCAN_FREE=1 EXTRA_LIBS_FF="$(EXTRA_LIBS_FF_$(1))" \
   $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
-route_deps = flow/timing.tcl $(call flow_settings,$(1))
+route_deps = flow/timing.tcl flow/extract.tcl $(call flow_settings,$(1))
 # The final stage takes the routed database, or that of the ECO stage where routing left markers, or at the
 # tile the ECO stage's with its upper power mesh filled in.
 FINAL_SOURCE_lock_bank ?= 9_eco
@@ -100,11 +102,11 @@ $(FLOW_BUILD)/$(1)/7_grt.odb: $(FLOW_BUILD)/$(1)/6_cts.odb flow/route.tcl $(call
 	ROUTE_STEP=global $$(call route_run,$(1),route,7_grt)
 $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_grt.odb
 	ROUTE_STEP=detailed $$(call route_run,$(1),route,7_route)
-$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/7_route.odb flow/eco.tcl
+$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/7_route.odb flow/eco.tcl $(call route_deps,$(1))
 	$$(call route_run,$(1),eco,9_eco)
 $(FLOW_BUILD)/$(1)/9_mesh.odb: $(FLOW_BUILD)/$(1)/9_eco.odb flow/mesh_$(1).tcl
 	$$(call route_run,$(1),mesh_$(1),9_mesh)
-$(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v: $(FLOW_BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl
+$(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v: $(FLOW_BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl $(call route_deps,$(1))
 	FINAL_SOURCE=$(FINAL_SOURCE_$(1)) $$(call route_run,$(1),final,8_final)
 # Sign-off's configuration names the final layout 6_final.
 $(FLOW_BUILD)/$(1)/8_final.gds: $(FLOW_BUILD)/$(1)/8_final.def flow/gds.py $(GDS_BLOCKS_$(1))

@@ -52,3 +52,27 @@ proc report_stage {name} {
   }
   puts "limits: [file size $reports.drv.rpt] bytes of violators in $reports.drv.rpt"
 }
+
+# EXTRACTION
+# The router's own extractor cuts a long straight wire into short pieces and reads it as a distributed
+# line. Sign-off's extractor keeps each straight run as one resistor with its coupling capacitance at the
+# far end, which read the tile's longest request wires 20 ps slower. Routed wires are therefore extracted
+# by that extractor from the stage's DEF, and its SPEF serves both corners, as in sign-off.
+proc extract_routed {name {def {}}} {
+  global build_dir flow_dir platform
+  if {$def eq {}} {
+    set def $build_dir/$name.extract.def
+    write_def $def
+  }
+  set spef $build_dir/$name.spef
+  file delete -force $spef
+  exec env DEF=$def SPEF=$spef PLATFORM_DIR=$platform THREADS=$::env(THREADS) EXTRA_LEFS=$::env(EXTRA_LEFS) \
+    $::env(EXTRACT_TOOL) -exit -no_init $flow_dir/extract.tcl > $build_dir/$name.extract.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction: no $spef; see $build_dir/$name.extract.log"
+  }
+  if {$def eq "$build_dir/$name.extract.def"} {
+    file delete $def
+  }
+  read_spef $spef
+}

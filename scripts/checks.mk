@@ -28,6 +28,8 @@ check_parasitics = $(if $(call check_early,$(1)),placement,extracted)
 check_parasitics_name = $(if $(call check_early,$(1)),estimated,extracted)
 CHECK_TOP_TREE = $(if $(filter 5_%,$(basename $(notdir $(CHECK_STAGE_lock_tile)))),0,1)
 
+CHECK_LEFS_lock_tile := build/lock_bank/lock_bank.lef build/txn_table/txn_table.lef
+
 define check_export_rules
 CHECK_STAGE_$(1) := $$(call check_stage,$(1))
 check-export-$(1):
@@ -35,7 +37,7 @@ check-export-$(1):
 	@test -n "$$(CHECK_STAGE_$(1))" || { echo "check-export-$(1): no placed database in build/$(1)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/$(1)
 	STAGE_DB=$$(CHECK_STAGE_$(1)) OUT_PREFIX=$(CHECKS_BUILD)/$(1)/final PARASITICS=$$(call check_parasitics,$$(CHECK_STAGE_$(1))) \
-	  PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR) $(PNR_ARGS) scripts/export_level.tcl \
+	  EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRA_LEFS="$$(CHECK_LEFS_$(1))" PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR) $(PNR_ARGS) scripts/export_level.tcl \
 	  > $(CHECKS_BUILD)/$(1)/export.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/$(1)/export.log; exit 1; }
 	echo "$(1) $$(basename $$(notdir $$(CHECK_STAGE_$(1)))) $$(call check_parasitics,$$(CHECK_STAGE_$(1)))" \
 	  > $(CHECKS_BUILD)/$(1)/final.source

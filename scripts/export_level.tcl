@@ -35,9 +35,13 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 switch -- $::env(PARASITICS) {
   extracted {
-    # A layout that is still being repaired may hold shorts; their count stands in the log.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-    write_spef $out.spef
+    # Routed wires are extracted as sign-off extracts them, by the open extractor from the DEF (flow/timing.tcl).
+    write_def $out.def
+    file delete -force $out.spef
+    exec env DEF=$out.def SPEF=$out.spef PLATFORM_DIR=$platform THREADS=$::env(THREADS) EXTRA_LEFS=$::env(EXTRA_LEFS) \
+      $::env(EXTRACT_TOOL) -exit -no_init [file join [file dirname [info script]] .. flow extract.tcl] \
+      > $out.extract.log 2>@1
+    file delete $out.def
   }
   global_routing {
     estimate_parasitics -global_routing -spef_file $out.spef

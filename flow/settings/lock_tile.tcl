@@ -85,7 +85,7 @@ set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t
 
 # ECO
 set ::env(ECO_ROUTE_ROUNDS) 4
-# The tile's own sign-off, on its own extraction, read the worst request input 20.4 ps worse than the flow
-# (req0_data[94]: -1.9 ps against +18.5 ps), 26 ps of it on the stage that drives the long wire to the input
-# register, so the ECO keeps 30 ps of setup slack where the flow's own constraints leave less.
-set ::env(ECO_SETUP_MARGIN) 30
+# On the same parasitics as sign-off, the flow's timer still read the worst request input 3.3 ps better
+# (another register as the clock's mean-arrival reference, and the clock port's driver), so the ECO keeps
+# 10 ps of setup slack where the flow's own constraints leave less.
+set ::env(ECO_SETUP_MARGIN) 10
