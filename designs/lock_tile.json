@@ -25,6 +25,7 @@
     "rtl/top/request_ingress.sv",
     "rtl/top/request_switch.sv",
     "rtl/top/response_port.sv",
+    "rtl/top/revision_ties.sv",
     "rtl/top/ring_node.sv",
     "rtl/top/status_counters.sv",
     "rtl/top/switch_queue.sv",

@@ -372,6 +372,12 @@ module lock_tile
   );
 
   // RING
+  logic [7:0] revision;
+
+  revision_ties u_revision (
+    .revision(revision)
+  );
+
   ring_node u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
@@ -387,7 +393,8 @@ module lock_tile
     .snapshot(snapshot),
     .core_arrived(arrived),
     .core_sweeps_done(sweeps_done),
-    .core_reset_n(reset_top_n)
+    .core_reset_n(reset_top_n),
+    .revision(revision)
   );
 
 endmodule

@@ -29,6 +29,12 @@ package ltm_pkg;
   localparam int EVT_QUEUE_DEPTH = 8;          // per event input of the transaction partition
   localparam int RSP_QUEUE_DEPTH = 6;          // per response lane at the top
 
+  // IDENTITY
+  localparam logic [7:0] ID_DESIGN_CODE = 8'hB7;
+  // Bit k set connects the tie-high of revision pair k, clear the tie-low. A metal revision changes only
+  // this value and the metal of the pairs.
+  localparam logic [7:0] ID_REVISION = 8'h01;
+
   // LOCK MODES
   localparam logic [2:0] MODE_IS = 3'd0;
   localparam logic [2:0] MODE_IX = 3'd1;

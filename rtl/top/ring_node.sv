@@ -17,13 +17,16 @@ module ring_node (
 
   input  logic core_arrived,                   // clk domain, level
   input  logic core_sweeps_done,               // clk domain, level
-  input  logic core_reset_n                    // clk domain, level
+  input  logic core_reset_n,                   // clk domain, level
+
+  input  logic [7:0] revision                  // from the tie cells, constant
 );
 
   localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
   localparam logic [7:0] ADDRESS_LANE_ENABLE = 8'h01;
   localparam logic [7:0] ADDRESS_SNAPSHOT = 8'h02;
   localparam logic [7:0] ADDRESS_STATUS = 8'h03;
+  localparam logic [7:0] ADDRESS_ID = 8'h04;
 
   // SYNCHRONIZERS
   logic reset_n;
@@ -144,6 +147,7 @@ module ring_node (
       ADDRESS_LANE_ENABLE: read_value[1:0] = lane_enable;
       ADDRESS_SNAPSHOT: read_value[0] = snapshot_wanted | snapshot_request;
       ADDRESS_STATUS: read_value[2:0] = {~core_reset_n_seen, sweeps_done_seen, arrived_seen};
+      ADDRESS_ID: read_value = {ltm_pkg::ID_DESIGN_CODE, revision};
       default: begin
         for (int index = 0; index < 7; index++) begin
           if (address[7:1] == 7'(8 + index)) begin
