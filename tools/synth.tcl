@@ -32,6 +32,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# REVISION TIES
+# The tile's tie pairs stay as the RTL places them, the open one of each pair included, and their
+# outputs are not folded into the ring node as constants, so that a metal-only change can move a
+# revision bit from one tie to the other.
+if {$level eq "lock_tile"} {
+  set ties [get_cells u_revision.u_tie_*]
+  if {[llength $ties] != 16} {
+    error "revision ties: [llength $ties] found, 16 expected"
+  }
+  set_dont_touch $ties
+}
+
 # CONSTRAINTS
 # Port budgets count from the registers' mean clock arrival, so the estimate keeps ideal clocks.
 set_layout_estimate -figures {latency 0}
