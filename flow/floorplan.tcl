@@ -9,6 +9,8 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
   source $::env(PNR_SETTINGS)
 }
 
+source $flow_dir/revision_ties.tcl
+
 # AREA
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

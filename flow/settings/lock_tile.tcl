@@ -16,6 +16,7 @@ set ::env(MACRO_PLACEMENT_TCL) floorplan_lock_tile.tcl
 set ::env(RESPONSE_PIN_DEPTH) 12.0         ;# um of the central column above the south edge, for the response pin registers
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAP_DISTANCE) 25
+set ::env(REVISION_TIES) u_revision             ;# instance of the revision tie pairs
 
 # PINS
 # The network, clock, reset and core scan ports sit on the south edge under the central column; the
