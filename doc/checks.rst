@@ -3,8 +3,8 @@ Project checks
 
 Sign-off judges each level on its own. We add short checks for what it does not measure: scan shift
 through the stitched chains, unknown control outputs after reset, timing of the tile flat across both
-levels, the bank port budgets in their four placements, the clock window across the hierarchy and the
-SLVT share. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
+levels, the bank port budgets in their four placements, the clock window across the hierarchy, the
+SLVT share and the tile's revision tie pairs. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
 4 threads pinned to the cores in ``CHECK_CPUS``.
 
 Each check reads the latest database of each level from placement on, which carries the scan chains
@@ -49,6 +49,11 @@ Checks
    * - ``check-slvt``
      - Share of SLVT cells among the standard cells of each level's netlist, physical-only cells left
        out. The requirements limit it to 25%.
+   * - ``check-revision-ties``
+     - Reads the tile's final DEF and requires the 16 revision ties under their names, each pair of
+       tie-high and tie-low abutting in one row, and each revision bit on the tie that ``ID_REVISION``
+       in the RTL package selects, with the other tie's output open. It reads the connections that the
+       DEF lists, not the drawn wires.
 
 Before the tile has its clock tree, its clock nets are unbuffered. The flat sessions then keep the
 top's clock ideal and start a clock of the same waveform at each partition's tree root, so the
@@ -76,6 +81,8 @@ Each target has a self-test that plants one fault and must see the check fail on
        register arrival in ``u_txn`` is set to 999.9 ps.
    * - ``check-slvt-selftest``
      - Every cell of the bank swapped to its SLVT twin.
+   * - ``check-revision-ties-selftest``
+     - Bit 0's reader moved to the other tie of its pair, and bit 0's tie-low moved to the origin.
 
 Results
 -------

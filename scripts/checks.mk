@@ -128,6 +128,14 @@ check-slvt: $(addprefix check-export-,$(CHECK_LEVELS))
 	$(CHECK_PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(level)=$(CHECKS_BUILD)/$(level)/final.v) \
 	  --limit $(SLVT_LIMIT_PCT)
 
+# REVISION TIES
+# The tile's tie pairs in its final layout, against the revision that the RTL package names.
+REVISION_TIES_DEF := build/lock_tile/8_final.def
+REVISION_TIES_ARGS = --package rtl/ltm_pkg.sv --lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+check-revision-ties:
+	$(CHECK_PYTHON) scripts/revision_ties.py $(REVISION_TIES_DEF) $(REVISION_TIES_ARGS)
+
 # SELF-TESTS
 # Each check must fail on one planted fault, and fail for that fault and no other reason.
 CHECK_SELFTEST := $(CHECKS_BUILD)/selftest
@@ -192,9 +200,19 @@ check-slvt-selftest: check-export-lock_bank
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/slvt_share.py lock_bank=$(CHECK_SELFTEST)/all_slvt.v \
 	  --limit $(SLVT_LIMIT_PCT),check-slvt-selftest,check-slvt lock_bank: FAIL)
 
-checks-selftest: check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest
+# Bit 0 read from the other tie of its pair, and a tie moved out of its pair.
+check-revision-ties-selftest:
+	@mkdir -p $(CHECK_SELFTEST)
+	sed 's/( u_revision.u_tie_high_0 H )/@/; s/( u_revision.u_tie_low_0 L )/( u_revision.u_tie_high_0 H )/; s/@/( u_revision.u_tie_low_0 L )/' \
+	  $(REVISION_TIES_DEF) > $(CHECK_SELFTEST)/tie_swapped.def
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/revision_ties.py $(CHECK_SELFTEST)/tie_swapped.def $(REVISION_TIES_ARGS),check-revision-ties-selftest,bit 0: the tie-[a-z]* should drive it)
+	sed -E 's/^( *- u_revision\.u_tie_low_0 [^ ]+ \+ [A-Z]+ )\( [0-9]+ [0-9]+ \)/\1( 0 0 )/' $(REVISION_TIES_DEF) > $(CHECK_SELFTEST)/tie_moved.def
+	@$(call check_must_fail,$(CHECK_PYTHON) scripts/revision_ties.py $(CHECK_SELFTEST)/tie_moved.def $(REVISION_TIES_ARGS),check-revision-ties-moved-selftest,bit 0: the pair does not abut)
+
+checks-selftest: check-revision-ties-selftest check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest
 
 .PHONY: check-export check-scan check-xprop flat-timing budget-table check-clock check-slvt checks-selftest \
+  check-revision-ties check-revision-ties-selftest \
   view-timing flow-margins \
   check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest \
   $(addprefix check-export-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
