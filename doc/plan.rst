@@ -478,6 +478,35 @@ Changes after freeze:
   that ``rspN_ready`` reaches only the pointers and the valid bits, never the data registers' enables, stay; the
   copies change with the pointer and always equal it. The bench, coverage and equivalence of the tile ran
   unchanged and passed, and the tile's mutant bars held (29/30 and 18/20, the same three survivors).
+* Release 1.2, ID register and revision ties (rtl/ltm_pkg.sv, rtl/top/revision_ties.sv, rtl/top/ring_node.sv,
+  rtl/lock_tile.sv): ring address 0x04 reads the design code 0xB7 over an 8-bit revision. Each revision bit is
+  driven by one tie of a pair in the top, a tie-high and a tie-low, and ``ID_REVISION`` in the package selects
+  which, so a metal revision changes only that value and the metal of the pairs. Reason: no level had a readable
+  revision and no means of changing one in metal, so two metal revisions of the tile could not be told apart by
+  software and a metal-only change had nothing to set (Interface specification, Configuration ring). Synthesis
+  and the layout flow keep all 16 ties, and each pair abuts in one row beside the gate that reads its bit.
+
+  What ran on the change:
+
+  - The synthesized tile netlist of a3ee601 was proved equal to the RTL (``make eqcheck-lock_tile``). A copy
+    with bit 0's reader moved to its tie-low failed at ``ring_out_data[0]``.
+  - The sign-off command's design check passed. Its bench failed in one run, ``test=ring``, which still reads
+    address 0x04 as an unknown address and expects zero, so coverage, mutants and the netlist simulations were
+    not judged.
+  - ``make gds`` on 42debae rebuilt both partitions (final setup and hold slack +14.8 and +8.2 ps for the
+    bank, +40.4 and +13.4 ps for the transaction partition) and stopped at the tile's route gate, with 1,030
+    tracks of overflow at the north-west corner of the central column and -61.5 ps of setup after global
+    routing. Placed without the pairs, the same netlist had the same slack after the clock tree (-69.9 against
+    -69.7 ps), so the new synthesis moved the tile off its closure, not the pairs.
+  - In a copy of the flow whose route gate only reported, the tile reached its final stage with no routing
+    violation, but with -46.9 ps of setup (request inputs into ``u_ingress.word_seen``) and -5.1 ps of hold,
+    against +11.4 and +7.1 ps before the change. On that layout ``make check-revision-ties`` found the 16 ties
+    in their pairs with revision 0x01, and its final netlist was proved equal to the RTL (``make
+    equivalence-final``, with the partitions' own netlists).
+
+  The tile does not close on this netlist. As the open items of the project's overview ask after any change at
+  the top (Bowmore-LTM lock-table tile, Open items), flat timing and the flow margins have to be taken again on
+  a new layout.
 
 At freeze the utilization targets give these outlines, from the synthesized area of each level with its
 growth, the macro rows and the 12 um channels:

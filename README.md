@@ -12,8 +12,9 @@ partition (`txn_table`) and a top (`lock_tile`), with 152 macros.
 The picture shows the routed tile. The partitions are closed on M1 to M6, so the top's wires run only in the
 channels and in the central column, and on M7 over the partitions.
 
-The RTL is frozen at commit db02268, with one change after the freeze, in release 1.1: six copies of each
-response lane's slot pointer (doc/plan.rst, RTL freeze).
+The RTL is frozen at commit db02268, with two changes after the freeze: six copies of each response lane's
+slot pointer in release 1.1, and for release 1.2 the ID register at ring address 0x04, whose revision comes from
+tie-cell pairs in the top (doc/plan.rst, RTL freeze).
 
 ## Releases
 
