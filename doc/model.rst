@@ -150,14 +150,22 @@ entries, and prints each response with all its fields (``--words`` prints the re
 engines are applied in arrival order, which is one of the orders that Interface allows. Response cycles are not
 predicted.
 
-``tests/test_ltm_ref.py`` runs the cases ``tests/cases/ref_*.json``, which ``tests/cases/gen_ref_cases.py`` writes with
-their expected responses, and compares the responses lane by lane. The cases cover the behavioural findings of the
-plan review (rows 1, 2, 3, 5, 6, 7, 8 and 9), the second review's cases 1, 2, 3 and 5, the counterexamples above, and
-the rules for cancel, lane order and equal timestamps. Three tests break one rule of the model on purpose and must
-fail. We also ran the suite against copies of the model with one rule broken at a time: equal timestamps waiting under
-wait-die, a tail node never freed, a cancel of the first waiter without a walk, cancelled waiters granted and lane 1
-first each passed the first case set. The cases for cancel, lane order, equal timestamps and the node pool were added
-until each of these copies failed, and a copy that lets a second cancel find the same waiter fails too.
+Of the ring registers the model holds only ID (0x04). It reads the design code and the revision from the constants
+``ID_DESIGN_CODE`` and ``ID_REVISION`` of the RTL's package, because a metal revision changes the revision there and
+the model must then expect the new value. A package that lacks either constant, defines it twice or gives it more
+than 8 bits stops the model with an error. Writes to ID are ignored, and no reset changes it.
+
+``tests/test_ltm_ref.py`` runs the cases ``tests/cases/ref_*.json``, which ``tests/cases/gen_ref_cases.py`` writes
+with their expected responses, and compares the responses lane by lane. The cases cover the behavioural findings of
+the plan review (rows 1, 2, 3, 5, 6, 7, 8 and 9), the second review's cases 1, 2, 3 and 5, the counterexamples
+above, and the rules for cancel, lane order and equal timestamps. Three tests break one rule of the model on purpose
+and must fail. The ID cases read the register after a write of its complement and after a core reset, expect design
+code 0xB7, read a copy of the package with another revision, and give the model three bad packages and a missing
+one, each of which must stop it. We also ran the suite against copies of the model with one rule broken at a time:
+equal timestamps waiting under wait-die, a tail node never freed, a cancel of the first waiter without a walk,
+cancelled waiters granted and lane 1 first each passed the first case set. The cases for cancel, lane order, equal
+timestamps and the node pool were added until each of these copies failed, and a copy that lets a second cancel find
+the same waiter fails too.
 
 Rules the models decided
 ------------------------

@@ -1,5 +1,7 @@
 import argparse
 import json
+import os
+import re
 import sys
 import zlib
 from dataclasses import dataclass, field
@@ -37,6 +39,42 @@ EVENT_STATUS = {
     EVT_WOUND: WOUNDED,
     EVT_ERROR: ERROR,
 }
+
+# RING REGISTERS
+# The ID word is read from the RTL's package, where a metal revision sets the revision, so that a new revision is
+# compared like any other change. Only ID is modelled among the ring registers.
+ADDRESS_ID = 0x04
+DESIGN_CODE = 0xB7
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "ltm_pkg.sv")
+
+
+class PackageError(Exception):
+    pass
+
+
+def package_byte(text, name, path):
+    pattern = rf"^\s*localparam\s+(?:logic\s+|bit\s+)?\[7:0\]\s*{name}\s*=\s*8'([hHdDbB])([0-9A-Fa-f_]+)\s*;"
+    found = re.findall(pattern, text, re.M)
+    if len(found) != 1:
+        raise PackageError(f"{path}: {len(found)} definitions of the 8-bit constant {name}, expected one")
+    base, digits = found[0]
+    try:
+        value = int(digits.replace("_", ""), {"h": 16, "d": 10, "b": 2}[base.lower()])
+    except ValueError:
+        raise PackageError(f"{path}: {name} = 8'{base}{digits} is not a number") from None
+    if value > 0xFF:
+        raise PackageError(f"{path}: {name} = 8'{base}{digits} does not fit in 8 bits")
+    return value
+
+
+def id_word(path=PACKAGE):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise PackageError(f"cannot read the package: {error}") from None
+    return package_byte(text, "ID_DESIGN_CODE", path) << 8 | package_byte(text, "ID_REVISION", path)
+
 
 # held mode (row) against requested mode (column)
 COMPATIBLE = {
@@ -330,8 +368,9 @@ def parse_request(item):
 
 
 class Tile:
-    def __init__(self, policy, tile):
+    def __init__(self, policy, tile, package=PACKAGE):
         self.pending = {"policy": policy, "tile": tile}
+        self.package = package
         self.reset()
 
     def reset(self):
@@ -339,6 +378,16 @@ class Tile:
         self.tile = self.pending["tile"]
         self.engines = [Engine(index, self.policy) for index in range(4)]
         self.table = TxnTable(self.tile)
+
+    # ID is read-only, and no reset touches it.
+    def ring_read(self, address):
+        if address != ADDRESS_ID:
+            raise KeyError(f"ring register 0x{address:02x} is not modelled")
+        return id_word(self.package)
+
+    def ring_write(self, address, data):
+        if address != ADDRESS_ID:
+            raise KeyError(f"ring register 0x{address:02x} is not modelled")
 
     def step(self, request):
         bank, bucket = bank_and_bucket(request.key)

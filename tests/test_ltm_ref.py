@@ -130,3 +130,58 @@ def test_fails_when_wound_ignores_timestamp(monkeypatch):
     monkeypatch.setattr(ltm_ref.TxnTable, "apply", apply)
     with pytest.raises(AssertionError):
         check(case)
+
+
+# ID REGISTER
+def test_id_register():
+    tile = ltm_ref.Tile(ltm_ref.WAIT_DIE, 0)
+    word = tile.ring_read(ltm_ref.ADDRESS_ID)
+    assert word == ltm_ref.id_word()
+    assert word >> 8 == ltm_ref.DESIGN_CODE
+    tile.ring_write(ltm_ref.ADDRESS_ID, ~word & 0xFFFF)
+    assert tile.ring_read(ltm_ref.ADDRESS_ID) == word
+    tile.run([{"cycle": 0, "config": {"policy": "wound-wait", "tile": 3}}, {"cycle": 1, "reset": True}])
+    assert tile.ring_read(ltm_ref.ADDRESS_ID) == word
+
+
+def package_copy(tmp_path, old, new):
+    with open(ltm_ref.PACKAGE) as handle:
+        text = handle.read()
+    assert old in text
+    path = tmp_path / "ltm_pkg.sv"
+    path.write_text(text.replace(old, new))
+    return str(path)
+
+
+def revision_line():
+    with open(ltm_ref.PACKAGE) as handle:
+        lines = [line for line in handle if "ID_REVISION" in line and "localparam" in line]
+    assert len(lines) == 1
+    return lines[0]
+
+
+def test_id_follows_package_revision(tmp_path):
+    line = revision_line()
+    revision = ltm_ref.id_word() & 0xFF
+    changed = line.replace(f"8'h{revision:02X}", f"8'h{revision ^ 0x81:02X}").replace(
+        f"8'h{revision:02x}", f"8'h{revision ^ 0x81:02X}")
+    assert changed != line
+    tile = ltm_ref.Tile(ltm_ref.WAIT_DIE, 0, package=package_copy(tmp_path, line, changed))
+    assert tile.ring_read(ltm_ref.ADDRESS_ID) == ltm_ref.DESIGN_CODE << 8 | revision ^ 0x81
+
+
+# The package must define each constant exactly once, as an 8-bit number.
+@pytest.mark.parametrize("fault", ["missing", "twice", "too wide", "no file"])
+def test_id_fails_on_bad_package(tmp_path, fault):
+    line = revision_line()
+    if fault == "missing":
+        path = package_copy(tmp_path, line, "")
+    elif fault == "twice":
+        path = package_copy(tmp_path, line, line + line)
+    elif fault == "too wide":
+        path = package_copy(tmp_path, line, line.replace("= 8'h", "= 8'h1"))
+    else:
+        path = str(tmp_path / "absent.sv")
+    tile = ltm_ref.Tile(ltm_ref.WAIT_DIE, 0, package=path)
+    with pytest.raises(ltm_ref.PackageError):
+        tile.ring_read(ltm_ref.ADDRESS_ID)
