@@ -33,6 +33,13 @@ localparam int NODES = 512;
 localparam int IS_MAX = 31;
 localparam int GROUP_MAX = 15;
 
+// RING REGISTERS
+// The ID word is taken from the package, where a metal revision changes the revision, so that the bench judges
+// a new revision like any other change of the design. The design code is fixed by the interface.
+localparam bit [7:0] ADDRESS_ID = 8'h04;
+localparam bit [7:0] DESIGN_CODE = 8'hB7;
+localparam bit [15:0] ID_WORD = {ltm_pkg::ID_DESIGN_CODE, ltm_pkg::ID_REVISION};
+
 typedef struct packed {
   bit [15:0] tag;
   bit [1:0] op;

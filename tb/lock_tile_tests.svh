@@ -1247,6 +1247,7 @@ task automatic test_reset_ring();
   ring_check(8'h01, 16'h0003, "LANE_ENABLE after ring reset");
   ring_check(8'h10, 16'h0000, "ACCEPTED_LO snapshot cleared by the ring reset");
   ring_check(8'h02, 16'h0000, "SNAPSHOT after ring reset");
+  ring_check(ADDRESS_ID, ID_WORD, "ID after a ring reset in traffic");
   check_value("ring words checked zero during the ring reset", 1, ring_zero_checked > zero_before + 6);
   ring_random_idle = 0;
   tick(300);
@@ -1562,12 +1563,17 @@ task automatic test_ring();
   ring_check(8'h01, 16'h0003, "LANE_ENABLE");
   ring_check(8'h02, 16'h0000, "SNAPSHOT");
   ring_check(8'h03, 16'h0003, "STATUS");
+  check_value("design code of the package", DESIGN_CODE, ID_WORD[15:8]);
+  ring_check(ADDRESS_ID, ID_WORD, "ID");
   for (int address = 8'h10; address < 8'h1E; address++)
     ring_check(address[7:0], 16'h0000, "counter before any snapshot");
-  for (int index = 0; index < 6; index++) begin
+
+  // The unknown addresses include each one-bit neighbour of ID's that no register holds, so that ID decoded at a
+  // neighbouring address is seen. The neighbours 0x00 and 0x14 are registers, read above.
+  for (int index = 0; index < 11; index++) begin
     bit [7:0] address;
-    bit [7:0] unknown [6];
-    unknown = '{8'h04, 8'h0F, 8'h1E, 8'h20, 8'h80, 8'hFF};
+    bit [7:0] unknown [11];
+    unknown = '{8'h05, 8'h06, 8'h0C, 8'h0F, 8'h1E, 8'h20, 8'h24, 8'h44, 8'h80, 8'h84, 8'hFF};
     address = unknown[index];
     ring_write(address, 16'hFFFF);
     ring_check(address, 16'h0000, "unknown address");
@@ -1575,6 +1581,14 @@ task automatic test_ring();
   ring_write(8'h00, 16'hFFF8);
   ring_check(8'h00, 16'h0000, "CONTROL reserved bits");
   ring_write(8'h00, 16'h0000);
+
+  // ID ignores writes and the ring reset
+  ring_write(ADDRESS_ID, ~ID_WORD);
+  ring_check(ADDRESS_ID, ID_WORD, "ID after a write of its complement");
+  ring_reset(6);
+  @(negedge ring_clk);
+  ring_check(ADDRESS_ID, ID_WORD, "ID after a ring reset");
+  ring_check(8'h00, 16'h0000, "CONTROL after a ring reset");
 
   // frames for other nodes pass with the hop count lowered, served frames pass unchanged
   for (int hop = 1; hop < 16; hop++) begin
@@ -1625,6 +1639,7 @@ task automatic test_ring();
   core_reset(10);
   wait_running("policy change");
   check_value("policy after the core reset", 1, core_policy);
+  ring_check(ADDRESS_ID, ID_WORD, "ID after a core reset");
   set_mark();
   key = fresh_key(1);
   acquire(0, key, 802, MODE_X);
