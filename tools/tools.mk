@@ -181,3 +181,33 @@ equivalence-final-selftest: $(EQ_LIBS) tools/eqcheck_job.sh tools/eq_netlist.py
 
 .PHONY: synth eqcheck equivalence equivalence-final equivalence-final-selftest $(addprefix synth-,$(SYNTH_LEVELS)) \
   $(addprefix eqcheck-,$(SYNTH_LEVELS)) $(addprefix equivalence-final-,$(SYNTH_LEVELS))
+
+# RTL BENCH
+# The tile's bench on its RTL in the simulator, each run as sign-off gives it: all of design.json's runs, or those
+# of BENCH_RUNS ("+test=ring +test=reset_ring"). The kit's cell models give the clock gate and the tie cells. A run
+# passes on exit 0 with BENCH PASS as its last line.
+BENCH_DESIGN := designs/lock_tile.json
+BENCH_OUT := build/bench_sim
+BENCH_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_KIT_FILES := asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_RUNS ?=
+
+bench-sim:
+	@mkdir -p $(BENCH_OUT)
+	@files=$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(BENCH_DESIGN)) \
+	  || { echo "bench-sim: FAIL, cannot read $(BENCH_DESIGN)"; exit 1; }; \
+	runs="$(BENCH_RUNS)"; \
+	test -n "$$runs" || runs=$$(python3 -c 'import json, sys; print(" ".join(a.replace(" ", "%") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN)); \
+	passed=0; failed=0; \
+	for run in $$runs; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr '%=' ',='); args=$$(echo "$$run" | tr '%' ' '); \
+	  status=0; $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --top lock_tile_tb -I tb \
+	    $(addprefix -v $(BENCH_KIT_CELLS)/,$(BENCH_KIT_FILES)) \
+	    $$files $$args +period_ns=0.952 > $(BENCH_OUT)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(tail -1 $(BENCH_OUT)/$$name.log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "bench-sim: $$name pass"; \
+	  else failed=$$((failed + 1)); echo "bench-sim: $$name FAIL (exit $$status)"; grep -m 5 "ERROR\|BENCH FAIL" $(BENCH_OUT)/$$name.log; fi; \
+	done; \
+	echo "bench-sim: $$passed passed, $$failed failed"; test $$failed = 0 -a $$passed -gt 0
+
+.PHONY: bench-sim
