@@ -55,7 +55,7 @@ $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(
 	$$(call flow_run,$(1),pdn,3_pdn)
 $(FLOW_BUILD)/$(1)/4_scan.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scan.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),scan,4_scan)
-$(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl $(call flow_settings,$(1))
+$(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl flow/spares.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),place,5_place)
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 $$(call flow_run,$(1),abstract,abstract_ss)

@@ -7,6 +7,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+source $flow_dir/spares.tcl
 
 # DESIGN REPAIR
 # Slew, capacitance and fanout repair also builds the buffer tree of scan_en.

@@ -39,6 +39,11 @@ set ::env(SCAN_CHAINS) 4
 set ::env(SCAN_RING_CHAIN) 0
 set ::env(SCAN_SYNC_FIRST_STAGE) {*.meta*}
 
+# SPARE CELLS
+set ::env(SPARE_PITCH) 28.0              ;# um, largest grid cell side
+set ::env(SPARE_REACH) 32.0              ;# um, Manhattan, from any cell to the nearest group
+set ::env(SPARE_GROUPS) 31
+
 # PLACEMENT
 # The cells fill about a third of the strips, so a lower density keeps the way logic and its hold
 # buffers from packing against the pin edges (0.68 overflowed there after repair).

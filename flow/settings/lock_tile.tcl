@@ -47,6 +47,11 @@ set ::env(SCAN_CHAINS) 8
 set ::env(SCAN_RING_CHAIN) 1
 set ::env(SCAN_SYNC_FIRST_STAGE) {*.meta*}
 
+# SPARE CELLS
+set ::env(SPARE_PITCH) 28.0              ;# um, largest grid cell side
+set ::env(SPARE_REACH) 32.0              ;# um, Manhattan, from any cell to the nearest group
+set ::env(SPARE_GROUPS) 44
+
 # PLACEMENT
 set ::env(PLACE_DENSITY) 0.50
 set ::env(SETUP_SLACK_MARGIN) 0

@@ -43,6 +43,11 @@ set ::env(SCAN_CHAINS) 4
 set ::env(SCAN_RING_CHAIN) 0
 set ::env(SCAN_SYNC_FIRST_STAGE) {*.meta*}
 
+# SPARE CELLS
+set ::env(SPARE_PITCH) 28.0              ;# um, largest grid cell side
+set ::env(SPARE_REACH) 32.0              ;# um, Manhattan, from any cell to the nearest group
+set ::env(SPARE_GROUPS) 14
+
 # PLACEMENT
 set ::env(PLACE_DENSITY) 0.70
 set ::env(SETUP_SLACK_MARGIN) 0
