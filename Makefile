@@ -38,7 +38,7 @@ early: $(addprefix early-,$(LEVELS))
 # 36 GB, so runs never overlap), then the project's own checks. Every step runs, and the target fails if
 # any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-PROJECT_CHECKS := check-floorplan-routed check-scan check-xprop check-slvt flat-timing budget-table check-clock
+PROJECT_CHECKS := check-floorplan-routed check-scan check-xprop check-slvt flat-timing budget-table check-clock check-spares
 
 signoff: gds abstract-lock_bank abstract-txn_table $(SIGNOFF_VIEWS)
 	@failed=""; \

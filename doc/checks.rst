@@ -3,8 +3,8 @@ Project checks
 
 Sign-off judges each level on its own. We add short checks for what it does not measure: scan shift
 through the stitched chains, unknown control outputs after reset, timing of the tile flat across both
-levels, the bank port budgets in their four placements, the clock window across the hierarchy and the
-SLVT share. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
+levels, the bank port budgets in their four placements, the clock window across the hierarchy, the
+SLVT share and the spare cells. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
 4 threads pinned to the cores in ``CHECK_CPUS``.
 
 Each check reads the latest database of each level from placement on, which carries the scan chains
@@ -49,6 +49,14 @@ Checks
    * - ``check-slvt``
      - Share of SLVT cells among the standard cells of each level's netlist, physical-only cells left
        out. The requirements limit it to 25%.
+   * - ``check-spares``
+     - Reads each level's final DEF (build/LEVEL/8_final.def) and takes every instance named
+       ``spare_ROW_COLUMN_CELL`` as a member of group ROW, COLUMN, whose centre is the middle of its
+       members. It compares the number of groups with ``SPARE_GROUPS`` in the level's settings, and the
+       largest Manhattan distance from the centre of any standard cell to the nearest group centre with
+       ``SPARE_REACH``. Macros, partitions, taps, fill, decap, ties and the spares themselves are not
+       counted as standard cells. A DEF that ends early, a component it cannot parse, a master without
+       LEF, an unplaced cell or a missing setting fails.
 
 Before the tile has its clock tree, its clock nets are unbuffered. The flat sessions then keep the
 top's clock ideal and start a clock of the same waveform at each partition's tree root, so the
@@ -76,6 +84,10 @@ Each target has a self-test that plants one fault and must see the check fail on
        register arrival in ``u_txn`` is set to 999.9 ps.
    * - ``check-slvt-selftest``
      - Every cell of the bank swapped to its SLVT twin.
+   * - ``check-spares-selftest``
+     - The bank's final DEF without the group nearest the middle of the die, which must fail on the
+       count, and without every group in its south-west quarter, which must fail on the reach. Both
+       DEFs are written at test time by tests/cases/spare_faults.py.
 
 Results
 -------
@@ -284,3 +296,6 @@ Limits of the checks
 * The extraction keeps a layout with shorts or opens and only warns. Run B's three layouts had none
   that it reported.
 * The netlists are written again at every call, from whatever database is newest at that moment.
+* The spare check measures reach between cell centres and group centres, on the Manhattan metric
+  that routing follows. It does not check a group's mix or its tie connections, and the dont_touch
+  marks, which the DEF does not carry, are not checked.

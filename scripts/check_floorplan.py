@@ -557,9 +557,15 @@ def check_scan(report, design, macros, settings, partitions):
         detail = f"{length} registers" + (f" through {', '.join(passed)}" if passed else "")
         report.item(f"chain {scan_in}", fault is None, detail + (f", {fault}" if fault else ""))
         good += fault is None
-    missing = len(flops - reached)
+    # A spare flop stays off the chains with its scan pins on a tie cell.
+    tie_nets = {net for net, connections in design["nets"].items()
+                if any(inst != "PIN" and re.match(r"TIE(LO|HI)", components[inst]["master"]) for inst, _ in connections)}
+    spares = {name for name in flops - reached if re.fullmatch(r"spare_\d+_\d+_\w+", name)
+              and pin_nets.get((name, "SI")) in tie_nets and pin_nets.get((name, "SE")) in tie_nets}
+    missing = len(flops - reached - spares)
     report.item("scan chains", good == len(expected) and missing == 0,
-                f"{good} of {len(expected)} chains complete, {missing} scan flops on no chain")
+                f"{good} of {len(expected)} chains complete, {missing} scan flops on no chain, "
+                f"{len(spares)} spare flops tied off")
 
 
 # MAIN

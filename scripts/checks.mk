@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # Scan shift, four-state reset, flat timing across the levels, the bank budget table, the clock
-# window and the SLVT share. Every result goes to build/checks; other levels' folders are only read.
+# window, the SLVT share and the spare cells. Every result goes to build/checks; other levels' folders are only read.
 CHECKS_BUILD := build/checks
 CHECK_THREADS := 4
 CHECK_CPUS ?= 8-11
@@ -128,6 +128,20 @@ check-slvt: $(addprefix check-export-,$(CHECK_LEVELS))
 	$(CHECK_PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(level)=$(CHECKS_BUILD)/$(level)/final.v) \
 	  --limit $(SLVT_LIMIT_PCT)
 
+# SPARE CELLS
+# The spare groups of each level's final DEF against the count and reach in its settings.
+define check_spares_rules
+check-spares-$(1): build/$(1)/8_final.def $(EXTRA_LEFS_$(1))
+	PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PYTHON) scripts/check_spares.py $(1) $$< $$(addprefix --lef ,$(EXTRA_LEFS_$(1)))
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_spares_rules,$(level))))
+
+# Every level runs even after one has failed.
+check-spares:
+	@failed=""; for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory check-spares-$$level || failed="$$failed $$level"; done; \
+	  test -z "$$failed" || { echo "check-spares: FAIL at$$failed"; exit 1; }
+
 # SELF-TESTS
 # Each check must fail on one planted fault, and fail for that fault and no other reason.
 CHECK_SELFTEST := $(CHECKS_BUILD)/selftest
@@ -192,9 +206,22 @@ check-slvt-selftest: check-export-lock_bank
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/slvt_share.py lock_bank=$(CHECK_SELFTEST)/all_slvt.v \
 	  --limit $(SLVT_LIMIT_PCT),check-slvt-selftest,check-slvt lock_bank: FAIL)
 
-checks-selftest: check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest
+# The bank without the group nearest its middle must fail on the count, and without the groups of its
+# south-west quarter on the reach.
+check-spares-selftest: build/lock_bank/8_final.def
+	@mkdir -p $(CHECK_SELFTEST)
+	$(CHECK_PYTHON) tests/cases/spare_faults.py $< $(CHECK_SELFTEST)/spares_one_less.def --drop-one
+	@$(call check_must_fail,PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PYTHON) scripts/check_spares.py lock_bank \
+	  $(CHECK_SELFTEST)/spares_one_less.def,check-spares-count-selftest,FAIL lock_bank groups)
+	$(CHECK_PYTHON) tests/cases/spare_faults.py $< $(CHECK_SELFTEST)/spares_no_quarter.def --drop-quadrant
+	@$(call check_must_fail,PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PYTHON) scripts/check_spares.py lock_bank \
+	  $(CHECK_SELFTEST)/spares_no_quarter.def,check-spares-reach-selftest,FAIL lock_bank reach)
+
+checks-selftest: check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest \
+  check-spares-selftest
 
 .PHONY: check-export check-scan check-xprop flat-timing budget-table check-clock check-slvt checks-selftest \
+  check-spares check-spares-selftest $(addprefix check-spares-,$(CHECK_LEVELS)) \
   view-timing flow-margins \
   check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest \
   $(addprefix check-export-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
