@@ -318,6 +318,101 @@ which the 91 um column holds with about 16 um left for ``clk``, ``rst_n`` and th
 signal pins, centred on its inner edge, and at the same four-track pitch they take about 46 um of its 147 um edge.
 The ring pins enter the west channel at mid-height, with the ring-domain scan pins beside them.
 
+Spare cells
+~~~~~~~~~~~
+
+Changes after tape-out are to be made in metal alone, so every level carries groups of spare cells in its own
+rows. A group holds eleven gates, a scan flop and a tie cell, all RVT and none in the flow's dont-use lists. The
+mix follows the changes we expect in control logic: a missed term in a condition, an inverted enable, a select or
+a bit that must be compared.
+
+=========== ===== ================================================================
+Cell        Count Use
+=========== ===== ================================================================
+``NAND2x1``   2   terms of a condition
+``NOR2x1``    2   terms of a condition
+``INVx2``     2   polarity, and the select of the multiplexer
+``AOI21x1``   1   an enable added to a term
+``OAI21x1``   1   an enable added to a term
+``AO22x1``    1   a 2:1 multiplexer with one of the inverters, since the kit has no mux cell
+``XOR2x1``    1   a compare or parity bit
+``BUFx4``     1   a long wire to a new load
+``SDFHx1``    1   a state bit
+``TIELOx1``   1   holds every input of the group low
+=========== ===== ================================================================
+
+A group covers 1.516 um2. It is laid in one row 5.6 um long, and legalization spreads it over a few rows.
+
+Reach
+^^^^^
+
+The spacing follows from the wire that a metal change can afford at the slow corner.
+
+* A change is planned for a path that keeps an eighth of the period (119 ps) of setup slack. A path closer to the
+  clock than that needs faster cells, which a metal change cannot give.
+* The spare gate itself takes about 35 ps (NAND2x1 at SS, 31 ps at a 20 ps input slew and 2.9 fF, plus its wire),
+  which leaves 84 ps for wire.
+* An x1 gate at SS adds 6.4 ps for each fF of load (the NAND2x1 and AOI21x1 tables), and M4 to M6 carry 0.17 to
+  0.19 fF/um in the flow's wire values. A um of wire therefore costs about 1.2 ps in its driver. The wire's own RC
+  (20 ohm/um on M4) adds only 1.7 ps at 30 um, and with the 5% late derate a um costs about 1.3 ps.
+* A spare at distance d from the net it changes adds up to 2d of wire, out to the spare and back, each leg driven
+  by an x1 cell at worst. That is 2.6 ps per um of distance, so d may be at most 84 / 2.6 = 32 um.
+
+The reach R is therefore 32 um, measured as Manhattan distance, because routes are Manhattan. On a square grid of
+side s the corners of a grid cell lie s from its centre in Manhattan distance. We use a grid no coarser than 28 um,
+which leaves 4 um for groups that stand off their grid centre. The grid divides the core into equal cells, as
+many along each edge as a 28 um side needs. Every grid cell that holds a row segment long enough for a group gets
+one, in the segment nearest its centre, and a grid cell without one is reached from its neighbours. Macros, their
+keep-outs and the partitions hold no rows, and a hard blockage takes no group. The top's soft blockages over the
+channels keep global placement out but do take groups, because repair buffers stand there.
+
+Count and area
+^^^^^^^^^^^^^^
+
+The grid over each level's rows gives the count. It comes to 0.7 to 1.7% of the level's cells, around the usual
+1%. The cells are the standard cells of the final layout without taps, fill, ties and the spares, on the build
+of the run record Spare cells at every level.
+
+=================== ============ ============ =========== ============ ============= ================
+Level               Grid         Cell side    Groups      Spare cells  Spare area    Share of cells
+=================== ============ ============ =========== ============ ============= ================
+``lock_bank``       7 x 5        25.4 x 27.5  31          403          47.0 um2      1.2% of 34,990
+``txn_table``       3 x 5        26.4 x 26.1  14          182          21.2 um2      0.7% of 26,925
+``lock_tile`` own   17 x 11      27.0 x 26.0  44          572          66.7 um2      1.7% of 34,017
+=================== ============ ============ =========== ============ ============= ================
+
+The transaction partition is narrow, so three columns cover it and its share stays under 1%. The top's rows lie in
+the central column and in the channels, and a channel between grid lines takes a group on each side of them, so
+the top carries more than 1%.
+
+=================== =========== ============== ===============================
+Level               Groups      Pitch (max)    Reach, planned and measured
+=================== =========== ============== ===============================
+``lock_bank``       31          28 um          32 um, 28.2 um
+``txn_table``       14          28 um          32 um, 30.3 um
+``lock_tile`` own   44          28 um          32 um, 26.7 um
+=================== =========== ============== ===============================
+
+The planned count, pitch and reach of each level are ``SPARE_GROUPS``, ``SPARE_PITCH`` and ``SPARE_REACH`` in its
+flow settings, which the flow and the spare check (Project checks, section Checks) read. The flow stops if it
+places another number of groups. The measured reach is that of the spare check on the same build. The spare area
+is 0.2 points of utilization in a bank and in the transaction partition.
+
+Spares in the flow
+^^^^^^^^^^^^^^^^^^
+
+The groups are created right after global placement, so legalization places them with the rest. Every input of a
+group, the flop's clock, data and scan pins included, is on the group's own tie cell, and every output is open.
+The gates, the tie cell and the tie net are marked dont_touch, so repair neither sizes, buffers nor removes them.
+The tie repair leaves each group's tie cell with its 27 loads, as it does for any tie that may not be touched.
+
+The spare flop is not marked dont_touch, because the tree builder stops on a flop that it may not touch. Nothing
+removes it, since it has no path and no load, and on the recorded build every stage's DEF held every group whole.
+It stays off the scan chains, and the floorplan check accepts a flop off the chains only with its scan pins on a
+tie cell. Its clock pin is held low, so it is no sink of the clock tree now. A change that uses it connects its clock pin to the nearest leaf net of the clock tree, and the
+skew of that pin is then read in sign-off with the rest. Such a flop is not scanned unless the change also
+stitches it into a chain.
+
 Floorplan
 ---------
 
