@@ -55,8 +55,16 @@ make signoff, a2a8948          lock_tile  signoff  +0.6     0      +8.5    0    
 release bars, a2a8948          lock_bank  signoff  +26.8    0      +8.4    0         0     15,074
 release bars, a2a8948          txn_table  signoff  +49.6    0      +13.4   0         0     6,467
 release bars, a2a8948          lock_tile  signoff  +0.6     0      +8.5    0         0
+Spare cells                    lock_bank  final    +2.0     0      +9.8    0         0     15,077
+Spare cells                    txn_table  final    +23.5    0      +13.6   0         0     6,528
+Spare cells                    lock_bank  signoff  +17.5           +5.0
+Spare cells                    txn_table  signoff  +42.0           +13.4
+Spare cells                    lock_tile  grt      -11.1           +1.2    2
+Spare cells, gate at 15 ps     lock_tile  final    -5.7     -10.5  -3.8    0         0     113,725
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
 (Flat timing at the network ports, closure at the cause). Where their overflow is 4 or 6 tracks, it lies within
 the layer adjustment's reserve with free tracks; the row of 1 track was read before the gate knew that reserve.
+The signoff rows of Spare cells are the slack group alone, and the tile's row at 15 ps comes from a gate that was
+not committed (Spare cells at every level).

@@ -125,7 +125,7 @@ Other targets:
 | `make synth`, `make place` | synthesis, floorplan, power grid, scan and placement of every level (`-LEVEL` for one) |
 | `make route`, `make gds` | clock tree, routing, ECO, fill and GDS of every level |
 | `make equivalence`, `make equivalence-final` | equivalence of each level's synthesized and final netlist to its RTL |
-| `make check-scan check-xprop flat-timing check-clock check-slvt budget-table` | the project's own checks (doc/checks.rst) |
+| `make check-scan check-xprop flat-timing check-clock check-slvt budget-table check-spares` | the project's own checks (doc/checks.rst) |
 | `make signoff` | every level to GDS, the whole sign-off run of each level in turn, and the project's checks |
 | `make handoff` | the hand-off views in `build/handoff` from the databases in `build/` as they stand, each read back by the kind of tool that consumes it (doc/integration.rst, Hand-off views) |
 | `make handoff-selftest` | each hand-off read-back on one bad view, which it must fail |
