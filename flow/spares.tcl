@@ -1,6 +1,4 @@
 # SPARE CELL GROUPS
-# One group in every cell of a grid over the core that holds rows, as near its centre as a row allows.
-# Every input of a group is on its own tie cell, and the outputs stay open.
 set spare_mix {
   nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1 inv_0 INVx2 inv_1 INVx2
   aoi21 AOI21x1 oai21 OAI21x1 ao22 AO22x1 xor2 XOR2x1 buf BUFx4 flop SDFHx1
@@ -29,7 +27,7 @@ set grid_rows [expr {int(ceil([$core dy] / $pitch))}]
 set cell_x [expr {[$core dx] / double($columns)}]
 set cell_y [expr {[$core dy] / double($grid_rows)}]
 
-# Row segments long enough for a group, clear of hard blockages.
+# Hard blockages and the row segments that hold a group
 set hard_blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -93,7 +91,7 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     }
     lassign $best - x y orient
 
-    # The tie cell comes first in the row, then the gates and the flop.
+    # Every input of the group is on its own tie cell, and the outputs stay open.
     set prefix spare_${grid_row}_${column}
     set tie_net [odb::dbNet_create $block ${prefix}_low]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
