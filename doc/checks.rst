@@ -4,7 +4,7 @@ Project checks
 Sign-off judges each level on its own. We add short checks for what it does not measure: scan shift
 through the stitched chains, unknown control outputs after reset, timing of the tile flat across both
 levels, the bank port budgets in their four placements, the clock window across the hierarchy, the
-SLVT share and the tile's revision tie pairs. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
+SLVT share, the tile's revision tie pairs and the spare cells. The rules are in scripts/checks.mk and write only to build/checks. Every session runs on
 4 threads pinned to the cores in ``CHECK_CPUS``.
 
 Each check reads the latest database of each level from placement on, which carries the scan chains
@@ -54,6 +54,14 @@ Checks
        tie-high and tie-low abutting in one row, and each revision bit on the tie that ``ID_REVISION``
        in the RTL package selects, with the other tie's output open. It reads the connections that the
        DEF lists, not the drawn wires.
+   * - ``check-spares``
+     - Reads each level's final DEF (build/LEVEL/8_final.def) and takes every instance named
+       ``spare_ROW_COLUMN_CELL`` as a member of group ROW, COLUMN, whose centre is the middle of its
+       members. It compares the number of groups with ``SPARE_GROUPS`` in the level's settings, and the
+       largest Manhattan distance from the centre of any standard cell to the nearest group centre with
+       ``SPARE_REACH``. Macros, partitions, taps, fill, decap, ties and the spares themselves are not
+       counted as standard cells. A DEF that ends early, a component it cannot parse, a master without
+       LEF, an unplaced cell or a missing setting fails.
 
 Before the tile has its clock tree, its clock nets are unbuffered. The flat sessions then keep the
 top's clock ideal and start a clock of the same waveform at each partition's tree root, so the
@@ -83,6 +91,10 @@ Each target has a self-test that plants one fault and must see the check fail on
      - Every cell of the bank swapped to its SLVT twin.
    * - ``check-revision-ties-selftest``
      - Bit 0's reader moved to the other tie of its pair, and bit 0's tie-low moved to the origin.
+   * - ``check-spares-selftest``
+     - The bank's final DEF without the group nearest the middle of the die, which must fail on the
+       count, and without every group in its south-west quarter, which must fail on the reach. Both
+       DEFs are written at test time by tests/cases/spare_faults.py.
 
 Results
 -------
@@ -291,3 +303,6 @@ Limits of the checks
 * The extraction keeps a layout with shorts or opens and only warns. Run B's three layouts had none
   that it reported.
 * The netlists are written again at every call, from whatever database is newest at that moment.
+* The spare check measures reach between cell centres and group centres, on the Manhattan metric
+  that routing follows. It does not check a group's mix or its tie connections, and the dont_touch
+  marks, which the DEF does not carry, are not checked.

@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # Scan shift, four-state reset, flat timing across the levels, the bank budget table, the clock
-# window and the SLVT share. Every result goes to build/checks; other levels' folders are only read.
+# window, the SLVT share and the spare cells. Every result goes to build/checks; other levels' folders are only read.
 CHECKS_BUILD := build/checks
 CHECK_THREADS := 4
 CHECK_CPUS ?= 8-11
@@ -138,6 +138,20 @@ REVISION_TIES_ARGS = --package rtl/ltm_pkg.sv --lef $(CHECK_PLATFORM)/lef/asap7s
 check-revision-ties:
 	$(CHECK_PYTHON) scripts/revision_ties.py $(REVISION_TIES_DEF) $(REVISION_TIES_ARGS)
 
+# SPARE CELLS
+# The spare groups of each level's final DEF against the count and reach in its settings.
+define check_spares_rules
+check-spares-$(1): build/$(1)/8_final.def $(EXTRA_LEFS_$(1))
+	PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PYTHON) scripts/check_spares.py $(1) $$< $$(addprefix --lef ,$(EXTRA_LEFS_$(1)))
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_spares_rules,$(level))))
+
+# Every level runs even after one has failed.
+check-spares:
+	@failed=""; for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory check-spares-$$level || failed="$$failed $$level"; done; \
+	  test -z "$$failed" || { echo "check-spares: FAIL at$$failed"; exit 1; }
+
 # SELF-TESTS
 # Each check must fail on one planted fault, and fail for that fault and no other reason.
 CHECK_SELFTEST := $(CHECKS_BUILD)/selftest
@@ -211,10 +225,23 @@ check-revision-ties-selftest:
 	sed -E 's/^( *- u_revision\.u_tie_low_0 [^ ]+ \+ [A-Z]+ )\( [0-9]+ [0-9]+ \)/\1( 0 0 )/' $(REVISION_TIES_DEF) > $(CHECK_SELFTEST)/tie_moved.def
 	@$(call check_must_fail,$(CHECK_PYTHON) scripts/revision_ties.py $(CHECK_SELFTEST)/tie_moved.def $(REVISION_TIES_ARGS),check-revision-ties-moved-selftest,bit 0: the pair does not abut)
 
-checks-selftest: check-revision-ties-selftest check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest
+# The bank without the group nearest its middle must fail on the count, and without the groups of its
+# south-west quarter on the reach.
+check-spares-selftest: build/lock_bank/8_final.def
+	@mkdir -p $(CHECK_SELFTEST)
+	$(CHECK_PYTHON) tests/cases/spare_faults.py $< $(CHECK_SELFTEST)/spares_one_less.def --drop-one
+	@$(call check_must_fail,PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PYTHON) scripts/check_spares.py lock_bank \
+	  $(CHECK_SELFTEST)/spares_one_less.def,check-spares-count-selftest,FAIL lock_bank groups)
+	$(CHECK_PYTHON) tests/cases/spare_faults.py $< $(CHECK_SELFTEST)/spares_no_quarter.def --drop-quadrant
+	@$(call check_must_fail,PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PYTHON) scripts/check_spares.py lock_bank \
+	  $(CHECK_SELFTEST)/spares_no_quarter.def,check-spares-reach-selftest,FAIL lock_bank reach)
+
+checks-selftest: check-revision-ties-selftest check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest \
+  check-slvt-selftest check-spares-selftest
 
 .PHONY: check-export check-scan check-xprop flat-timing budget-table check-clock check-slvt checks-selftest \
   check-revision-ties check-revision-ties-selftest \
+  check-spares check-spares-selftest $(addprefix check-spares-,$(CHECK_LEVELS)) \
   view-timing flow-margins \
   check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest \
   $(addprefix check-export-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
