@@ -89,11 +89,14 @@ GDS_BLOCKS_lock_tile = $(FLOW_BUILD)/lock_bank/8_final.gds $(FLOW_BUILD)/txn_tab
 route_run = $(call flow_env,$(1)) THREADS=$(ROUTE_THREADS) SDC_SCAN_FREE=1 EXTRA_LIBS_FF="$(EXTRA_LIBS_FF_$(1))" \
   $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
 route_deps = flow/timing.tcl flow/extract.tcl $(call flow_settings,$(1))
-# The final stage takes the routed database, or that of the ECO stage where routing left markers, or at the
-# tile the ECO stage's with its upper power mesh filled in.
+# The final stage takes the routed database, or that of the ECO stage where routing left markers. At the
+# tile the upper power mesh is filled in on the routed database, ahead of the ECO.
 FINAL_SOURCE_lock_bank ?= 9_eco
 FINAL_SOURCE_txn_table ?= 7_route
-FINAL_SOURCE_lock_tile ?= 9_mesh
+FINAL_SOURCE_lock_tile ?= 9_eco
+ECO_SOURCE_lock_bank ?= 7_route
+ECO_SOURCE_txn_table ?= 7_route
+ECO_SOURCE_lock_tile ?= 7_route_mesh
 
 define route_rules
 $(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/5_place.odb flow/cts.tcl $(call route_deps,$(1)) $(EXTRA_LIBS_FF_$(1))
@@ -102,10 +105,10 @@ $(FLOW_BUILD)/$(1)/7_grt.odb: $(FLOW_BUILD)/$(1)/6_cts.odb flow/route.tcl $(call
 	ROUTE_STEP=global $$(call route_run,$(1),route,7_grt)
 $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_grt.odb
 	ROUTE_STEP=detailed $$(call route_run,$(1),route,7_route)
-$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/7_route.odb flow/eco.tcl $(call route_deps,$(1))
-	$$(call route_run,$(1),eco,9_eco)
-$(FLOW_BUILD)/$(1)/9_mesh.odb: $(FLOW_BUILD)/$(1)/9_eco.odb flow/mesh_$(1).tcl
-	$$(call route_run,$(1),mesh_$(1),9_mesh)
+$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/$(ECO_SOURCE_$(1)).odb flow/eco.tcl $(call route_deps,$(1))
+	ECO_SOURCE=$(ECO_SOURCE_$(1)) $$(call route_run,$(1),eco,9_eco)
+$(FLOW_BUILD)/$(1)/7_route_mesh.odb: $(FLOW_BUILD)/$(1)/7_route.odb flow/mesh_$(1).tcl
+	$$(call route_run,$(1),mesh_$(1),7_route_mesh)
 $(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v: $(FLOW_BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl $(call route_deps,$(1))
 	FINAL_SOURCE=$(FINAL_SOURCE_$(1)) $$(call route_run,$(1),final,8_final)
 # Sign-off's configuration names the final layout 6_final.

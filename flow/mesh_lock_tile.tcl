@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/9_eco.odb
+read_db $build_dir/7_route.odb
 
 # UPPER MESH
 # The power grid stage's M8 and M9 straps (25 um pitch) are filled in here with M8 straps halfway between
@@ -9,7 +9,8 @@ read_db $build_dir/9_eco.odb
 # M9 straps in every 25 um. Added at the power grid stage, the extra V7 arrays moved the placement and the
 # top's global route (one run overflowed over the transaction partition, another left V6 cut spacing markers
 # where an M8 strap met the partition's edge). M8 and M9 carry no signals, so the mesh is finished on the
-# routed layout, where it moves no cell or wire.
+# routed layout, where it moves no cell or wire. It comes ahead of the ECO, whose repair then times the M7
+# wires under the M8 straps; added after it, the straps cost the request inputs another 2.2 ps.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 add_pdn_stripe -grid mesh -layer M8 -width $::env(PDN_M8_WIDTH) -spacing 1.6 \
@@ -21,4 +22,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage 9_mesh
+save_stage 7_route_mesh
