@@ -192,3 +192,6 @@ check-floorplan-selftest:
 
 # Each stage writes its DEF beside its database.
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+
+# The metal-only ECO of the tile, outside the release flow.
+-include flow/eco_metal.mk
