@@ -7,7 +7,8 @@ ECO_SETTINGS ?= flow/settings/lock_tile_eco.tcl
 ECO_REVISION = $(shell sed -n 's/^set ::env(ECO_REVISION) *//p' $(ECO_SETTINGS))
 ECO_PACKAGE = $(ECO_BUILD)/rtl/ltm_pkg.sv
 ECO_REVISION_HEX = $(patsubst 0x%,%,$(ECO_REVISION))
-ECO_CANDIDATE_REVISION ?= $(shell sed -n "s/.*ID_REVISION *= *8'h\([0-9a-fA-F]*\).*/0x\1/p" rtl/ltm_pkg.sv)
+ECO_PACKAGE_SOURCE ?= rtl/ltm_pkg.sv
+ECO_CANDIDATE_REVISION ?= $(shell sed -n "s/.*ID_REVISION *= *8'h\([0-9a-fA-F]*\).*/0x\1/p" $(ECO_PACKAGE_SOURCE))
 
 .PHONY: eco-metal
 eco-metal: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/1_synth.v
@@ -38,12 +39,14 @@ $(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.def flow/gds.py
 
 # RTL OF THE NEW REVISION
 # The package with the revision constant of the settings; the other sources are read in place.
-$(ECO_PACKAGE): rtl/ltm_pkg.sv $(ECO_SETTINGS)
+$(ECO_PACKAGE): $(ECO_PACKAGE_SOURCE) $(ECO_SETTINGS)
 	@mkdir -p $(@D)
+	@echo "$(ECO_REVISION)" | grep -qx "0x[0-9a-fA-F][0-9a-fA-F]" \
+	  || { echo "eco-metal: ECO_REVISION '$(ECO_REVISION)' is not two hex digits after 0x"; exit 1; }
 	sed "s/\(ID_REVISION *= *8'h\)[0-9a-fA-F]*/\1$(ECO_REVISION_HEX)/" $< > $@.part
 	@test "$$(grep -c "ID_REVISION *= *8'h$(ECO_REVISION_HEX)\b" $@.part)" = 1 \
 	  || { echo "eco-metal: no single ID_REVISION of 8'h$(ECO_REVISION_HEX) in $@"; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-ECO_SYNTH_SOURCES = $(ECO_PACKAGE) $(filter-out rtl/ltm_pkg.sv,$(SYNTH_SOURCES_lock_tile))
+ECO_SYNTH_SOURCES = $(ECO_PACKAGE) $(filter-out $(ECO_PACKAGE_SOURCE),$(SYNTH_SOURCES_lock_tile))
 -include tools/eco_synth.mk
