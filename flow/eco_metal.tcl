@@ -31,9 +31,13 @@ proc report_spare_paths {name} {
     set net [get_nets $net_name]
     report_checks -through $net -path_delay max -scenes ss -format full_clock_expanded >> $reports.setup.rpt
     report_checks -through $net -path_delay min -scenes ff -format full_clock_expanded >> $reports.hold.rpt
-    set setup [get_property [lindex [find_timing_paths -through $net -path_delay max -scenes ss] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -through $net -path_delay min -scenes ff] 0] slack]
-    puts [format "eco: %s, path through %s: setup %.1f ps, hold %.1f ps" $name $net_name $setup $hold]
+    # One path for each path group, such as the clock's and a crossing's maximum delay.
+    foreach {check delay scene} {setup max ss hold min ff} {
+      foreach path [find_timing_paths -through $net -path_delay $delay -scenes $scene] {
+        puts [format "eco: %s, %s through %s from %s: %.1f ps" $name $check $net_name \
+          [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+      }
+    }
   }
 }
 
