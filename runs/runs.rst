@@ -55,8 +55,14 @@ make signoff, a2a8948          lock_tile  signoff  +0.6     0      +8.5    0    
 release bars, a2a8948          lock_bank  signoff  +26.8    0      +8.4    0         0     15,074
 release bars, a2a8948          txn_table  signoff  +49.6    0      +13.4   0         0     6,467
 release bars, a2a8948          lock_tile  signoff  +0.6     0      +8.5    0         0
+Metal ECO rehearsal, 7a03a62   lock_tile  grt      -136.6          +1.4    315
+Metal ECO rehearsal, 7a03a62   lock_tile  final    -23.7    -23.7  -1.4    0         0
+Metal ECO rehearsal, 7a03a62   lock_tile  eco      -23.7    -23.7  -1.4              0
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
 (Flat timing at the network ports, closure at the cause). Where their overflow is 4 or 6 tracks, it lies within
 the layer adjustment's reserve with free tracks; the row of 1 track was read before the gate knew that reserve.
+
+The rows named Metal ECO rehearsal come from a tile routed past the gate for the rehearsal alone, whose 315 tracks
+of overflow lie within the layer adjustment's reserve (Metal-only ECO rehearsal). The eco row is the metal-only ECO stage on that tile, which is not a stage of the release flow.

@@ -131,6 +131,7 @@ Other targets:
 | `make handoff-selftest` | each hand-off read-back on one bad view, which it must fail |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `make layout-images` | the pictures in `doc/layout/` |
+| `make eco-metal` | a metal-only ECO of the routed tile from `flow/settings/lock_tile_eco.tcl` into `build/lock_tile_eco`, outside the release (runs/eco_metal_rehearsal.rst) |
 
 `build/` holds every database. It can be a link to a cache folder, and every result rebuilds from the committed
 files.
