@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/timing.tcl
 source $::env(ECO_SETTINGS)
 
-# The source database is only read; everything is written to LEVEL_BUILD, the ECO's own folder.
+# The source database is only read. Everything is written to LEVEL_BUILD, the ECO's own folder.
 read_db $::env(ECO_SOURCE)
 load_corners
 set ::clock_tree_built 1

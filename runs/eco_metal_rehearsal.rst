@@ -33,6 +33,8 @@ the ID register alone overflowed the global route by 1,030 tracks and was not us
 Edits
 -----
 
+The stage and its settings were those of commit 7e3ae22.
+
 - Revision 0x01 to 0x02. Bit 0 (net ``_21204_``) moved from ``u_revision.u_tie_high_0`` to
   ``u_revision.u_tie_low_0``, and bit 1 (net ``_21236_``) from ``u_revision.u_tie_low_1`` to
   ``u_revision.u_tie_high_1``.
