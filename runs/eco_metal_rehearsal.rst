@@ -73,9 +73,9 @@ The crossing's figure is against its maximum delay of 952 ps. The stage's own li
     eco: 8_final, setup through _24906_ from u_core_reset.reset_top_n$_DFF_P_/QN: 380.9 ps
     eco: setup -23.7 ps before, -23.7 ps after; hold -1.4 ps before, -1.4 ps after
 
-Synthesis of the RTL with revision 0x02 gave 24,905 cells, against 24,674 for revision 0x01 (FLOW-040 lines of
-the two runs). The layout keeps the structure of the candidate, so only the equivalence check can relate the two
-netlists.
+Synthesis of the RTL with revision 0x02 gave 24,905 cells, against 24,674 for revision 0x01 (the cell counts in
+the two synthesis logs). The layout keeps the structure of the candidate, so only the equivalence check relates
+the two netlists.
 
 Checks
 ------
