@@ -61,6 +61,9 @@ Spare cells                    lock_bank  signoff  +17.5           +5.0
 Spare cells                    txn_table  signoff  +42.0           +13.4
 Spare cells                    lock_tile  grt      -11.1           +1.2    2
 Spare cells, gate at 15 ps     lock_tile  final    -5.7     -10.5  -3.8    0         0     113,725
+Metal ECO rehearsal, 7a03a62   lock_tile  grt      -136.6          +1.4    315
+Metal ECO rehearsal, 7a03a62   lock_tile  final    -23.7    -23.7  -1.4    0         0
+Metal ECO rehearsal, 7a03a62   lock_tile  eco      -23.7    -23.7  -1.4              0
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
@@ -68,3 +71,6 @@ Rows named Flat ports give the tile flow's own figures, under its margins beyond
 the layer adjustment's reserve with free tracks; the row of 1 track was read before the gate knew that reserve.
 The signoff rows of Spare cells are the slack group alone, and the tile's row at 15 ps comes from a gate that was
 not committed (Spare cells at every level).
+
+The rows named Metal ECO rehearsal come from a tile routed past the gate for the rehearsal alone, whose 315 tracks
+of overflow lie within the layer adjustment's reserve (Metal-only ECO rehearsal). The eco row is the metal-only ECO stage on that tile, which is not a stage of the release flow.
