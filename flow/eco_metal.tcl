@@ -9,17 +9,13 @@ set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUST) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
 proc time_layout {name} {
-  global build_dir rules
-  extract_parasitics -ext_model_file $rules
-  write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  extract_routed $name
   report_stage $name
 }
 
