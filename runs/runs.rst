@@ -61,10 +61,14 @@ Spare cells                    lock_bank  signoff  +17.5           +5.0
 Spare cells                    txn_table  signoff  +42.0           +13.4
 Spare cells                    lock_tile  grt      -11.1           +1.2    2
 Spare cells, gate at 15 ps     lock_tile  final    -5.7     -10.5  -3.8    0         0     113,725
+Spare cells, new margins       lock_tile  grt      -5.6            -2.2    4
+Spare cells, new margins       lock_tile  final    -0.4     -0.4   -3.4    0         0     113,807
+Spare cells, new margins       lock_tile  signoff  +3.8            +8.2
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
 (Flat timing at the network ports, closure at the cause). Where their overflow is 4 or 6 tracks, it lies within
 the layer adjustment's reserve with free tracks; the row of 1 track was read before the gate knew that reserve.
-The signoff rows of Spare cells are the slack group alone, and the tile's row at 15 ps comes from a gate that was
-not committed (Spare cells at every level).
+The signoff rows of Spare cells are the slack group alone, the tile's row at 15 ps comes from a gate that was
+not committed, and the rows with new margins read the tile's flow under the margins of b5b3a48 (Spare cells at
+every level).

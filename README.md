@@ -164,9 +164,9 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   the release runs the tile's RTL check rests 15 of 23,322 compare points, bits of `u_ingress.hash_word`, on
   20,000 random cycles and not on a proof.
 - Flat timing and the bank budget table pass on release 1.1, with margins that only the tile's flow reads
-  (`constraints/lock_tile.flow_margins.sdc`, from `make flow-margins`). They were measured on one layout, the
-  first with the response band, and the budgets' reference register, the one nearest the mean clock arrival, moves
-  from layout to layout, flat and in the tile's own timing: a later change to the top should be followed by `make
+  (`constraints/lock_tile.flow_margins.sdc`, from `make flow-margins`). They were last taken on a tile built on
+  the partitions with spare cells (runs/spare_cells.rst), and the budgets' reference register, the one nearest
+  the mean clock arrival, moves from layout to layout, flat and in the tile's own timing: a later change to the top should be followed by `make
   flat-timing budget-table`, and the margins taken again where a port falls short
   (runs/flat_port_closure.rst). The worst flat hold at the request inputs is +4.4 ps.
 - The tile's own sign-off reads long top wires slower than the flow does: a request input was 20.4 ps worse
