@@ -369,7 +369,7 @@ channels keep global placement out but do take groups, because repair buffers st
 Count and area
 ^^^^^^^^^^^^^^
 
-The grid over each level's rows gives the count. It comes to 0.7 to 1.7% of the level's cells, around the usual
+The grid over each level's rows gives the count. It comes to 0.7 to 1.6% of the level's cells, around the usual
 1%. The cells are the standard cells of the final layout without taps, fill, ties and the spares, on the build
 of the run record Spare cells at every level.
 
@@ -378,7 +378,7 @@ Level               Grid         Cell side    Groups      Spare cells  Spare are
 =================== ============ ============ =========== ============ ============= ================
 ``lock_bank``       7 x 5        25.4 x 27.5  31          403          47.0 um2      1.2% of 34,990
 ``txn_table``       3 x 5        26.4 x 26.1  14          182          21.2 um2      0.7% of 26,925
-``lock_tile`` own   17 x 11      27.0 x 26.0  44          572          66.7 um2      1.7% of 34,017
+``lock_tile`` own   17 x 11      27.0 x 26.0  44          572          66.7 um2      1.6% of 34,712
 =================== ============ ============ =========== ============ ============= ================
 
 The transaction partition is narrow, so three columns cover it and its share stays under 1%. The top's rows lie in
@@ -390,7 +390,7 @@ Level               Groups      Pitch (max)    Reach, planned and measured
 =================== =========== ============== ===============================
 ``lock_bank``       31          28 um          32 um, 28.2 um
 ``txn_table``       14          28 um          32 um, 30.3 um
-``lock_tile`` own   44          28 um          32 um, 26.7 um
+``lock_tile`` own   44          28 um          32 um, 26.5 um
 =================== =========== ============== ===============================
 
 The planned count, pitch and reach of each level are ``SPARE_GROUPS``, ``SPARE_PITCH`` and ``SPARE_REACH`` in its

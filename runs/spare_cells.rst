@@ -115,11 +115,14 @@ both modes, and the clock window, the bank budget table and the SLVT share passe
    check-slvt txn_table: PASS, 56 SLVT of 27801 cells, 0.2% (limit 25%)
    check-slvt lock_tile: PASS, 2491 SLVT of 35415 cells, 7.0% (limit 25%)
 
-Release 1.1 had +14.8 ps of flat setup and +4.4 ps of hold. The budget-table target rewrote doc/budget_table.rst,
+Scan shift passed on every chain (4, 4 and 9, traced as listed), and every control output was known after reset
+at every level. Release 1.1 had +14.8 ps of flat setup and +4.4 ps of hold. The budget-table target rewrote doc/budget_table.rst,
 and we kept the committed table of release 1.1.
 
 Not done
 --------
 
-* No whole sign-off run was made at any level. On the tile only the slack and structure groups were run.
-* Scan shift and reset: see Project checks below for what was run.
+* No whole sign-off run was made at any level. Of sign-off's groups we ran slack and structure at every level,
+  and equiv, constrained and clocks on the bank alone. The groups that read the GDS, the grid and the routing
+  were not run on these layouts.
+* The spare check is not a step of the test command.
