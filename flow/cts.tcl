@@ -46,6 +46,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "ports: $port_buffers buffers added"
+
+# The repairs after the tree took up to 118 of these buffers out again at the tile, and the ECO's putting them
+# back cost the request inputs 144 ps that its repair could not win back. Each port's own buffer is therefore
+# kept from repair; the nets beyond it stay free.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_nets} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) || ([$bterm getIoType] ne "INPUT" && [$iterm isOutputSignal])} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "ports: $kept port buffers kept from repair"
 detailed_placement
 
 # CLOCK TREE
