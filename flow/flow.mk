@@ -59,7 +59,8 @@ $(FLOW_BUILD)/$(1)/4_scan.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb flow/scan.tcl $(call
 	$$(call flow_run,$(1),scan,4_scan)
 $(FLOW_BUILD)/$(1)/5_place.odb: $(FLOW_BUILD)/$(1)/4_scan.odb flow/place.tcl $(call flow_settings,$(1))
 	$$(call flow_run,$(1),place,5_place)
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/timing.tcl flow/extract.tcl
+# One session writes both files of each grouped rule; as plain targets, make -j ran it twice at once.
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib &: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/timing.tcl flow/extract.tcl
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 $$(call flow_run,$(1),abstract,abstract_ss)
 $(FLOW_BUILD)/$(1)/$(1)_tt.lib: $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/timing.tcl flow/extract.tcl $(EXTRA_LIBS_$(1):_ss.lib=_tt.lib)
 	ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_SCAN_FREE=1 CORNER=TT $$(call flow_run,$(1),abstract,abstract_tt)
@@ -109,7 +110,7 @@ $(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/$(ECO_SOURCE_$(1)).odb flow/eco
 	ECO_SOURCE=$(ECO_SOURCE_$(1)) $$(call route_run,$(1),eco,9_eco)
 $(FLOW_BUILD)/$(1)/7_route_mesh.odb: $(FLOW_BUILD)/$(1)/7_route.odb flow/mesh_$(1).tcl
 	$$(call route_run,$(1),mesh_$(1),7_route_mesh)
-$(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v: $(FLOW_BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl $(call route_deps,$(1))
+$(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v &: $(FLOW_BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl $(call route_deps,$(1))
 	FINAL_SOURCE=$(FINAL_SOURCE_$(1)) $$(call route_run,$(1),final,8_final)
 # Sign-off's configuration names the final layout 6_final.
 $(FLOW_BUILD)/$(1)/8_final.gds: $(FLOW_BUILD)/$(1)/8_final.def flow/gds.py $(GDS_BLOCKS_$(1))
