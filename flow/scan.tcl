@@ -142,7 +142,8 @@ foreach inst [$block getInsts] {
 
 proc order {entries} {
   set names {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $entries]] {
+  # By band, then along the band: the stable sort by band comes last.
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
     lappend names [lindex $entry 2]
   }
   return $names
