@@ -122,3 +122,126 @@ foreach west_east {w e} {
   puts [format "floorplan: soft blockages in line with the %s channel, %.1f..%.1f um" \
     [expr {$west_east eq "w" ? "west" : "east"}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
 }
+
+# TOP FENCES
+# The top's logic is held in fences that decide its arrangement, since the placer chose which bank lanes
+# went north anew with each netlist (runs, Tile placement after the ID register). Each bank's lane (its
+# switch queue and relay) stands in the corner of the column next to that bank's request pins and the
+# transaction partition's event port for it: the north-west lane in the north part's west half, and so on.
+# The lane's 126-bit words to the bank and its 96-bit events to the transaction partition then stay short,
+# and only the hashed request words cross the column to the north lanes. The request ingress and the
+# response lanes stand in the south part between the lanes and the network ports; the ring node, the
+# counters and the configuration fill the north part above its lanes. Every cell of the top is in one fence,
+# so that the scan stage's placement, which orders the chains, and the final placement agree.
+# The fences guide global placement alone and are taken off after it (flow/place.tcl), so repair and
+# legalization are free. An unnamed cell joins the fence of most of the cells on its nets.
+if {[info exists ::env(TOP_FENCES)]} {
+  set txn_box [$txn getBBox]
+  set die [$block getDieArea]
+  set parts [dict create \
+    S [list [$die yMin] [$txn_box yMin]] \
+    N [list [$txn_box yMax] [$die yMax]]]
+  set width [expr {[$txn_box xMax] - [$txn_box xMin]}]
+  set labels [dict create]
+  set fences [dict create]
+  foreach {fence boxes patterns} $::env(TOP_FENCES) {
+    set region [odb::dbRegion_create $block $fence]
+    $region setRegionType INCLUSIVE
+    set area 0.0
+    set extents {}
+    foreach {part fx0 fx1 fy0 fy1} $boxes {
+      lassign [dict get $parts $part] y0 y1
+      set box [list [expr {[$txn_box xMin] + round($fx0 * $width)}] [expr {$y0 + round($fy0 * ($y1 - $y0))}] \
+        [expr {[$txn_box xMin] + round($fx1 * $width)}] [expr {$y0 + round($fy1 * ($y1 - $y0))}]]
+      odb::dbBox_create $region {*}$box
+      lassign $box x0 y0 x1 y1
+      set area [expr {$area + ($x1 - $x0) * double($y1 - $y0)}]
+      lappend extents [format "%.1f..%.1f x %.1f..%.1f" [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+        [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+    dict set fences $fence [list $region $area $extents]
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [string map {\\ {}} [$inst getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          dict set labels $inst $fence
+          break
+        }
+      }
+    }
+  }
+  # Unnamed cells: the fences of their neighbours over nets of up to TOP_FENCE_NET_FANOUT pins vote,
+  # round by round, until no cell changes; a cell that no round reaches joins TOP_FENCE_DEFAULT.
+  set unnamed {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $labels $inst] && [$inst getRegion] eq "NULL" && [string index [$inst getName] 0] eq "_"} {
+      lappend unnamed $inst
+    }
+  }
+  for {set round 0} {$round < 100} {incr round} {
+    set joined {}
+    foreach inst $unnamed {
+      if {[dict exists $labels $inst]} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::env(TOP_FENCE_NET_FANOUT)} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $labels $neighbour]} {
+            dict incr votes [dict get $labels $neighbour]
+          }
+        }
+      }
+      set best {}
+      set most 0
+      dict for {fence count} $votes {
+        if {$count > $most} {
+          lassign [list $fence $count] best most
+        }
+      }
+      if {$best ne {}} {
+        lappend joined $inst $best
+      }
+    }
+    if {[llength $joined] == 0} {
+      break
+    }
+    foreach {inst fence} $joined {
+      dict set labels $inst $fence
+    }
+  }
+  set defaulted 0
+  foreach inst $unnamed {
+    if {![dict exists $labels $inst]} {
+      dict set labels $inst $::env(TOP_FENCE_DEFAULT)
+      incr defaulted
+    }
+  }
+  puts "floorplan: fences reached the unnamed cells in $round rounds, $defaulted cells by default"
+  dict for {inst fence} $labels {
+    [lindex [dict get $fences $fence] 0] addInst $inst
+  }
+  dict for {fence entry} $fences {
+    lassign $entry region area extents
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$region getRegionInsts] {
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+      incr cells
+    }
+    if {$cells == 0} {
+      error "floorplan: no cell in fence $fence"
+    }
+    puts [format "floorplan: fence %s, %d cells, %.0f um2 in %s um (%.0f%%)" $fence $cells \
+      [expr {$cell_area / $dbu / $dbu}] [join $extents ", "] [expr {100.0 * $cell_area / $area}]]
+  }
+}

@@ -7,6 +7,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# The top's fences have decided its arrangement; repair and legalization are free of them.
+if {[info exists ::env(TOP_FENCES)]} {
+  foreach {fence boxes patterns} $::env(TOP_FENCES) {
+    set region [$block findRegion $fence]
+    if {$region eq "NULL"} {
+      error "place: no fence $fence"
+    }
+    odb::dbRegion_destroy $region
+  }
+}
 source $flow_dir/revision_ties_place.tcl
 source $flow_dir/spares.tcl
 

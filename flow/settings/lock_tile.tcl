@@ -95,3 +95,17 @@ set ::env(ECO_ROUTE_ROUNDS) 4
 # (another register as the clock's mean-arrival reference, and the clock port's driver), so the ECO keeps
 # 10 ps of setup slack where the flow's own constraints leave less.
 set ::env(ECO_SETUP_MARGIN) 10
+
+# TOP FENCES
+# fence, its boxes (part of the column, S or N, then x and y as fractions of the transaction partition's
+# width and of the part's height) and the cells that it holds (flow/floorplan_lock_tile.tcl).
+set ::env(TOP_FENCES) {
+  lane_nw    {N 0.00 0.50 0.00 0.60}                          {u_switch.g_bank?0?.u_queue.* u_relay_nw.*}
+  lane_sw    {S 0.00 0.44 0.46 1.00}                          {u_switch.g_bank?1?.u_queue.* u_relay_sw.*}
+  lane_ne    {N 0.50 1.00 0.00 0.60}                          {u_switch.g_bank?2?.u_queue.* u_relay_ne.*}
+  lane_se    {S 0.56 1.00 0.46 1.00}                          {u_switch.g_bank?3?.u_queue.* u_relay_se.*}
+  core_south {S 0.00 1.00 0.155 0.46 S 0.44 0.56 0.46 1.00}   {u_ingress.* u_response_?.* u_core_reset.*}
+  core_north {N 0.00 1.00 0.60 1.00}                          {u_ring.* u_counters.* u_core_config.*}
+}
+set ::env(TOP_FENCE_DEFAULT) core_south
+set ::env(TOP_FENCE_NET_FANOUT) 50
