@@ -7,6 +7,7 @@ CI_ROUTE := route-lock_bank route-txn_table gds-lock_bank gds-txn_table route-lo
 CI_ROUTED := $(addprefix routed-,$(CI_LEVELS))
 CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan $(CI_ROUTE) routed \
   check-scan-selftest check-xprop-selftest check-slvt-selftest check-scan check-xprop check-slvt \
+  check-spares-selftest check-spares \
   early-placed equivalence equivalence-final-selftest equivalence-final
 
 ci:
