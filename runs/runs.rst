@@ -64,6 +64,15 @@ Spare cells, gate at 15 ps     lock_tile  final    -5.7     -10.5  -3.8    0    
 Spare cells, new margins       lock_tile  grt      -5.6            -2.2    4
 Spare cells, new margins       lock_tile  final    -0.4     -0.4   -3.4    0         0     113,807
 Spare cells, new margins       lock_tile  signoff  +3.8            +8.2
+Extraction as sign-off, 1.1    lock_tile  final    -4.9            +11.1   0         0
+Mesh ahead of the ECO, 1.1     lock_tile  final    +0.7            +11.2   0         0
+Port buffers kept              lock_tile  grt      -9.2            +8.6    3
+Port buffers kept              lock_tile  final    +3.2            +5.0    0         0
+Port buffers kept              lock_tile  signoff  +10.4           +9.9
+ID register with spare cells   lock_tile  grt      -232.3          +1.1    963
+CI, 6905996                    lock_bank  signoff  +15.5           +5.4
+CI, 6905996                    txn_table  signoff  +55.5           +11.2
+CI, 6905996                    lock_tile  signoff  +10.4           +9.9
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
@@ -72,3 +81,11 @@ the layer adjustment's reserve with free tracks; the row of 1 track was read bef
 The signoff rows of Spare cells are the slack group alone, the tile's row at 15 ps comes from a gate that was
 not committed, and the rows with new margins read the tile's flow under the margins of b5b3a48 (Spare cells at
 every level).
+
+The rows Extraction as sign-off and Mesh ahead of the ECO are the 1.1 RTL built without flow margins, to compare
+the flow's extraction with sign-off's (Tile margin and the extraction of long wires). The rows Port buffers kept
+are the tile with spare cells on the flow of 2d008eb under the margins of b5b3a48, setup at SS and hold at FF
+(the flow's final timing also reads setup at FF, -14.6 ps, where those margins count from the SS arrivals), and
+its signoff row is the slack group alone. The row ID register with spare cells is the first of the builds in
+Tile placement after the ID register. The rows CI, 6905996 are the sign-off layout and timing groups of `.ci/run` on a
+fresh clone of that commit, which passed all 24 steps (README, Releases).
