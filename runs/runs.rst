@@ -87,5 +87,5 @@ the flow's extraction with sign-off's (Tile margin and the extraction of long wi
 are the tile with spare cells on the flow of 2d008eb under the margins of b5b3a48, setup at SS and hold at FF
 (the flow's final timing also reads setup at FF, -14.6 ps, where those margins count from the SS arrivals), and
 its signoff row is the slack group alone. The row ID register with spare cells is the first of the builds in
-Tile placement after the ID register. The rows CI, 6905996 are the sign-off layout and timing groups of `.ci/run` on a
+Tile placement after the ID register. The rows CI, 6905996 are the sign-off layout and timing groups of ``.ci/run`` on a
 fresh clone of that commit, which passed all 24 steps (README, Releases).
