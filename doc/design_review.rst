@@ -358,3 +358,114 @@ against the plan. Each changed the specification or the design as stated.
      - sign-off gate simulation of every level
      - Not run in this pass. In the runs of record on 93f1946 (Sign-off runs) gate simulation passed 24 of 24 items at
        the bank and at the tile, and the transaction partition's whole run passed.
+
+Release 1.2 plan review
+-----------------------
+
+The work order of release 1.2 (spare cells, a metal-programmable revision and a metal-only ECO stage) was reviewed
+before the work, and its five findings changed the work order as stated (plan review record, section Release 1.2
+plan review). Their rows follow, numbered on from the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 22 17 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - 32
+     - Plain sign-off, the release bars and CI in series take over seven hours at up to 36 GB each, after a build
+       and a record of about 100 minutes each, so the release runs do not fit one session.
+     - serious
+     - The release bars run on the build of the plain run, since ``make signoff SIGNOFF_ARGS=--release`` in the same
+       checkout finds every level up to date. The release runs may start from the recorded commit in a session of
+       their own.
+     - the release procedure in the README (Releases)
+     - Not run: release 1.2 was not recorded (row 39).
+   * - 33
+     - An ECO written through the tile's own final and GDS rules replaces ``build/lock_tile``'s final database, so
+       ``[frozen]`` compares the ECO with itself and the record signs off the rehearsal.
+     - serious
+     - The metal-only ECO stage writes only under ``build/lock_tile_eco``, ``[frozen]`` starts from the candidate's
+       final DEF, and the stage's sign-off run has its own output folder.
+     - the ECO stage's check that nothing in the source's folder is newer than its start
+     - Not in the main line (row 39). On its branch the stage failed, as it must, on a run that wrote into the
+       source's folder (runs, Metal-only ECO rehearsal).
+   * - 34
+     - Bit k of the revision moved from its tie-low to its tie-high: the synthesized netlist and the RTL still hold
+       the old tie, so a read of the ID register differs and equivalence fails by construction.
+     - serious
+     - The revision is one RTL constant that the reference model reads. A metal revision changes it with its metal,
+       and its sign-off takes a netlist synthesized from that RTL as ``files.synth``.
+     - sign-off's equiv and frozen groups on the ECO's layout
+     - Not in the main line (row 39). On its branch, on a tile routed past its gate for the rehearsal alone, equiv
+       passed 6 of 6 items and frozen 11 of 11 (runs, Metal-only ECO rehearsal).
+   * - 35
+     - An ECO on sign-off's parasitics finds none in a clean checkout, and new flow margins give a layout that flat
+       timing has not seen.
+     - serious
+     - The flow now extracts routed wires as sign-off does, in its own build (runs, Tile margin and the extraction
+       of long wires), so no stage reads sign-off's files. After new margins the tile is rebuilt, and flat timing
+       and the budget table run on that layout before any record.
+     - the flow's final timing against sign-off's slack group on one layout
+     - The flow's extraction equals sign-off's SPEF past its header. On the 1.1 layout the flow then read the
+       worst request input 3.3 ps better than sign-off, against 20.4 ps before.
+   * - 36
+     - With one group removed from a grid of pitch s, every cell at its site is still within s of four
+       neighbours, so a check of reach alone passes.
+     - serious
+     - The plan states the count, the pitch and the reach of each level apart, and the check compares the count and
+       the reach.
+     - ``make check-spares-selftest``
+     - The bank without its middle group failed on the count (30 of 31; its reach was still 29.7 um) and without its
+       south-west quarter on the reach (78.8 um against 32 um) (runs, Spare cells at every level).
+
+Findings during release 1.2
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 22 17 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - 37
+     - The router's extractor read the tile's long request wire into ``req0_data[102]`` as a distributed line,
+       while sign-off's extractor lumps each straight run with its coupling at the far end: the flow read the path
+       at +19.6 ps and sign-off at +0.6 ps.
+     - serious
+     - Routed wires are extracted by sign-off's open extractor from each stage's DEF, and the tile's ECO margin falls
+       from 30 to 10 ps.
+     - runs, Tile margin and the extraction of long wires
+     - Same SPEF as sign-off's. The tile with spare cells read +10.4 ps setup and +9.9 ps hold in sign-off's slack
+       group.
+   * - 38
+     - The repairs after the clock tree took up to 118 port buffers out of the tile, and the ECO's putting them
+       back cost the request inputs 144 ps that it could not repair.
+     - serious
+     - Each port's own buffer is kept from repair once the clock tree stage has placed it.
+     - the tile's ECO log (``eco: 0 port buffers put back``)
+     - No buffer put back; the flow's final timing at SS +3.2 ps under its margins, sign-off's slack group
+       +10.4 ps.
+   * - 39
+     - Every tile built with the ID register stopped at its route gate: the top's logic moved to the other side of
+       the transaction partition, and the ring's nets overflowed its north-west corner (963 to 1,030 places).
+     - serious
+     - None yet. Regions and a placement seed were tried and did not route. The ID register, the revision ties,
+       the bench and model that read them and the metal-only ECO stage stay out of the main line.
+     - runs, Tile placement after the ID register
+     - Open. Release 1.1 remains the signed-off release.
+   * - 40
+     - ``make -j`` ran the partition view session twice at once, since its two outputs were plain targets of one
+       rule, and the two runs wrote one SPEF, which the timer refused.
+     - minor
+     - The view session and the final stage are grouped targets.
+     - ``make -j3 gds abstract-lock_bank abstract-txn_table``
+     - The bank's views built once each after the change.
