@@ -227,6 +227,31 @@ transaction  M1 and M2 rails, M5 and M6 straps, supply pins on M6  0.8%   0.46% 
 The 152 register-file macros are counted at the specification's estimate of 1.2 mW each. This figure rests on a
 typical-only view and is an estimate.
 
+Spare cells
+-----------
+
+The main line after release 1.1 carries groups of spare cells at every level, for changes made in metal alone.
+They are not in the hand-off views of release 1.1. Each group holds two NAND2x1, two NOR2x1, two INVx2, an
+AOI21x1, an OAI21x1, an AO22x1 (with an inverter, the 2:1 multiplexer that the kit lacks), an XOR2x1, a BUFx4 and
+an SDFHx1, all RVT, and one TIELOx1 that holds every input of the group low. Every output is open. The groups
+stand on a grid of 28 um or finer over each level's rows, so that every standard cell lies within 32 um
+(Manhattan) of a group's centre (Lock-table tile plan, section Spare cells).
+
+=================== ====== =========== ========== ==============================================
+Level               Groups Spare cells Spare area Where
+=================== ====== =========== ========== ==============================================
+``lock_bank``       31     403         47.0 um2   7 x 5 grid over the bank's rows, in each copy
+``txn_table``       14     182         21.2 um2   3 x 5 grid over the partition's rows
+``lock_tile`` own   44     572         66.7 um2   17 x 11 grid, in the central column and channels
+=================== ====== =========== ========== ==============================================
+
+An instance is named ``spare_ROW_COLUMN_CELL`` after its grid cell, for example ``spare_10_8_inv_0``. The gates
+and tie cells are marked dont_touch in each level's database. The spare flop is not, because the tree builder
+stops on a flop that it may not touch. Its clock, data and scan pins are on the group's tie cell, and it is on
+no scan chain. A change that uses it connects its clock pin to the nearest leaf net of the clock tree, whose
+skew the change's sign-off then reads. The spare cells are part of each level's final netlist and GDS, and the
+equivalence checks see them as logic without outputs.
+
 Hand-off views
 --------------
 
