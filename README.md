@@ -19,6 +19,37 @@ response lane's slot pointer (doc/plan.rst, RTL freeze).
 
 Releases are named by commit. The repository holds no tags.
 
+Release 1.1 (a2a8948) is the signed-off release. The main line after it holds the first part of the release 1.2
+work, which is not released and not signed off:
+
+- Spare-cell groups at every level, on a 28 um grid with a reach of 32 um (doc/plan.rst, Spare cells), and the
+  project's spare check with its self-test (`make check-spares`, `make check-spares-selftest`, also in CI).
+- Routed wires extracted as sign-off extracts them, the tile's upper power mesh ahead of its ECO, and the ports'
+  own buffers kept from repair (runs/tile_extraction.rst). On the tile with spare cells the flow and sign-off
+  now read the request inputs alike, and sign-off's slack group reads +10.4 ps setup and +9.9 ps hold.
+- The view and final stages as grouped make targets, so that `make -j` runs each session once.
+
+`.ci/run` with an empty HOME on a fresh clone of 6905996, which holds these changes, passed all 24 steps
+(2026-12-24, 17:11 to 17:58 UTC). Its sign-off layout and timing groups and the project's checks on the same
+layouts gave:
+
+| Level | Setup / hold (sign-off's slack group) | Routed utilization | SLVT | Spare groups, reach |
+|---|---|---|---|---|
+| `lock_bank` | +15.5 / +5.4 ps | 61.7% | 5.1% | 31, 28.2 um |
+| `txn_table` | +55.5 / +11.2 ps | 62.8% | 3.1% | 14, 30.3 um |
+| `lock_tile` | +10.4 / +9.9 ps | | 6.5% | 44, 26.5 um |
+
+Flat timing on a build of the same commit fails in `func` at SS, at -8.7 ps on the scan input `scan_in[0]` into
+`u_relay_se.event_used[62]` and -7.1 ps on `scan_in[1]`; flat hold is +9.3 ps in both modes and shift setup passes.
+The bank budget table fits in every placement, and the clock window passes (insertion 586.5 ps, skew 61.5 ps,
+flat at SS).
+
+The ID register with its metal-programmable revision, the testbench and reference model that read it, and the
+metal-only ECO stage are not in the main line: every tile built with the ID register stopped at its route gate,
+because the top's placement turned round with the changed netlist (runs/tile_placement.rst). The layouts of the
+main line differ from those of runs/signoff.csv, so a whole `signoff run` on it fails its record check until a
+new record is taken.
+
 Release 1.1 is commit a2a8948. From a fresh clone of that commit, `make signoff` built every level from its RTL to
 GDS and gave SIGNOFF PASS at every level, the record and the levels check included, and every project check
 passed (2026-12-24, 03:47 to 05:29 UTC). The release bars that were then started on that build were ended by a
@@ -113,10 +144,10 @@ The test command is `make ci` (what `.ci/run` runs). It runs the reference model
 self-test, the sign-off command's lock, design, bench, coverage and mutant checks at every level, the flow at full
 size (every level through detailed routing, fill and GDS, the tile on its partitions' routed views), the floorplan
 check, the sign-off command's layout and timing groups with the routing rules on every routed level, the scan
-shift and reset simulations
-of the netlists and the SLVT share with their self-tests, the early sign-off of every placed level, and the
-equivalence of the synthesized and of the final netlists to the RTL with a self-test of the latter. It ends with a
-line of passed and failed steps, and each step's log is in `build/ci/`.
+shift and reset simulations of the netlists and the SLVT share with their self-tests, the spare check with its
+self-test, the early sign-off of every placed level, and the equivalence of the synthesized and of the final
+netlists to the RTL with a self-test of the latter. It ends with a line of passed and failed steps, and each
+step's log is in `build/ci/`.
 
 Other targets:
 
@@ -169,11 +200,24 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   the mean clock arrival, moves from layout to layout, flat and in the tile's own timing: a later change to the top should be followed by `make
   flat-timing budget-table`, and the margins taken again where a port falls short
   (runs/flat_port_closure.rst). The worst flat hold at the request inputs is +4.4 ps.
-- The tile's own sign-off reads long top wires slower than the flow does: a request input was 20.4 ps worse
-  there than in the flow. The tile's ECO keeps 30 ps of setup slack and repairs again on extracted wires for it
-  (flow/settings/lock_tile.tcl). Even so the tile's sign-off setup slack is only +0.6 ps, at `req0_data[102]`
-  into `u_ingress.word_seen`, against +11.4 ps in the flow's own final timing. The relay regions of the earlier floorplan never held their cells, because the
-  scan swap emptied every region; the swap now keeps them, and the relay regions are gone.
+- Release 1.1's tile signed off with +0.6 ps of setup, at `req0_data[102]` into `u_ingress.word_seen`, where the
+  flow read +19.6 ps: the router's extractor reads a long straight wire as a distributed line, and sign-off's
+  lumps it with its coupling at the far end. The flow now extracts routed wires with sign-off's extractor and
+  gets the same SPEF, and the tile's ECO keeps 10 ps of setup slack for what remains between the two timers
+  (3.3 ps on that path) (runs/tile_extraction.rst). The relay regions of the earlier floorplan never held their
+  cells, because the scan swap emptied every region; the swap now keeps them, and the relay regions are gone.
+- Flat timing fails in the main line at the scan inputs in `func` (-8.7 ps at SS, `scan_in[0]` into
+  `u_relay_se.event_used[62]`), on flat parasitics that now come from sign-off's extractor. The flow margins
+  taken again on that layout raised hold margins to as much as 121 ps and stopped the tile at its route gate, so
+  the margins of the spare-cell layout stay (runs/tile_extraction.rst).
+- The flow margins count the network inputs from the partitions' clock pins with offsets measured at SS, and the
+  flow applies them at FF too, where its final timing then reads setup misses that sign-off, on the signed-off
+  constraints alone, does not have (-14.6 ps at `u_ingress.word_seen[78]` on the tile with spare cells). The
+  ECO repairs towards them, which costs nothing but time.
+- The ID register of release 1.2 is not in the main line: the top's placement is not stable against small
+  changes of its netlist, and every tile built with it overflowed at a corner of the transaction partition
+  (runs/tile_placement.rst). The tries with regions and a placement seed did not route. A floorplan that fixes
+  where the ring node, the counters, the switch queues and the relays stand is the likely remedy.
 - The clock trees arrive within the plan's window of 560 to 640 ps at the tile's registers now (mean 559.6 ps,
   late arrivals up to 607.0 ps flat at SS), with the partitions' registers earlier (doc/budget_table.rst, Clock
   latency). The bank constraint set keeps its assumed 300 ps at the clock pin.
