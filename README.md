@@ -37,7 +37,7 @@ layouts gave:
 |---|---|---|---|---|
 | `lock_bank` | +15.5 / +5.4 ps | 61.7% | 5.1% | 31, 28.2 um |
 | `txn_table` | +55.5 / +11.2 ps | 62.8% | 3.1% | 14, 30.3 um |
-| `lock_tile` | +10.4 / +9.9 ps | | 6.5% | 44, 26.5 um |
+| `lock_tile` | +10.4 / +9.9 ps | no target | 6.5% | 44, 26.5 um |
 
 Flat timing on a build of the same commit fails in `func` at SS, at -8.7 ps on the scan input `scan_in[0]` into
 `u_relay_se.event_used[62]` and -7.1 ps on `scan_in[1]`; flat hold is +9.3 ps in both modes and shift setup passes.
@@ -46,9 +46,9 @@ flat at SS).
 
 The ID register with its metal-programmable revision, the testbench and reference model that read it, and the
 metal-only ECO stage are not in the main line: every tile built with the ID register stopped at its route gate,
-because the top's placement turned round with the changed netlist (runs/tile_placement.rst). The layouts of the
-main line differ from those of runs/signoff.csv, so a whole `signoff run` on it fails its record check until a
-new record is taken.
+because the top's placement turned round with the changed netlist (runs/tile_placement.rst). No whole `signoff run` was
+made on the main line. Its layouts differ from those of runs/signoff.csv, the record of release 1.1, so such a run
+is expected to fail its record check until a new record is taken.
 
 Release 1.1 is commit a2a8948. From a fresh clone of that commit, `make signoff` built every level from its RTL to
 GDS and gave SIGNOFF PASS at every level, the record and the levels check included, and every project check
