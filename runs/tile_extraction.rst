@@ -78,6 +78,24 @@ Both builds read the tile's flow margins of that time, and both route stages ran
 setup of the second build is at FF, where those margins count the request inputs from the slow corner's clock
 arrivals (README, Open items); sign-off does not read them.
 
+Result on the main line
+-----------------------
+
+On the tile with spare cells and kept port buffers, as CI on 6905996 built it, sign-off's slack group reads
++10.4 ps of setup and the flow's session, on its own extraction of the same layout, reads the same paths within
+0.4 ps:
+
+=================================================== ============= =============================== ==================
+Path (func, SS)                                     Sign-off      Flow, signed-off constraints    Flow, with margins
+=================================================== ============= =============================== ==================
+``scan_in[0]`` to ``u_relay_se.event_used[62]/SI``  +10.4 ps      +10.8 ps                        +10.8 ps
+``req0_data[78]`` to ``u_ingress.word_seen[78]/D``  +19.7 ps      +20.1 ps                        +3.2 ps
+=================================================== ============= =============================== ==================
+
+The tile's setup is now limited by the scan inputs, whose chain heads stand where the relays and switch queues
+are placed, up to the far side of the column from the pins, and by the long request wires, which the flow
+margins hold tighter than sign-off does.
+
 Tried and not kept
 ------------------
 

@@ -9,7 +9,7 @@ partition (`txn_table`) and a top (`lock_tile`), with 152 macros.
 
 ![Tile after routing](doc/layout/lock_tile_routed.png)
 
-The picture shows the routed tile. The partitions are closed on M1 to M6, so the top's wires run only in the
+The picture shows the routed tile as the main line builds it. The partitions are closed on M1 to M6, so the top's wires run only in the
 channels and in the central column, and on M7 over the partitions.
 
 The RTL is frozen at commit db02268, with one change after the freeze, in release 1.1: six copies of each
@@ -204,7 +204,8 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   flow read +19.6 ps: the router's extractor reads a long straight wire as a distributed line, and sign-off's
   lumps it with its coupling at the far end. The flow now extracts routed wires with sign-off's extractor and
   gets the same SPEF, and the tile's ECO keeps 10 ps of setup slack for what remains between the two timers
-  (3.3 ps on that path) (runs/tile_extraction.rst). The relay regions of the earlier floorplan never held their
+  (3.3 ps on that path). On the main line's tile sign-off reads +10.4 ps at `scan_in[0]` into
+  `u_relay_se.event_used[62]`, and the flow +10.8 ps on the same path (runs/tile_extraction.rst). The relay regions of the earlier floorplan never held their
   cells, because the scan swap emptied every region; the swap now keeps them, and the relay regions are gone.
 - Flat timing fails in the main line at the scan inputs in `func` (-8.7 ps at SS, `scan_in[0]` into
   `u_relay_se.event_used[62]`), on flat parasitics that now come from sign-off's extractor. The flow margins
