@@ -73,6 +73,9 @@ ID register with spare cells   lock_tile  grt      -232.3          +1.1    963
 CI, 6905996                    lock_bank  signoff  +15.5           +5.4
 CI, 6905996                    txn_table  signoff  +55.5           +11.2
 CI, 6905996                    lock_tile  signoff  +10.4           +9.9
+Whole runs, 6905996            lock_bank  signoff  +15.5           +5.4
+Whole runs, 6905996            txn_table  signoff  +55.5           +11.2
+Whole runs, 6905996            lock_tile  signoff  +10.4           +9.9
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
@@ -88,4 +91,5 @@ are the tile with spare cells on the flow of 2d008eb under the margins of b5b3a4
 (the flow's final timing also reads setup at FF, -14.6 ps, where those margins count from the SS arrivals), and
 its signoff row is the slack group alone. The row ID register with spare cells is the first of the builds in
 Tile placement after the ID register. The rows CI, 6905996 are the sign-off layout and timing groups of ``.ci/run`` on a
-fresh clone of that commit, which passed all 24 steps (README, Releases).
+fresh clone of that commit, which passed all 24 steps (README, Releases). The rows Whole runs, 6905996 are whole ``signoff run``
+runs on a working build of that commit, each SIGNOFF PASS with its record check (README, Releases).
