@@ -67,6 +67,18 @@ Spare cells, new margins       lock_tile  signoff  +3.8            +8.2
 Metal ECO rehearsal, 7a03a62   lock_tile  grt      -136.6          +1.4    315
 Metal ECO rehearsal, 7a03a62   lock_tile  final    -23.7    -23.7  -1.4    0         0
 Metal ECO rehearsal, 7a03a62   lock_tile  eco      -23.7    -23.7  -1.4              0
+Extraction as sign-off, 1.1    lock_tile  final    -4.9            +11.1   0         0
+Mesh ahead of the ECO, 1.1     lock_tile  final    +0.7            +11.2   0         0
+Port buffers kept              lock_tile  grt      -9.2            +8.6    3
+Port buffers kept              lock_tile  final    +3.2            +5.0    0         0
+Port buffers kept              lock_tile  signoff  +10.4           +9.9
+ID register with spare cells   lock_tile  grt      -232.3          +1.1    963
+CI, 6905996                    lock_bank  signoff  +15.5           +5.4
+CI, 6905996                    txn_table  signoff  +55.5           +11.2
+CI, 6905996                    lock_tile  signoff  +10.4           +9.9
+Whole runs, 6905996            lock_bank  signoff  +15.5           +5.4
+Whole runs, 6905996            txn_table  signoff  +55.5           +11.2
+Whole runs, 6905996            lock_tile  signoff  +10.4           +9.9
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
@@ -78,3 +90,12 @@ every level).
 
 The rows named Metal ECO rehearsal come from a tile routed past the gate for the rehearsal alone, whose 315 tracks
 of overflow lie within the layer adjustment's reserve (Metal-only ECO rehearsal). The eco row is the metal-only ECO stage on that tile, which is not a stage of the release flow.
+
+The rows Extraction as sign-off and Mesh ahead of the ECO are the 1.1 RTL built without flow margins, to compare
+the flow's extraction with sign-off's (Tile margin and the extraction of long wires). The rows Port buffers kept
+are the tile with spare cells on the flow of 2d008eb under the margins of b5b3a48, setup at SS and hold at FF
+(the flow's final timing also reads setup at FF, -14.6 ps, where those margins count from the SS arrivals), and
+its signoff row is the slack group alone. The row ID register with spare cells is the first of the builds in
+Tile placement after the ID register. The rows CI, 6905996 are the sign-off layout and timing groups of ``.ci/run`` on a
+fresh clone of that commit, which passed all 24 steps (README, Releases). The rows Whole runs, 6905996 are whole ``signoff run``
+runs on a working build of that commit, each SIGNOFF PASS with its record check (README, Releases).
