@@ -343,6 +343,7 @@ Address  Register        Access Fields
 0x02     SNAPSHOT        rw     any write asks the core for a snapshot of the counters; a read returns pending (0)
 0x03     STATUS          r      configuration arrived in the core (0), sweeps done (1), core in reset (2), each
                                 up to three ``ring_clk`` cycles behind the core
+0x04     ID              r      revision (7:0), design code (15:8) = 0xB7. Release 1.2 reads 0xB701.
 0x10     ACCEPTED_LO/HI  r      requests accepted on both lanes (0x10 low half, 0x11 high half)
 0x12     GRANTED_LO/HI   r      granted responses sent
 0x14     DIED_LO/HI      r      died responses sent
@@ -355,3 +356,9 @@ Address  Register        Access Fields
 Counters are 32 bits, count in the core domain, wrap, and return to zero on a core reset. A read of a counter gives
 the last snapshot, and zero before the first. Reserved register bits read as zero. A write of LANE_ENABLE takes
 effect in the core within 64 ``clk`` cycles after its frame leaves the node.
+
+The ID register never changes while the tile is powered, and a reset does not touch it. Its revision field is
+set by metal: each bit is driven by one of a pair of tie cells in the top, a tie-high and a tie-low placed side
+by side, and only the connected one counts. A metal-only change at any level, a partition's included, sets a new
+revision by reconnecting those ties in the top, so software can tell every metal revision of the tile apart. The
+design code is ordinary logic and changes only with a new base-layer revision.
