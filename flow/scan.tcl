@@ -328,19 +328,49 @@ if {$partitions == 0} {
   set shares [lmap length $through {expr {max(0, int(round($target - $length)))}}]
   set residue [expr {[llength $core_names] - [tcl::mathop::+ {*}$shares]}]
   lset shares [lindex $open end] [expr {[lindex $shares [lindex $open end]] + $residue}]
-  set start 0
+  # The scan ports stand on the south edge. The registers in the serpentine's first half (the south) and
+  # its second half (the north) are dealt out in turn, so that every chain's registers next to its ports
+  # come from the south: after the input port a south run and then a north run, and before the output
+  # port a north run and then a south run that ends at the south. A chain whose top registers all stood
+  # in the north reached its ports across the tile.
+  set split [expr {[llength $core_names] / 2}]
+  set south [lrange $core_names 0 [expr {$split - 1}]]
+  set north [lrange $core_names $split end]
+  set south_start 0
+  set north_start 0
+  proc take {pool_name start_name count} {
+    upvar $pool_name pool $start_name start
+    set names [lrange $pool $start [expr {$start + $count - 1}]]
+    incr start $count
+    return $names
+  }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set share [lindex $shares $chain]
-    set piece [lrange $core_names $start [expr {$start + $share - 1}]]
-    incr start $share
-    # Half of them follow the input port and half lead to the output, so no partition chain ends
-    # at a port across the tile.
-    set half [expr {[llength $piece] / 2}]
-    insert_after_port [lrange $piece 0 [expr {$half - 1}]] "scan_in\[$chain\]"
-    insert_before_port [lrange $piece $half end] "scan_out\[$chain\]"
+    set in_count [expr {$share / 2}]
+    set out_count [expr {$share - $in_count}]
+    set in_south [expr {($in_count + 1) / 2}]
+    set out_south [expr {($out_count + 1) / 2}]
+    # The last chain takes what is left of each pool, so that every register is on a chain.
+    if {$chain == $chains - 1} {
+      set left [expr {[llength $south] - $south_start}]
+      set in_south [expr {min($in_count, ($left + 1) / 2)}]
+      set out_south [expr {$left - $in_south}]
+    }
+    if {$out_south > $out_count || $in_count - $in_south < 0} {
+      error "scan: chain $chain cannot take its share of the south registers"
+    }
+    set in_names [concat [take south south_start $in_south] [take north north_start [expr {$in_count - $in_south}]]]
+    set out_names [concat [lreverse [take north north_start [expr {$out_count - $out_south}]]] \
+      [lreverse [take south south_start $out_south]]]
+    set piece [concat $in_names $out_names]
+    insert_after_port $in_names "scan_in\[$chain\]"
+    insert_before_port $out_names "scan_out\[$chain\]"
     puts $chain_file "scan_in\[$chain\] [expr {[llength $piece] + [lindex $through $chain]}]"
     puts "scan: chain $chain, [lindex $through $chain] partition and [llength $piece] top registers"
   }
+}
+if {$partitions > 0 && ($south_start != [llength $south] || $north_start != [llength $north])} {
+  error "scan: $south_start of [llength $south] south and $north_start of [llength $north] north registers on the chains"
 }
 if {$::env(SCAN_RING_CHAIN)} {
   set ring_names [order $ring_domain]
