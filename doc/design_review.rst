@@ -458,10 +458,11 @@ Findings during release 1.2
      - Every tile built with the ID register stopped at its route gate: the top's logic moved to the other side of
        the transaction partition, and the ring's nets overflowed its north-west corner (963 to 1,030 places).
      - serious
-     - None yet. Regions and a placement seed were tried and did not route. The ID register, the revision ties,
-       the bench and model that read them and the metal-only ECO stage stay out of the main line.
-     - runs, Tile placement after the ID register
-     - Open. Release 1.1 remains the signed-off release.
+     - The cause was the scan order (finding 41). With it mended, fences decide the top's arrangement for global
+       placement (plan, Floorplan), and each chain's registers next to its ports come from the south end.
+     - runs, Tile placement after the ID register; ``make gds`` and ``make flat-timing``
+     - The tile with the ID register routes with no marker: flow +2.5 ps setup and +9.8 ps hold, flat timing
+       +26.7 ps at func SS.
    * - 40
      - ``make -j`` ran the partition view session twice at once, since its two outputs were plain targets of one
        rule, and the two runs wrote one SPEF, which the timer refused.
@@ -469,3 +470,19 @@ Findings during release 1.2
      - The view session and the final stage are grouped targets.
      - ``make -j3 gds abstract-lock_bank abstract-txn_table``
      - The bank's views built once each after the change.
+   * - 41
+     - The scan stage sorted its registers by position along the band and then by band, the wrong way round, so
+       every chain ran up and down the whole height of its level. The chains' nets pulled the top's north and south
+       registers together in global placement, and the tile's global route carried them.
+     - serious
+     - The registers are sorted by band and then along the band.
+     - the scan stage's log and ``4_scan.chains`` of each level; the global route's wire usage
+     - Global route wire of the tile 552,902 units against 2,749,326 on the same fences, and of the bank 729,022
+       against 912,055; every level routes with no marker.
+   * - 42
+     - With the chains by band, a tile chain whose top registers all stood in the north reached its scan ports on
+       the south edge across the tile: flat timing read -27.5 ps from the north-west lane to ``scan_out[6]``.
+     - serious
+     - The top registers are dealt out so that each chain's registers next to its ports come from the south end.
+     - ``make flat-timing``
+     - +26.7 ps worst at func SS, hold +9.7 ps at FF.

@@ -421,6 +421,19 @@ edge of every bank faces the column. The central column holds the top's network 
 transaction partition. The top's relay registers stand in front of each bank's port pins, so all four banks see
 the same wire at their boundary.
 
+The top's arrangement in the column is decided by fences for its global placement, not left to the placer. Each bank
+lane, the switch queue and relay of one bank, stands in the corner of the column nearest that bank's request pins
+and the transaction partition's event port for it: the lanes of the north banks share the lower part of the
+column's north end, one half each, and those of the south banks stand in the upper part of its south end beside
+the transaction partition. The request ingress and the response lanes fill the south end between those lanes and
+the network ports, above the response pin band; the ring node, the status counters and the configuration fill the
+north end above its lanes. Only the hashed request words, two of 126 bits, cross the transaction partition to the
+north lanes. An unnamed cell of synthesis joins the fence where most of the cells on its nets stand. The fences
+hold for global placement alone and are taken off before repair and legalization, so buffers and sizing are free.
+Without them the placer chose anew with each netlist which lanes went north, and a lane that stood across the
+column from its bank carried its words through the channel beside the transaction partition, which overflowed
+(runs, Tile placement after the ID register).
+
 The partitions own M1 to M6. Their abstracts close those layers over the whole outline, pins apart, so the top
 routes only in the channels and on M7 over the partitions, and a top wire never runs beside a partition wire that
 the partition's own extraction did not see. Each bank's relays stand in the central column just beyond the side
@@ -521,8 +534,11 @@ table (``scripts/macro_power_view.py``), and the macro clocks are gated by their
 Scan
 ----
 
-Flops are swapped to scan flops after the floorplan and stitched by location after a first global placement. Clock
-gates have their test enable tied to ``scan_en``.
+Flops are swapped to scan flops after the floorplan and stitched by location after a first global placement: in a
+serpentine over bands 5 um tall, from the south edge up, cut into chains of equal length. Clock gates have their
+test enable tied to ``scan_en``. Up to release 1.2 the order was sorted the wrong way round, by position along the
+band first, so every chain ran up and down the whole height of its level; ordered by band, the tile's global route
+uses about half the wire and the bank's a fifth less (runs, Tile placement after the ID register).
 
 =============== ====== =====================================================================
 Level           Chains Content
