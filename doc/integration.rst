@@ -230,8 +230,8 @@ typical-only view and is an estimate.
 Spare cells
 -----------
 
-The main line after release 1.1 carries groups of spare cells at every level, for changes made in metal alone.
-They are not in the hand-off views of release 1.1. Each group holds two NAND2x1, two NOR2x1, two INVx2, an
+From release 1.2 on, every level carries groups of spare cells, for changes made in metal alone. They are not in the
+hand-off views of release 1.1. Each group holds two NAND2x1, two NOR2x1, two INVx2, an
 AOI21x1, an OAI21x1, an AO22x1 (with an inverter, the 2:1 multiplexer that the kit lacks), an XOR2x1, a BUFx4 and
 an SDFHx1, all RVT, and one TIELOx1 that holds every input of the group low. Every output is open. The groups
 stand on a grid of 28 um or finer over each level's rows, so that every standard cell lies within 32 um
@@ -251,6 +251,31 @@ stops on a flop that it may not touch. Its clock, data and scan pins are on the 
 no scan chain. A change that uses it connects its clock pin to the nearest leaf net of the clock tree, whose
 skew the change's sign-off then reads. The spare cells are part of each level's final netlist and GDS, and the
 equivalence checks see them as logic without outputs.
+
+Revision
+--------
+
+Release 1.2 adds the read-only register ID at ring address 0x04 (Lock-table tile interface specification,
+Configuration ring). It reads ``{design code, revision}``: the design code 0xB7 is ordinary logic, and the revision
+0x01 of release 1.2 comes from eight pairs of tie cells in the top, ``u_revision.u_tie_high_N`` and
+``u_revision.u_tie_low_N`` for bit N, a TIEHIx1 and a TIELOx1 abutting in one row. Only one tie of each pair
+drives the bit's net; the other's output is open. The RTL constant ``ID_REVISION`` in the package names which tie
+is connected, and the reference model reads the same constant.
+
+A metal-only change at any level, a partition's included, also sets a new revision: the bit's net moves from one
+tie of its pair to the other on the metal and via layers alone, and ``ID_REVISION`` changes to match, so that the
+RTL, the model and equivalence follow the part. The tie cells are dont_touch from synthesis on, each pair is placed
+beside the logic that reads its bit and locked there, and the project's tie check
+(``make check-revision-ties``) requires all 16 ties, each pair abutting, and each bit on the tie that
+``ID_REVISION`` names. In the candidate of release 1.2 the pairs stand in the north end of the central column,
+near the ring node, at x 191 to 211 um and y 262 to 269 um.
+
+``make eco-metal`` is the metal-only ECO stage of the tile: it reads the routed tile, moves revision bits between
+their ties and brings spare cells onto nets as ``flow/settings/lock_tile_eco.tcl`` says, reroutes only the nets
+that it changes and writes every output into ``build/lock_tile_eco``, with the RTL package of the new revision and
+its synthesized netlist. Its sign-off configuration is ``signoff/lock_tile_eco.toml``, whose frozen check keeps
+the base layers, the pins, the outline and the placement of the routed tile. The stage is not part of the
+release flow (runs, Metal-only ECO rehearsal).
 
 Hand-off views
 --------------
