@@ -615,9 +615,11 @@ Changes after freeze:
     in their pairs with revision 0x01, and its final netlist was proved equal to the RTL (``make
     equivalence-final``, with the partitions' own netlists).
 
-  The tile does not close on this netlist. As the open items of the project's overview ask after any change at
-  the top (Bowmore-LTM lock-table tile, Open items), flat timing and the flow margins have to be taken again on
-  a new layout.
+  The tile did not close on that netlist, because the scan stage's order ran every chain up and down the level
+  and the top's placement swung with the netlist (runs, Tile placement after the ID register). With the chains
+  ordered by band and the top's arrangement fixed by fences (sections Floorplan and Scan), every level was rebuilt
+  from this RTL, the flow margins were taken again and the tile rebuilt on them: the tile routes with no marker
+  at +2.5 ps setup and +9.8 ps hold in the flow, and flat timing and the budget table pass.
 
 At freeze the utilization targets give these outlines, from the synthesized area of each level with its
 growth, the macro rows and the 12 um channels:
