@@ -20,39 +20,43 @@ tie-cell pairs in the top (doc/plan.rst, RTL freeze).
 
 Releases are named by commit. The repository holds no tags.
 
-Release 1.1 (a2a8948) is the signed-off release. The main line after it holds the first part of the release 1.2
-work, which is not released and not signed off:
+Release 1.1 (a2a8948) is the signed-off release. Release 1.2 is recorded but not released: its record
+(runs/signoff.csv) comes from a whole sign-off run of every level on the candidate's build, and the release runs
+(plain `make signoff` from a clean checkout of the recorded commit, the release bars at each level, and `.ci/run`
+on a fresh clone) have not been run yet. Release 1.2 adds:
 
-- Spare-cell groups at every level, on a 28 um grid with a reach of 32 um (doc/plan.rst, Spare cells), and the
-  project's spare check with its self-test (`make check-spares`, `make check-spares-selftest`, also in CI).
+- The ID register at ring address 0x04, reading the design code 0xB7 over an 8-bit revision (0xB701). Each revision
+  bit comes from a pair of tie cells in the top, one tied in, so that a metal-only change sets a new revision; the
+  package constant `ID_REVISION` names the connected ties, and the reference model and the bench read it (interface
+  specification, Configuration ring; integration notes, Revision). The tie check `make check-revision-ties` and its
+  self-test stand in `make signoff` and CI.
+- Spare-cell groups at every level on a 28 um grid with a reach of 32 um (plan, Spare cells), with the spare check
+  `make check-spares` and its self-test.
+- The metal-only ECO stage `make eco-metal` and its sign-off configuration `signoff/lock_tile_eco.toml`, outside the
+  release flow, rehearsed on the candidate (runs/eco_metal_rehearsal.rst).
 - Routed wires extracted as sign-off extracts them, the tile's upper power mesh ahead of its ECO, and the ports'
-  own buffers kept from repair (runs/tile_extraction.rst). On the tile with spare cells the flow and sign-off
-  now read the request inputs alike, and sign-off's slack group reads +10.4 ps setup and +9.9 ps hold.
-- The view and final stages as grouped make targets, so that `make -j` runs each session once.
+  own buffers kept from repair (runs/tile_extraction.rst).
+- Scan chains ordered by band, as the plan always said: the stage had sorted the registers along the band first,
+  so every chain ran up and down its level. Fences fix the top's arrangement for global placement, and each tile
+  chain's registers next to its ports stand in the south end of the column. Without these the tile did not route
+  with the ID register (runs/tile_placement.rst).
+- The tile's flow margins taken again on the new layout, and the budget table of that layout.
 
-`.ci/run` with an empty HOME on a fresh clone of 6905996, which holds these changes, passed all 24 steps
-(2026-12-24, 17:11 to 17:58 UTC). Its sign-off layout and timing groups and the project's checks on the same
-layouts gave:
+`make signoff SIGNOFF_ARGS=--record` on the candidate's working build (the layout inputs of bfe2543, every level
+built from its RTL; the target ran from 22:07 to 23:41 UTC on 2026-12-24 and ended with exit code 0) gave:
 
-| Level | Setup / hold (sign-off's slack group) | Routed utilization | SLVT | Spare groups, reach |
-|---|---|---|---|---|
-| `lock_bank` | +15.5 / +5.4 ps | 61.7% | 5.1% | 31, 28.2 um |
-| `txn_table` | +55.5 / +11.2 ps | 62.8% | 3.1% | 14, 30.3 um |
-| `lock_tile` | +10.4 / +9.9 ps | no target | 6.5% | 44, 26.5 um |
+| Level | Verdict | Setup / hold | Power | IR drop VDD / VSS | Routed utilization | Mutants |
+|---|---|---|---|---|---|---|
+| `lock_bank` | SIGNOFF PASS | +29.2 / +9.5 ps | 59.9 mW | 0.42% / 0.51% | 62.2% | 30/30, 18/20 |
+| `txn_table` | SIGNOFF PASS | +35.8 / +12.5 ps | 21.6 mW | 0.44% / 0.41% | 63.1% | 27/30, 20/20 |
+| `lock_tile` | SIGNOFF PASS | +21.7 / +9.8 ps | 279.2 mW | 1.25% / 1.84% | no target | 28/30, 18/20 |
 
-Flat timing on a build of the same commit fails in `func` at SS, at -8.7 ps on the scan input `scan_in[0]` into
-`u_relay_se.event_used[62]` and -7.1 ps on `scan_in[1]`; flat hold is +9.3 ps in both modes and shift setup passes.
-The bank budget table fits in every placement, and the clock window passes (insertion 586.5 ps, skew 61.5 ps,
-flat at SS).
-
-The ID register with its metal-programmable revision, the testbench and reference model that read it, and the
-metal-only ECO stage are not in the main line: every tile built with the ID register stopped at its route gate,
-because the top's placement turned round with the changed netlist (runs/tile_placement.rst). On the build of the same
-commit, a whole `signoff run` of each level in turn (2026-12-24, 18:12 to 19:44 UTC) gave SIGNOFF PASS at
-`lock_bank` (+15.5 / +5.4 ps, 60.6 mW, IR 0.47%), `txn_table` (+55.5 / +11.2 ps, 21.8 mW, IR 0.41%) and
-`lock_tile` (+10.4 / +9.9 ps, 284.2 mW, IR 1.86%), with the record against release 1.1's runs/signoff.csv and the
-tile's levels check passing. These runs are not a release: they were run on a working build, not from a clean
-checkout, without the release bars, and flat timing fails (above).
+The project's checks of the same target all passed: scan shift (4, 4 and 9 chains shifted and traced), reset
+(every control output known), SLVT share (2.5%, 0.5% and 3.6%), flat timing (setup +26.7 ps at SS in `func`,
+hold +9.7 ps at FF in both modes), the bank budget table in every placement, the clock window (insertion 580.5
+ps, skew 69.4 ps, flat at SS), the revision ties (16 ties in 8 abutting pairs, revision 0x01) and the spare
+groups (31, 14 and 44 groups; reach 28.2, 30.4 and 26.2 um against 32 um). The excerpts are in
+runs/signoff_runs.rst (Release 1.2 record).
 
 Release 1.1 is commit a2a8948. From a fresh clone of that commit, `make signoff` built every level from its RTL to
 GDS and gave SIGNOFF PASS at every level, the record and the levels check included, and every project check
@@ -148,8 +152,8 @@ The test command is `make ci` (what `.ci/run` runs). It runs the reference model
 self-test, the sign-off command's lock, design, bench, coverage and mutant checks at every level, the flow at full
 size (every level through detailed routing, fill and GDS, the tile on its partitions' routed views), the floorplan
 check, the sign-off command's layout and timing groups with the routing rules on every routed level, the scan
-shift and reset simulations of the netlists and the SLVT share with their self-tests, the spare check with its
-self-test, the early sign-off of every placed level, and the equivalence of the synthesized and of the final
+shift and reset simulations of the netlists and the SLVT share with their self-tests, the revision tie check and the spare check with
+their self-tests, the early sign-off of every placed level, and the equivalence of the synthesized and of the final
 netlists to the RTL with a self-test of the latter. It ends with a line of passed and failed steps, and each
 step's log is in `build/ci/`.
 
@@ -160,7 +164,7 @@ Other targets:
 | `make synth`, `make place` | synthesis, floorplan, power grid, scan and placement of every level (`-LEVEL` for one) |
 | `make route`, `make gds` | clock tree, routing, ECO, fill and GDS of every level |
 | `make equivalence`, `make equivalence-final` | equivalence of each level's synthesized and final netlist to its RTL |
-| `make check-scan check-xprop flat-timing check-clock check-slvt budget-table check-spares` | the project's own checks (doc/checks.rst) |
+| `make check-scan check-xprop flat-timing check-clock check-slvt budget-table check-spares check-revision-ties` | the project's own checks (doc/checks.rst) |
 | `make signoff` | every level to GDS, the whole sign-off run of each level in turn, and the project's checks |
 | `make handoff` | the hand-off views in `build/handoff` from the databases in `build/` as they stand, each read back by the kind of tool that consumes it (doc/integration.rst, Hand-off views) |
 | `make handoff-selftest` | each hand-off read-back on one bad view, which it must fail |
@@ -199,42 +203,43 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   registers proved and the other 21 equal in 64 random runs of 20,000 cycles; run F in runs/signoff_runs.rst). In
   the release runs the tile's RTL check rests 15 of 23,322 compare points, bits of `u_ingress.hash_word`, on
   20,000 random cycles and not on a proof.
-- Flat timing and the bank budget table pass on release 1.1, with margins that only the tile's flow reads
-  (`constraints/lock_tile.flow_margins.sdc`, from `make flow-margins`). They were last taken on a tile built on
-  the partitions with spare cells (runs/spare_cells.rst), and the budgets' reference register, the one nearest
-  the mean clock arrival, moves from layout to layout, flat and in the tile's own timing: a later change to the top should be followed by `make
-  flat-timing budget-table`, and the margins taken again where a port falls short
-  (runs/flat_port_closure.rst). The worst flat hold at the request inputs is +4.4 ps.
-- Release 1.1's tile signed off with +0.6 ps of setup, at `req0_data[102]` into `u_ingress.word_seen`, where the
-  flow read +19.6 ps: the router's extractor reads a long straight wire as a distributed line, and sign-off's
-  lumps it with its coupling at the far end. The flow now extracts routed wires with sign-off's extractor and
-  gets the same SPEF, and the tile's ECO keeps 10 ps of setup slack for what remains between the two timers
-  (3.3 ps on that path). On the main line's tile sign-off reads +10.4 ps at `scan_in[0]` into
-  `u_relay_se.event_used[62]`, and the flow +10.8 ps on the same path (runs/tile_extraction.rst). The relay regions of the earlier floorplan never held their
-  cells, because the scan swap emptied every region; the swap now keeps them, and the relay regions are gone.
-- Flat timing fails in the main line at the scan inputs in `func` (-8.7 ps at SS, `scan_in[0]` into
-  `u_relay_se.event_used[62]`), on flat parasitics that now come from sign-off's extractor. The flow margins
-  taken again on that layout raised hold margins to as much as 121 ps and stopped the tile at its route gate, so
-  the margins of the spare-cell layout stay (runs/tile_extraction.rst).
+- Flat timing and the bank budget table pass on the candidate of release 1.2, with margins that only the tile's
+  flow reads (`constraints/lock_tile.flow_margins.sdc`, from `make flow-margins`), taken on the candidate's layout
+  before its last tile build. The budgets' reference register, the one nearest the mean clock arrival, moves from
+  layout to layout, flat and in the tile's own timing: a later change to the top should be followed by `make
+  flat-timing budget-table`, and the margins taken again where a port falls short (runs/flat_port_closure.rst).
+  The margins hold the relay registers' hold up to 113.8 ps above the views' reading, so that the flow keeps the
+  bank's own hold budget at the relays.
+- The tile's sign-off setup slack on the candidate is +21.7 ps, at `req1_data[47]` into
+  `u_ingress.word_seen[166]` (func, SS); the flow's own session reads the same path at +2.5 ps on the signed-off
+  constraints. The data delays agree within 0.1 ps; the 19.2 ps are the budgets' reference register, which
+  sign-off takes as `u_ingress.hash_engine[0]` (clock at 544.0 ps) and the flow, which sees only the tile's own
+  registers, as `u_relay_nw.bank_request_word[102]` (563.3 ps). The flow is then the stricter of the two. The
+  request inputs limit the tile: their capture registers are clocked about 73 ps before that reference, so each
+  input carries about 140 ps of hold buffers to meet its minimum input delay of 0, and setup has what is left. A
+  later clock at those registers would give both. Release 1.1 signed off at +0.6 ps on `req0_data[102]`, where the
+  router's own extractor had read long wires as distributed lines; the flow now extracts with sign-off's extractor
+  and gets the same SPEF (runs/tile_extraction.rst).
 - The flow margins count the network inputs from the partitions' clock pins with offsets measured at SS, and the
-  flow applies them at FF too, where its final timing then reads setup misses that sign-off, on the signed-off
-  constraints alone, does not have (-14.6 ps at `u_ingress.word_seen[78]` on the tile with spare cells). The
-  ECO repairs towards them, which costs nothing but time.
-- The ID register of release 1.2 is not in the main line: the top's placement is not stable against small
-  changes of its netlist, and every tile built with it overflowed at a corner of the transaction partition
-  (runs/tile_placement.rst). The tries with regions and a placement seed did not route. A floorplan that fixes
-  where the ring node, the counters, the switch queues and the relays stand is the likely remedy.
-- The clock trees arrive within the plan's window of 560 to 640 ps at the tile's registers now (mean 559.6 ps,
-  late arrivals up to 607.0 ps flat at SS), with the partitions' registers earlier (doc/budget_table.rst, Clock
-  latency). The bank constraint set keeps its assumed 300 ps at the clock pin.
-- Mutant survivors of the mutant runs on the bench with counter snapshots in traffic (signoff 1.6d, `--only
-  mutants` on commit c648389): tile 29 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of
-  30 and 20 of 20, so both bars are met at every level. The runs of record on 59b1d52, which include the change,
-  gave the same figures at every level, and so did the release runs on a2a8948, with the response lanes' pointer
-  copies. No survivor is killed by a test. One is a miss, and the other
-  seven are argued equivalent here because the command's proof did not finish for them. On the same commit,
-  `--only bench,coverage` passes at every level, with every run passing and coverage at 100% of lines and branches
-  (tile 971 and 429, bank 473 and 187, transaction partition 257 and 115):
+  flow applies them at FF too, where its final timing can read setup misses that sign-off, on the signed-off
+  constraints alone, does not have (-14.6 ps on the tile with spare cells of the main line before release 1.2).
+  On the candidate the flow's final reports list no violated endpoint.
+- The top's fences are sized from the synthesized cell areas (the floorplan stage's log prints each fence's cells
+  and fill, 37 to 49% in the bank lanes). A netlist that grows a lane by much more than a tenth needs its fence
+  widened (runs/tile_placement.rst).
+- The plan's window for the clock at the registers is 560 to 640 ps. On the candidate, flat at SS, the latest
+  arrival is 580.5 ps with 69.4 ps of skew across the levels, and the banks' registers arrive earlier, at means of
+  488 to 518 ps (doc/budget_table.rst, Clock latency). The bank constraint set keeps its assumed 300 ps at the
+  clock pin, against 276 to 308 ps flat.
+- Mutant survivors of the record run of release 1.2 (signoff 1.6d, `make signoff SIGNOFF_ARGS=--record` on the
+  candidate's build): tile 28 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of 30 and
+  20 of 20, so both bars are met at every level. The tile's survivors are the three of release 1.1 and a new
+  one in the revision ties. No survivor is killed by a test. One is a
+  miss, and the others are argued equivalent here because the command's proof did not finish for them. Coverage is
+  100% of lines and branches at every level in that run (tile 977 and 434):
+  - `revision_ties.sv:32` (tile, `low[1]` stuck at 0 in `(ID_REVISION & high) | (~ID_REVISION & low)`). `low[1]`
+    is the output of a tie-low cell, so it is 0 in every cycle with or without the mutant, and the revision reads
+    the same.
   - `status_counters.sv:60` (tile, `capture` inverted, so the snapshot register follows the counters in every
     cycle except the capture cycle). This is a miss. The ring run now takes four snapshots in traffic and checks
     that the seven counters hold the counts of one core cycle between the SNAPSHOT write and the read that finds
