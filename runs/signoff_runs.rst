@@ -5,6 +5,59 @@ Whole runs of the sign-off command (signoff 1.6d), one level at a time. A run wi
 figures to runs/signoff.csv, and every other run compares its figures with that file. The lines below are
 excerpts of the command's output.
 
+Release 1.2 record: make signoff SIGNOFF_ARGS=--record on the candidate's build
+-------------------------------------------------------------------------------
+
+The candidate's working build holds the layout inputs of bfe2543: every level built from its RTL with ``make -j3
+gds abstract-lock_bank abstract-txn_table``, the flow margins taken again on that layout (``make flow-margins``)
+and the tile built again on them (runs, Tile placement after the ID register). ``make signoff
+SIGNOFF_ARGS=--record`` then ran the command on each level in turn with ``--record``, and the project's checks,
+from 22:07 to 23:41 UTC on 2026-12-24, and ended with exit code 0::
+
+    SIGNOFF PASS lock_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txn_table: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lock_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: every level and check ran; see each level's last line for its verdict
+
+========== ================ ========== ========= ========= ================= =========
+Level      Verdict          Setup      Hold      Power     IR drop VDD / VSS Longest
+========== ================ ========== ========= ========= ================= =========
+lock_bank  SIGNOFF PASS     +29.2 ps   +9.5 ps   59.9 mW   0.42% / 0.51%     1632 s
+txn_table  SIGNOFF PASS     +35.8 ps   +12.5 ps  21.6 mW   0.44% / 0.41%     1703 s
+lock_tile  SIGNOFF PASS     +21.7 ps   +9.8 ps   279.2 mW  1.25% / 1.84%     1969 s
+========== ================ ========== ========= ========= ================= =========
+
+With ``--record`` the record item writes runs/signoff.csv instead of comparing, so it is not applicable in these
+runs. The tile's levels item read both partitions' PASS. The worst paths::
+
+    lock_bank setup/func/SS 0.02915 ns, g_way[8].u_slice.write_head_q[13]$_SDFFE_PP0P_/QN to candidate_q[22]$_DFFE_PP_/D
+    lock_bank hold/func/FF  0.009516 ns, write_bucket_q[2]$_DFFE_PP_/QN to g_way[1].u_slice.u_high.u_macro/waddr_in[2]
+    txn_table setup/func/SS 0.035843 ns, g_input[0].u_input.head_decode_q[3]$_DFFE_PP_/QN to g_bank[3].u_queue.count[2]$_DFF_P_/D
+    txn_table hold/func/FF  0.012496 ns, g_bank[0].u_queue.last_winner[1]$_DFFE_PP_/QN to g_bank[0].u_queue.last_winner[2]$_DFFE_PP_/SI
+    lock_tile setup/func/SS 0.02173 ns, req1_data[47] to u_ingress.word_seen[166]$_DFF_P_/D
+    lock_tile hold/func/FF  0.009751 ns, u_response_0.slot_used[26]$_DFFE_PP_/QN to u_response_0.slot_used[31]$_DFFE_PP_/SI
+    lock_tile drop/VDD 1.2516 % (at most 2.2), 8.76 mV at u_bank_ne (294.955, 218.959)
+    lock_tile drop/VSS 1.8439 % (at most 2.2), 12.9 mV at u_bank_sw (161.316, 68.042)
+
+Mutants: bank 30 of 30 and 18 of 20, transaction partition 27 of 30 and 20 of 20, tile 28 of 30 and 18 of 20
+(survivors ``bank_relay.sv:47``, ``revision_ties.sv:32``, ``lock_bank.sv:454``, ``status_counters.sv:60``).
+Coverage 100% of lines and branches at every level.
+
+The project's checks of the same target::
+
+    check-scan lock_tile: PASS, 9 of 9 chains shifted, 9 of 9 traced as listed, simulator exit 0, 3 s
+    check-slvt lock_tile: PASS, 1231 SLVT of 33814 cells, 3.6% (limit 25%), RVT 31301, LVT 1282
+    flat-timing: PASS, 0 of 4 sessions with negative slack, 0 boundaries without a path
+    budget-table: PASS, every bus meets its budget in every context
+    func SS clk: PASS, insertion 580.5 ps (limit 650), skew across levels 69.4 ps (limit 120), tile tree built
+    check-clock: PASS
+    revision ties: PASS, 16 ties in 8 abutting pairs, revision 0x01 as connected
+    check-spares lock_tile: PASS
+
+Flat timing read setup +26.7 ps at SS in ``func`` and hold +9.7 ps at FF in both modes. The scan shift, reset and
+SLVT checks passed at the partitions too (SLVT 2.5% and 0.5%), and so did the spare check (31 and 14 groups).
+This is a record, not a release: it ran on a working build, and the release runs have not been run.
+
 Release 1.1: make signoff and the release bars on a2a8948
 ---------------------------------------------------------
 
