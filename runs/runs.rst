@@ -79,6 +79,15 @@ CI, 6905996                    lock_tile  signoff  +10.4           +9.9
 Whole runs, 6905996            lock_bank  signoff  +15.5           +5.4
 Whole runs, 6905996            txn_table  signoff  +55.5           +11.2
 Whole runs, 6905996            lock_tile  signoff  +10.4           +9.9
+Fences, chains by x            lock_tile  grt      -527.0          +2.1    420,231
+Fences, chains by band         lock_tile  grt      +8.5            +8.1    1
+Fences, chains by band         lock_tile  final    +2.9     0      +9.6    0         0
+Release 1.2 candidate          lock_bank  final    +29.0    0      +10.3   0         0
+Release 1.2 candidate          txn_table  final    +35.1    0      +12.5   0         0
+Release 1.2 candidate          lock_tile  final    +2.5     0      +9.8    0         0
+Release 1.2 record             lock_bank  signoff  +29.2           +9.5
+Release 1.2 record             txn_table  signoff  +35.8           +12.5
+Release 1.2 record             lock_tile  signoff  +21.7           +9.8
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
@@ -99,3 +108,10 @@ its signoff row is the slack group alone. The row ID register with spare cells i
 Tile placement after the ID register. The rows CI, 6905996 are the sign-off layout and timing groups of ``.ci/run`` on a
 fresh clone of that commit, which passed all 24 steps (README, Releases). The rows Whole runs, 6905996 are whole ``signoff run``
 runs on a working build of that commit, each SIGNOFF PASS with its record check (README, Releases).
+
+The rows Fences are the tile with the ID register on the partitions of the earlier integration, its top held by
+fences for global placement, with the scan chains ordered as before (by x) and by band (Tile placement after the
+ID register); the first stopped at its route gate. The rows Release 1.2 candidate are the flow's own final figures
+of the build that the record ran on, the tile's under its flow margins, and the rows Release 1.2 record are that
+run's sign-off slack (Sign-off runs, Release 1.2 record).
+
