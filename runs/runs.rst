@@ -79,7 +79,7 @@ CI, 6905996                    lock_tile  signoff  +10.4           +9.9
 Whole runs, 6905996            lock_bank  signoff  +15.5           +5.4
 Whole runs, 6905996            txn_table  signoff  +55.5           +11.2
 Whole runs, 6905996            lock_tile  signoff  +10.4           +9.9
-Fences, chains by x            lock_tile  grt      -527.0          +2.1    420,231
+Fences, chains by x            lock_tile  grt      -527.0                  420,231
 Fences, chains by band         lock_tile  grt      +8.5            +8.1    1
 Fences, chains by band         lock_tile  final    +2.9     0      +9.6    0         0
 Release 1.2 candidate          lock_bank  final    +29.0    0      +10.3   0         0
