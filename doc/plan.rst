@@ -599,7 +599,7 @@ Changes after freeze:
 
   What ran on the change:
 
-  - The synthesized tile netlist of a3ee601 was proved equal to the RTL (``make eqcheck-lock_tile``). A copy
+  - The synthesized tile netlist of a3ee601 was proved equal to the RTL (``make equivalence``, the tile's run). A copy
     with bit 0's reader moved to its tie-low failed at ``ring_out_data[0]``.
   - The sign-off command's design check passed. Its bench failed in one run, ``test=ring``, which still reads
     address 0x04 as an unknown address and expects zero, so coverage, mutants and the netlist simulations were
