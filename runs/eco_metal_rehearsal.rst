@@ -16,101 +16,81 @@ checks never read ``build/lock_tile_eco``.
 Database
 --------
 
-We rehearsed on the merge of the ID register and the spare cells into the ECO branch (commit 7a03a62), rebuilt
-at every level from its RTL with ``make -j2 gds abstract-lock_bank abstract-txn_table``. That tile is
-not a release candidate. Its global route missed setup by far, so the flow's gate stopped it before detailed
-routing::
-
-    gate: overflow 315, setup -136.6 ps, hold 1.4 ps
-    Error: route.tcl, 270 route: timing misses by more than 10 ps after global route
-
-The worst path ran from ``req1_data[96]`` to ``u_ingress.word_seen[215]`` (-125.6 ps). For the rehearsal
-alone, the detailed route was started past the gate from a copy of the flow outside the repository, with the
-gate's limit at 200 ps, and the ECO, mesh, final and GDS stages then ran by ``make gds-lock_tile``. The flow's
-final timing of that tile is -23.7 ps of setup and -1.4 ps of hold, with no routing marker. An earlier build with
-the ID register alone overflowed the global route by 1,030 tracks and was not used.
+The rehearsal ran on the candidate of release 1.2, the build that the record ran on (layout inputs of bfe2543;
+Sign-off runs, Release 1.2 record), with the settings of 279f1ab and ``make eco-metal ROUTE_THREADS=4``. The
+ECO's outputs went to ``build/lock_tile_eco``; the stage's own check found no file of ``build/lock_tile`` newer
+than its start. A first rehearsal, on a tile of commit 7a03a62 that had been routed past its route gate for it,
+moved the same two revision bits and put spare group ``spare_10_8``'s inverter pair onto ``_24906_``, with six
+nets rerouted and ``frozen`` and ``equiv`` passing; its rows stay in the run table, and this rehearsal replaces it.
 
 Edits
 -----
 
-The stage and its settings were those of commit 7e3ae22.
-
 - Revision 0x01 to 0x02. Bit 0 (net ``_21204_``) moved from ``u_revision.u_tie_high_0`` to
   ``u_revision.u_tie_low_0``, and bit 1 (net ``_21236_``) from ``u_revision.u_tie_low_1`` to
   ``u_revision.u_tie_high_1``.
-- The inverter pair of spare group ``spare_10_8`` (``spare_10_8_inv_0`` and ``spare_10_8_inv_1``, INVx2) went
-  onto net ``_24906_``, from ``_42153_`` (AO221x1) to the D input of ``u_core_config.lane_enable[0]``. Its
-  inputs left the group's tie net ``spare_10_8_low``. We chose the net because its driver stands 1 um from the
-  group and both timed paths through it had hundreds of ps of setup slack, so the pair and its wires could not
-  make them fail.
+- The inverter pair of spare group ``spare_8_6`` (``spare_8_6_inv_0`` and ``spare_8_6_inv_1``, INVx2) went onto
+  net ``net7223``, from ``rebuffer7223`` to the D input of ``u_core_config.lane_enable[0]``. Its inputs left the
+  group's tie net ``spare_8_6_low``. The net was chosen because its driver stands 19 um from the group and the
+  paths through it had over 200 ps of setup slack, so the pair and its wires could not make them fail.
 
 The ties and the spares are dont_touch, so the stage lifts that flag for the edit alone and sets it again.
 
 Result
 ------
 
-The stage rerouted six nets, ``_21204_``, ``_21236_``, ``_24906_``, ``eco_spare_net_1``, ``eco_spare_net_2``
-and ``spare_10_8_low``, in one round of detailed routing with no marker left. A one-off comparison of the
-NETS sections of the two DEFs, by a script that is not in the repository, found these six nets changed and no
-other. The stage took under two minutes with four threads.
+The stage rerouted six nets, ``_21204_``, ``_21236_``, ``eco_spare_net_1``, ``eco_spare_net_2``, ``net7223`` and
+``spare_8_6_low``, in one round of detailed routing with no marker left. The stage's own lines::
 
-=============================================== ========= ========
-Slack (ps), flow extraction                     Before    After
-=============================================== ========= ========
-tile setup, SS                                  -23.7     -23.7
-tile hold, FF                                   -1.4      -1.4
-``reset_top_n`` to ``lane_enable[0]``, setup    +410.8    +380.9
-ring crossing into ``lane_enable[0]``, setup    +724.5    +694.4
-``lane_enable[0]`` hold, FF                     +57.7     +68.6
-=============================================== ========= ========
-
-The crossing's figure is against its maximum delay of 952 ps. The stage's own lines::
-
+    eco: the layout's ties give revision 0x01
     eco: revision bit 0: net _21204_ from u_revision.u_tie_high_0 to u_revision.u_tie_low_0
     eco: revision bit 1: net _21236_ from u_revision.u_tie_low_1 to u_revision.u_tie_high_1
-    eco: net _24906_: 1 loads moved behind spare_10_8_inv_0 and spare_10_8_inv_1
+    eco: net net7223: 1 loads moved behind spare_8_6_inv_0 and spare_8_6_inv_1
     eco: round 1 leaves 0 routing markers
-    eco: 8_final, setup through _24906_ from u_core_reset.reset_top_n$_DFF_P_/QN: 380.9 ps
-    eco: setup -23.7 ps before, -23.7 ps after; hold -1.4 ps before, -1.4 ps after
+    eco: 6 nets rerouted: _21204_, _21236_, eco_spare_net_1, eco_spare_net_2, net7223, spare_8_6_low
+    eco: setup 2.5 ps before, 2.5 ps after; hold 9.7 ps before, 9.7 ps after
 
-Synthesis of the RTL with revision 0x02 gave 24,905 cells, against 24,674 for revision 0x01 (the cell counts in
-the two synthesis logs). The layout keeps the structure of the candidate, so only the equivalence check relates
+=============================================== ========= ========
+Slack (ps), flow extraction, flow margins       Before    After
+=============================================== ========= ========
+tile setup, SS                                  +2.5      +2.5
+tile hold, FF                                   +9.7      +9.7
+ring crossing into ``lane_enable[0]``, setup    +319.0    +294.6
+``reset_top_n`` to ``lane_enable[0]``, setup    +239.1    +214.7
+``reset_top_n`` to ``lane_enable[0]``, hold     +145.4    +154.1
+=============================================== ========= ========
+
+The crossing's figure is against its maximum delay of 952 ps. Synthesis of the RTL with revision 0x02 gave 24,905
+cells (the synthesis log). The layout keeps the structure of the candidate, so only the equivalence check relates
 the two netlists.
 
-Checks
-------
+Sign-off
+--------
 
-Two groups of the ECO's sign-off configuration ran on these outputs, each with its own output folder
-(signoff 1.6d).
+A whole run of the ECO's configuration, with its own output folder, ran on these outputs from 23:44 to 00:20 UTC
+(2026-12-24 to 25, signoff 1.6d, ``signoff run signoff/lock_tile_eco.toml --out build/signoff_eco``)::
 
-=========================================== ============================================================
-Command                                     Result
-=========================================== ============================================================
-``--only frozen --out build/so_eco_frozen`` PASS, 11 of 11 items, 122 s
-``--only equiv --out build/so_eco_equiv``   PASS, 6 of 6 items, 40 s
-=========================================== ============================================================
+    PASS  frozen       11 of 11 items passed, 205 s
+    PASS  equiv        6 of 6 items passed, 178 s
+    PASS  rtl          7 of 7 items passed, 1137 s
+    PASS  bench        16 of 16 items passed, 1219 s
+    PASS  gatesim      24 of 24 items passed, 1364 s
+    PASS  drc          3 of 3 items passed, 1934 s
+    PASS  mutants      2 of 2 items passed, 2106 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for lock_tile_eco: run once with --record, and commit it
+    SIGNOFF FAIL lock_tile_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
-``frozen`` found no change in base layers, placement, clock tree, ports, pins, pin order, outline, or on V7 to
-M9. Its figures were ``nets_rerouted`` 6, ``cells_moved`` 0 and ``cells_resized`` 0, and also ``cells_added``
-2 and ``cells_removed`` 2, although no cell of the DEF was added or removed. The last lines::
-
-    PASS  frozen       11 of 11 items passed, 122 s
-    SIGNOFF PARTIAL lock_tile_eco (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants,
-    gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc,
-    lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals,
-    faults, record
-
-    PASS  equiv        6 of 6 items passed, 40 s
-            note: compared only with scan_en = 0, u_bank_*/scan_in[0] = 0, u_bank_*/scan_in[2] = 0
-            note: outputs not compared: scan_ring_out, scan_out[0], scan_out[1], scan_out[2], scan_out[3] and 4 more
-    SIGNOFF PARTIAL lock_tile_eco (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants,
-    gatesim, size, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc,
-    lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals,
-    faults, record
-
-The first ``frozen`` run failed before comparing anything, because the register file's power view had not been
-built in the new build folder (``there is no file build/power_views/fakeregfile_128x64.lib``). It passed once
-``make build/power_views/fakeregfile_128x64.lib`` had written it.
+Every check but ``record`` passed. ``record`` fails because runs/signoff.csv holds no figures of the ECO's
+configuration. They were not recorded, since that file is the release's record and the rehearsal stays out of
+the release; a real metal revision would record its own run. ``frozen`` found 0 changes in each of its 11 items
+(base layers, placement, clock tree, ports, pins, pin order, outline, and V7 to M9), with ``nets_rerouted`` 6,
+``cells_moved`` 0, ``cells_resized`` 0, and ``cells_added`` and ``cells_removed`` 2 each, although no cell of the
+DEF was added or removed. The ECO's sign-off slack is +21.7 ps setup and +9.8 ps hold, the candidate's own. The
+bench, whose ring run reads ID against the package, passed on the ECO's copy of the package with revision 0x02,
+and the equivalence and RTL checks compared the ECO's layout netlist with the netlist synthesized from that RTL.
+The mutant survivors are those of the candidate, the revision tie's mutant now reading "bit 1 of a constant
+inverted", since bit 1 is tied high in revision 0x02.
 
 Failures seen on bad inputs
 ---------------------------
@@ -131,8 +111,6 @@ scratch script had removed.
 Not done
 --------
 
-- The rehearsal ran on a tile that misses timing and was routed past the gate. The stage must be run again on a
-  candidate that passes the flow.
-- Only ``frozen`` and ``equiv`` of the ECO's configuration were run. The whole sign-off run of it, the rtl check
-  and the bench with the new revision among them, was not.
-- The ID register's read of 0x02 was not simulated on the ECO's netlist.
+- The ECO's figures were not recorded (above), so its run cannot pass ``record``.
+- The stage reads the routed tile only. A metal-only change inside a partition would need the same stage at that
+  level and the tile's revision ties changed with it; only the tile's stage exists.

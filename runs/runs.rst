@@ -88,6 +88,8 @@ Release 1.2 candidate          lock_tile  final    +2.5     0      +9.8    0    
 Release 1.2 record             lock_bank  signoff  +29.2           +9.5
 Release 1.2 record             txn_table  signoff  +35.8           +12.5
 Release 1.2 record             lock_tile  signoff  +21.7           +9.8
+Metal ECO rehearsal, 1.2       lock_tile  eco      +2.5     0      +9.7              0
+Metal ECO rehearsal, 1.2       lock_tile  signoff  +21.7           +9.8
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
@@ -113,5 +115,6 @@ The rows Fences are the tile with the ID register on the partitions of the earli
 fences for global placement, with the scan chains ordered as before (by x) and by band (Tile placement after the
 ID register); the first stopped at its route gate. The rows Release 1.2 candidate are the flow's own final figures
 of the build that the record ran on, the tile's under its flow margins, and the rows Release 1.2 record are that
-run's sign-off slack (Sign-off runs, Release 1.2 record).
+run's sign-off slack (Sign-off runs, Release 1.2 record). The rows Metal ECO rehearsal, 1.2 are the metal-only
+ECO stage on that candidate and the sign-off slack of its configuration's whole run (Metal-only ECO rehearsal).
 
