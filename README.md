@@ -58,6 +58,9 @@ ps, skew 69.4 ps, flat at SS), the revision ties (16 ties in 8 abutting pairs, r
 groups (31, 14 and 44 groups; reach 28.2, 30.4 and 26.2 um against 32 um). The excerpts are in
 runs/signoff_runs.rst (Release 1.2 record).
 
+`.ci/run` with an empty HOME on a fresh clone of 251189f, which holds that record and the layout inputs of the
+record's build, passed all 26 steps in 2,535 s (2026-12-25, 00:24 to 01:06 UTC).
+
 Release 1.1 is commit a2a8948. From a fresh clone of that commit, `make signoff` built every level from its RTL to
 GDS and gave SIGNOFF PASS at every level, the record and the levels check included, and every project check
 passed (2026-12-24, 03:47 to 05:29 UTC). The release bars that were then started on that build were ended by a
