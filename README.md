@@ -227,6 +227,15 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   flow applies them at FF too, where its final timing can read setup misses that sign-off, on the signed-off
   constraints alone, does not have (-14.6 ps on the tile with spare cells of the main line before release 1.2).
   On the candidate the flow's final reports list no violated endpoint.
+- `make handoff` on the candidate's build (2026-12-25, 01:09 to 01:13 UTC) stopped at its constraint read-back:
+  the tile's plain constraint file for `func` at SS timed the worst output's hold 17.5 ps stricter than the
+  committed constraints (83.9 against 101.4 ps), where the read-back allows the 15 ps of reconvergence credit
+  that the timer gives the reference register's clock path. The reference register is now
+  `u_ingress.hash_engine[0]`, with 69.0 ps between its early and late arrival, and its credit is not measured but
+  bounded by that fixed 15 ps. Every other level, mode and corner read back within its bounds. The LEF, Liberty
+  and GDS read-backs did not run, since the target stops at the first failure. The hand-off views of release 1.1
+  stand; those of release 1.2 wait for its release build, and the bound should first come from the credit that
+  the timer reports on that path.
 - The top's fences are sized from the synthesized cell areas (the floorplan stage's log prints each fence's cells
   and fill, 37 to 49% in the bank lanes). A netlist that grows a lane by much more than a tenth needs its fence
   widened (runs/tile_placement.rst).
