@@ -66,7 +66,7 @@
       "+test=hazards",
       "+test=txn_entries",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring +then=ring_rewrite",
       "+test=reset_min",
       "+test=ring",
       "+test=backpressure"

@@ -96,6 +96,7 @@ module lock_tile_tb;
 
   // BENCH STATE
   string test_name = "workload";
+  string run_name;                             // the run's tests, the one of +then= after the first
   longint cycle = 0;
   longint ring_cycle = 0;
   int failures = 0;
@@ -116,6 +117,12 @@ module lock_tile_tb;
   bit [1:0] core_lanes = 2'b11;
   longint lanes_settle_cycle = -1;
   bit lanes_unsettled = 0;                     // a LANE_ENABLE write is on its way to the core
+  bit [1:0] disabled_ready = 2'b00;            // disabled lanes already reported ready
+
+  // cycles in which each request lane was ready, counted while lane_watch is set
+  bit lane_watch = 0;
+  longint lane_ready_cycles [2] = '{0, 0};
+  longint lane_first_ready [2] = '{-1, -1};
 
   // bench counts since the last core reset
   longint accepted = 0;
@@ -133,6 +140,7 @@ module lock_tile_tb;
   bit count_logging = 0;
   count_sample_t count_log[$];
   longint snapshot_write_cycle = -1;           // core cycle when a SNAPSHOT write's data word went to the node
+  longint ring_written_cycle = -1;             // core cycle when the last write's data word left the node
   longint ring_captured_cycle = -1;            // core cycle when the last read's data word left the node
 
   // HOLDINGS
@@ -440,6 +448,7 @@ module lock_tile_tb;
         running_cycle = cycle;
         if ((ready_now & ~core_lanes) != 0)
           fail($sformatf("ready %b after reset on a lane that LANE_ENABLE %b disables", ready_now, core_lanes));
+        disabled_ready = ready_now & ~core_lanes;
       end
     end
 
@@ -456,8 +465,13 @@ module lock_tile_tb;
         core_lanes = ring_lanes;
         lanes_settle_cycle = -1;
       end
-      if (lanes_settle_cycle < 0 && !lanes_unsettled && (ready_now & ~core_lanes) != 0)
-        fail($sformatf("ready %b on a lane that LANE_ENABLE %b disables", ready_now, core_lanes));
+      // reported once each time a disabled lane rises
+      if (lanes_settle_cycle < 0 && !lanes_unsettled) begin
+        if ((ready_now & ~core_lanes & ~disabled_ready) != 0)
+          fail($sformatf("ready %b on a lane that LANE_ENABLE %b disables in the core; a disabled lane must keep ready low",
+                         ready_now, core_lanes));
+        disabled_ready = ready_now & ~core_lanes;
+      end
       for (int lane = 0; lane < 2; lane++)
         if (last_valid[lane] && !last_ready[lane]) begin
           if (valid_now[lane] !== 1'b1)
@@ -468,6 +482,13 @@ module lock_tile_tb;
         end
     end
     ready_dropped |= ~ready_now & {core_running, core_running};
+    if (lane_watch)
+      for (int lane = 0; lane < 2; lane++)
+        if (ready_now[lane] === 1'b1) begin
+          lane_ready_cycles[lane]++;
+          if (lane_first_ready[lane] < 0)
+            lane_first_ready[lane] = cycle;
+        end
 
     // requests taken, lane 0 first
     taken = req_valid & ready_now & {power_up_done, power_up_done};
@@ -625,6 +646,7 @@ module lock_tile_tb;
           fail($sformatf("ring output: expected frame %b word %h, seen frame %b word %h",
                          expected.frame, expected.data, frame_now, data_now));
         if (expected.write) begin
+          ring_written_cycle = cycle;
           if (expected.address == 8'h00)
             ring_control = expected.data[2:0];
           if (expected.address == 8'h01) begin
@@ -909,13 +931,23 @@ module lock_tile_tb;
       void'($value$plusargs("control=%d", control));
       ring_write(8'h00, 16'(control));
     end
+    if (initial_lanes() != 2'b11)
+      ring_write(8'h01, {14'd0, initial_lanes()});
     wait_running("power-up");
+    run_name = test_name;
     run_test();
+
+    // A second test in the same run sets up the configuration that it needs itself.
+    if ($value$plusargs("then=%s", test_name)) begin
+      summary("");
+      run_name = {run_name, " then ", test_name};
+      run_test();
+    end
     summary("");
     if (failures == 0)
       $display("BENCH PASS");
     else begin
-      $display("BENCH FAIL %0d errors in %s", failures, test_name);
+      $display("BENCH FAIL %0d errors in %s", failures, run_name);
       $fatal(1, "testbench failed");
     end
     $finish;

@@ -10,7 +10,15 @@ function automatic bit [2:0] initial_control();
     "reset_ring": return 3'b100;
     "reset_min": return 3'b011;
     "backpressure": return 3'b010;
+    "ring_rewrite": return 3'b010;
     default: return 3'b000;
+  endcase
+endfunction
+
+function automatic bit [1:0] initial_lanes();
+  case (test_name)
+    "ring_rewrite": return 2'b01;
+    default: return 2'b11;
   endcase
 endfunction
 
@@ -1834,6 +1842,134 @@ task automatic stalled_walk();
   release_all("stalled walk");
 endtask
 
+// LANES ACROSS A RING RESET
+task automatic watch_lanes();
+  lane_ready_cycles = '{0, 0};
+  lane_first_ready = '{-1, -1};
+  lane_watch = 1;
+endtask
+
+// lane 1 must have stayed low since watch_lanes
+task automatic check_lane_closed(string what, longint written);
+  lane_watch = 0;
+  checks++;
+  if (lane_ready_cycles[1] != 0)
+    fail($sformatf("%s: req1_ready high in %0d cycles, first at cycle %0d, %0d cycles after the write's data word left the node; expected low, since the core runs LANE_ENABLE %b until LANE_ENABLE is written or the core is reset",
+                   what, lane_ready_cycles[1], lane_first_ready[1], lane_first_ready[1] - written, core_lanes));
+endtask
+
+// a younger conflicting acquire dies under wait-die and waits under wound-wait, with a wound
+task automatic check_policy(string what, int lane, bit policy);
+  bit [55:0] key;
+  set_mark();
+  key = fresh_key(1);
+  txn_timestamp[lane + 10] = policy ? 900 : 500;
+  txn_timestamp[lane + 12] = policy ? 500 : 900;
+  acquire(lane, key, lane + 10, MODE_X);
+  settle(what);
+  acquire(lane, key, lane + 12, MODE_X);
+  settle(what);
+  expect_outcome(what, KIND_GRANT, 1);
+  expect_outcome(what, KIND_DIE, policy ? 0 : 1);
+  expect_outcome(what, KIND_WOUND, policy ? 1 : 0);
+  release_all(what);
+endtask
+
+task automatic test_ring_rewrite();
+  bit [55:0] key;
+  longint written;
+
+  // Bring-up with CONTROL 2 and lane 1 disabled, then one request on lane 0. After another test of the run the
+  // registers are written and the core reset again, in the order of a bring-up.
+  if (core_policy != 0 || core_tile != 1 || core_lanes != 2'b01) begin
+    ring_write(8'h00, 16'h0002);
+    ring_write(8'h01, 16'h0001);
+    core_reset(10);
+    wait_running("bring-up with lane 1 disabled");
+  end
+  ring_check(8'h03, 16'h0003, "STATUS after bring-up");
+  check_value("req0_ready after bring-up", 1, req_ready[0]);
+  check_value("req1_ready after bring-up with lane 1 disabled", 0, req_ready[1]);
+  check_value("core lanes after bring-up", 2'b01, core_lanes);
+  set_mark();
+  key = fresh_key(0);
+  acquire(0, key, 2, MODE_S);
+  settle("lane 0 before the ring reset");
+  expect_outcome("lane 0 before the ring reset", KIND_GRANT, 1);
+
+  // ring reset, then CONTROL rewritten with the value that the core already runs
+  watch_lanes();
+  ring_reset(4);
+  tick(150);
+  ring_write(8'h00, 16'h0002);
+  written = ring_written_cycle;
+  tick(300);
+  check_lane_closed("CONTROL = 2 written 150 cycles after a ring reset", written);
+  ring_check(8'h00, 16'h0002, "CONTROL after its write");
+  ring_check(8'h01, 16'h0003, "LANE_ENABLE of the node after the ring reset");
+
+  // lane 0, the policy and the tile number are unchanged
+  acquire(0, key, 4, MODE_S);
+  settle("lane 0 after the rewrite");
+  expect_outcome("lane 0 after the rewrite", KIND_GRANT, 2);
+  release_all("lane 0 after the rewrite");
+  check_policy("wait-die after the rewrite", 0, 0);
+
+  // a write of LANE_ENABLE opens lane 1 within 64 cycles of its frame
+  watch_lanes();
+  ring_write(8'h01, 16'h0003);
+  written = ring_written_cycle;
+  tick(100);
+  lane_watch = 0;
+  check_value("req1_ready after LANE_ENABLE = 3", 1, req_ready[1]);
+  check_value("lane 1 ready within 64 cycles of the LANE_ENABLE frame", 1,
+              lane_first_ready[1] >= 0 && lane_first_ready[1] <= written + 64);
+  set_mark();
+  key = fresh_key(2);
+  acquire(1, key, 3, MODE_IS);
+  acquire(1, key, 6, MODE_IS);
+  settle("lane 1 opened");
+  expect_outcome("lane 1 opened", KIND_GRANT, 2);
+  release_all("lane 1 opened");
+
+  // Lane 1 closed again and a second ring reset. Requests are taken on lane 0 while every other register is
+  // written, then CONTROL with another policy and tile, which the core must not take either.
+  ring_write(8'h01, 16'h0001);
+  tick(100);
+  check_value("req1_ready after LANE_ENABLE = 1", 0, req_ready[1]);
+  ring_reset(4);
+  watch_lanes();
+  for (int index = 0; index < 16; index++)
+    acquire(0, fresh_key(index % 4), 20 + index, MODE_IX);
+  ring_write(8'h02, 16'h0001);
+  ring_write(8'h03, 16'hFFFF);
+  ring_write(ADDRESS_ID, 16'hFFFF);
+  ring_write(8'h05, 16'hFFFF);
+  ring_write(8'h12, 16'hFFFF);
+  written = ring_written_cycle;
+  tick(100);
+  check_lane_closed("SNAPSHOT, STATUS, ID, 0x05 and a counter written after a ring reset", written);
+  watch_lanes();
+  for (int index = 0; index < 16; index++)
+    acquire(0, fresh_key(index % 4), 40 + index, MODE_IX);
+  ring_write(8'h00, 16'h0005);
+  written = ring_written_cycle;
+  tick(300);
+  check_lane_closed("CONTROL = 5 written after a ring reset, with requests taken before it", written);
+  settle("lane 0 during the writes");
+  release_all("lane 0 during the writes");
+  check_policy("wait-die after CONTROL = 5", 0, 0);
+
+  // a core reset takes both registers from the node
+  ring_write(8'h01, 16'h0002);
+  core_reset(10);
+  wait_running("core reset after the rewrites");
+  check_value("req0_ready after a core reset with LANE_ENABLE 2", 0, req_ready[0]);
+  check_value("req1_ready after a core reset with LANE_ENABLE 2", 1, req_ready[1]);
+  check_value("tile after the core reset", 2, core_tile);
+  check_policy("wound-wait after the core reset", 1, 1);
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload": test_workload();
@@ -1848,6 +1984,7 @@ task automatic run_test();
     "reset_min": test_reset_min();
     "ring": test_ring();
     "backpressure": test_backpressure();
+    "ring_rewrite": test_ring_rewrite();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
