@@ -283,6 +283,13 @@ module lock_tile_tb;
 
   bit trace = 0;
 
+  // requests and responses taken while log_responses is set, with their cycles
+  bit log_responses = 0;
+  longint accept_cycles[$];
+  bit [15:0] accept_tags[$];
+  bit [63:0] response_log[$];
+  longint response_cycles[$];
+
   function automatic void accept(int lane, request_t request, bit generated);
     event_t events[$];
     int engine;
@@ -293,6 +300,10 @@ module lock_tile_tb;
       $display("[%0d] lane %0d takes %h", cycle, lane, pack_request(request));
     if (accepted == 1)
       first_accept_cycle = cycle;
+    if (log_responses) begin
+      accept_cycles.push_back(cycle);
+      accept_tags.push_back(request.tag);
+    end
     engine = engine_of(request.key);
     engines[engine].resolve(request, core_policy, events);
     foreach (events[index]) begin
@@ -346,8 +357,6 @@ module lock_tile_tb;
   longint span_first = -1;                     // first and last response since span_first was cleared
   longint span_last = -1;
   bit [1:0] ready_dropped = 2'b00;
-  bit log_responses = 0;
-  bit [63:0] response_log[$];                  // responses taken while log_responses is set
 
   function automatic void take_response(int lane, bit [63:0] word);
     txn_tracker tracker;
@@ -361,8 +370,10 @@ module lock_tile_tb;
     span_last = cycle;
     if (trace)
       $display("[%0d] lane %0d response %h", cycle, lane, word);
-    if (log_responses)
+    if (log_responses) begin
       response_log.push_back(word);
+      response_cycles.push_back(cycle);
+    end
     if (word[16] != lane[0])
       fail($sformatf("lane %0d response %h for transaction %0d belongs on lane %0d", lane, word, word[25:16], word[16]));
     if (word[63:45] != 0)

@@ -1970,6 +1970,150 @@ task automatic test_ring_rewrite();
   check_policy("wound-wait after the core reset", 1, 1);
 endtask
 
+// STREAMS TO ONE ENGINE
+// Acquires in mode IS on lane 0, one offered at each edge, by transactions 0, 2, 4 ... with one timestamp, so
+// that every one is granted and answered on lane 0. A gap of more than one cycle between responses is a wait.
+task automatic acquire_stream(string what, bit [55:0] keys [$], int count, int max_gap, int max_waits);
+  longint latency;
+  longint worst_latency;
+  int waits;
+  int longest;
+  string gaps;
+  set_mark();
+  response_log.delete();
+  response_cycles.delete();
+  accept_cycles.delete();
+  accept_tags.delete();
+  log_responses = 1;
+  for (int index = 0; index < count; index++) begin
+    txn_timestamp[2 * index] = 32'd777;
+    send(0, make_request(keys[index % keys.size()], 10'(2 * index), MODE_IS, OP_ACQUIRE));
+  end
+  settle(what);
+  log_responses = 0;
+  expect_outcome(what, KIND_GRANT, count);
+  check_value($sformatf("%s: requests taken", what), count, accept_cycles.size());
+  check_value($sformatf("%s: responses", what), count, response_cycles.size());
+  if (accept_cycles.size() == count && response_cycles.size() == count) begin
+    check_value($sformatf("%s: cycles over which the requests were taken", what), count,
+                accept_cycles[count - 1] - accept_cycles[0] + 1);
+
+    // gaps between responses
+    waits = 0;
+    longest = 0;
+    gaps = "";
+    for (int index = 1; index < count; index++) begin
+      int gap;
+      gap = int'(response_cycles[index] - response_cycles[index - 1]);
+      gaps = {gaps, $sformatf(" %0d", gap)};
+      waits += gap - 1;
+      if (gap > longest)
+        longest = gap;
+    end
+
+    // latency of each request from the edge that took it
+    worst_latency = 0;
+    foreach (response_log[index])
+      foreach (accept_tags[position])
+        if (accept_tags[position] == response_log[index][15:0]) begin
+          latency = response_cycles[index] - accept_cycles[position];
+          if (latency > worst_latency)
+            worst_latency = latency;
+        end
+    $display("%s: %0d responses over %0d cycles, gaps%s, latency %0d to %0d", what, count,
+             response_cycles[count - 1] - response_cycles[0] + 1, gaps, response_cycles[0] - accept_cycles[0],
+             worst_latency);
+    checks += 3;
+    if (longest > max_gap || waits > max_waits)
+      fail($sformatf("%s: %0d responses over %0d cycles, gaps%s; expected no gap over %0d and at most %0d cycles of waiting (%0d responses in %0d cycles)",
+                     what, count, response_cycles[count - 1] - response_cycles[0] + 1, gaps, max_gap, max_waits,
+                     count, count + max_waits));
+    if (worst_latency > 16 + max_waits)
+      fail($sformatf("%s: a request answered %0d cycles after it was taken; expected at most %0d", what,
+                     worst_latency, 16 + max_waits));
+  end
+  release_all(what);
+endtask
+
+// Both lanes offer a request at every edge, IS acquires and releases of four keys of one bucket, with every
+// response taken at once. The engine resolves one request per cycle, so the tile takes one per cycle, apart from
+// what the queues between the pins and the engine hold at either end of the window: the switch queue (8), the
+// bank's ingress (8) and the top's four stages on two lanes (8).
+task automatic bucket_rate(string what, int engine, int window);
+  bit [55:0] keys [4];
+  int bucket;
+  int order [2][4];
+  int acquires;
+  longint start_accepted;
+  longint taken;
+  set_mark();
+  bucket = empty_bucket(engine);
+  keys[0] = key_in(engine, bucket);
+  for (int index = 1; index < 4; index++)
+    do
+      keys[index] = key_in(engine, bucket);
+    while (keys[index] == keys[0] || (index > 1 && keys[index] == keys[1]) || (index > 2 && keys[index] == keys[2]));
+  order = '{'{0, 1, 2, 3}, '{2, 3, 0, 1}};
+
+  // Each lane releases only what it acquired before on the same lane, so no count falls below zero.
+  acquires = 0;
+  for (int group = 0; group < window / 8 + 40; group++)
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int index = 0; index < 4; index++) begin
+        int txn;
+        txn = 200 + 2 * ((group * 4 + index) % 32) + lane;
+        txn_timestamp[txn] = 32'd888;
+        send(lane, make_request(keys[order[lane][index]], txn[9:0], MODE_IS, OP_ACQUIRE));
+        acquires++;
+      end
+      for (int index = 0; index < 4; index++)
+        send(lane, make_request(keys[order[lane][index]], 10'(200 + lane), MODE_IS, OP_RELEASE));
+    end
+  tick(100);
+  start_accepted = accepted;
+  tick(window);
+  taken = accepted - start_accepted;
+  $display("%s: %0d requests taken in %0d cycles (%.3f per cycle)", what, taken, window,
+           real'(taken) / real'(window));
+  checks++;
+  if (taken < window - 24)
+    fail($sformatf("%s: %0d requests taken in %0d cycles (%.3f per cycle); one engine resolves one request per cycle, so at least %0d were expected",
+                   what, taken, window, real'(taken) / real'(window), window - 24));
+  settle(what);
+  expect_outcome(what, KIND_GRANT, acquires);
+  expect_outcome(what, KIND_RELEASE, acquires);
+  expect_outcome(what, KIND_ERROR, 0);
+  release_all(what);
+endtask
+
+task automatic test_bucket_stream();
+  bit [55:0] keys [$];
+  string policy_name;
+  int engine;
+  for (int policy = 0; policy < 2; policy++) begin
+    if (core_policy != policy)
+      configure(policy, policy ? 2'd3 : 2'd0);
+    policy_name = policy ? "wound-wait" : "wait-die";
+
+    // 24 acquires of one free key, on every engine
+    for (engine = 0; engine < 4; engine++) begin
+      keys = '{fresh_key(engine)};
+      acquire_stream($sformatf("one key, %s, engine %0d", policy_name, engine), keys, 24, 1, 0);
+    end
+
+    // Two buckets in turn never wait. With three in turn, each request meets its bucket in the write register
+    // and waits one cycle, every third response.
+    engine = 2 * policy;
+    keys = '{key_in(engine, 5), key_in(engine, 6)};
+    acquire_stream($sformatf("two buckets in turn, %s, engine %0d", policy_name, engine), keys, 24, 1, 0);
+    keys = '{key_in(engine, 5), key_in(engine, 6), key_in(engine, 7)};
+    acquire_stream($sformatf("three buckets in turn, %s, engine %0d", policy_name, engine), keys, 24, 2, 8);
+
+    bucket_rate($sformatf("four keys of one bucket on both lanes, %s, engine %0d", policy_name, 3 - policy),
+                3 - policy, 1000);
+  end
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload": test_workload();
@@ -1985,6 +2129,7 @@ task automatic run_test();
     "ring": test_ring();
     "backpressure": test_backpressure();
     "ring_rewrite": test_ring_rewrite();
+    "bucket_stream": test_bucket_stream();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
