@@ -79,13 +79,15 @@ module lock_bank
     .next_bucket(next_bucket)
   );
 
-  // A read on the edge that writes its bucket would miss that write, so the request waits a cycle. The
-  // check is made a cycle early, against every completed request, to keep it off the read enables.
+  // A read on the edge that writes its bucket misses that write. The way slices still hold the written head
+  // and forward it, unless the next write, to another bucket, replaces it; only then the request waits a
+  // cycle. The check is made a cycle early, against every completed request, to keep it off the read enables.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issue_hazard <= 1'b0;
     end else begin
-      issue_hazard <= (sweep_q || walk_write_q || resolve_done) && write_bucket_d == next_bucket;
+      issue_hazard <= (sweep_q || walk_write_q || resolve_done) && write_bucket_d == next_bucket
+        && read_request_q.bucket != next_bucket;
     end
   end
 
@@ -95,6 +97,7 @@ module lock_bank
   logic read_valid_q;
   bank_request_t read_request_q;
   logic forward_q;
+  logic forward_last_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -109,6 +112,7 @@ module lock_bank
       read_request_q <= issue_request;
     end
     forward_q <= write_bucket_d == issue_request.bucket;
+    forward_last_q <= write_bucket_q == issue_request.bucket;
   end
 
   logic [WAYS-1:0] match;
@@ -441,6 +445,7 @@ module lock_bank
       .read_en(read_en),
       .read_bucket(issue_request.bucket),
       .forward_bucket(forward_q),
+      .forward_last_bucket(forward_last_q),
       .read_key(read_request_q.key),
       .match(match[way]),
       .free(free[way]),

@@ -50,7 +50,7 @@ module lock_tile
 
   // CONFIGURATION
   logic config_request;
-  logic [4:0] config_data;
+  logic [6:0] config_data;
   logic config_ack;
   logic policy;
   logic [1:0] tile;

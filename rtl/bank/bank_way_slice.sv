@@ -9,6 +9,7 @@ module bank_way_slice
   input  logic read_en,
   input  logic [6:0] read_bucket,
   input  logic forward_bucket,                 // write register holds the bucket now in the read stage
+  input  logic forward_last_bucket,            // bucket written on the edge of this read
   input  logic [55:0] read_key,
   output logic match,
   output logic free,
@@ -38,6 +39,8 @@ module bank_way_slice
   logic picked;
   logic load;
   logic written;
+  logic written_last;
+  logic forward;
   head_t write_head_q;
 
   // MACROS
@@ -64,7 +67,10 @@ module bank_way_slice
   );
 
   // READ
-  assign view = (written && forward_bucket) ? write_head_q : head_t'({high_data, low_data});
+  // A head written on the edge of the read is missing from the macros' data. The write register still holds
+  // it unless the next write has taken this way.
+  assign forward = written ? forward_bucket : written_last && forward_last_bucket;
+  assign view = forward ? write_head_q : head_t'({high_data, low_data});
   assign free = view.is_count == 5'd0 && view.group_count == 4'd0 && view.queue_head == view.queue_tail;
   assign match = !free && view.key == read_key;
   assign matched_head = match ? view : '0;
@@ -91,8 +97,10 @@ module bank_way_slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= 1'b0;
+      written_last <= 1'b0;
     end else begin
       written <= load;
+      written_last <= written;
     end
   end
 

@@ -4,7 +4,7 @@ module core_config (
   input  logic reset_n,
 
   input  logic config_request,                 // ring_clk domain
-  input  logic [4:0] config_data,              // held stable by the ring while requested
+  input  logic [6:0] config_data,              // held stable by the ring while requested
   output logic config_ack,
 
   input  logic [4:0] partition_ready,          // clearing sweeps done
@@ -37,7 +37,15 @@ module core_config (
   end
 
   // REGISTERS
-  // CONTROL is taken only until the first request after a reset, because the banks need a stable policy.
+  // A transfer loads only the registers that it marks as written, except the first after a reset, which
+  // loads both even if a marked transfer was already open. CONTROL is taken only until the first request
+  // after a reset, because the banks need a stable policy.
+  logic load_lane_enable;
+  logic load_control;
+
+  assign load_lane_enable = capture & (config_data[6] | ~arrived);
+  assign load_control = capture & (config_data[5] | ~arrived) & ~locked & ~(|accepted);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       policy <= 1'b0;
@@ -47,10 +55,12 @@ module core_config (
       locked <= 1'b0;
     end else begin
       if (capture) begin
-        lane_enable <= config_data[4:3];
         arrived <= 1'b1;
       end
-      if (capture & ~locked & ~(|accepted)) begin
+      if (load_lane_enable) begin
+        lane_enable <= config_data[4:3];
+      end
+      if (load_control) begin
         tile <= config_data[2:1];
         policy <= config_data[0];
       end

@@ -9,7 +9,7 @@ module ring_node (
   output logic out_frame,
 
   output logic config_request,
-  output logic [4:0] config_data,              // lane enables, tile, policy
+  output logic [6:0] config_data,              // written registers, lane enables, tile, policy
   input  logic config_ack,                     // clk domain
   output logic snapshot_request,
   input  logic snapshot_ack,                   // clk domain
@@ -122,7 +122,8 @@ module ring_node (
   // REGISTERS
   logic [2:0] control;
   logic [1:0] lane_enable;
-  logic config_dirty;
+  logic control_dirty;
+  logic lane_enable_dirty;
   logic snapshot_wanted;
   logic [6:0][31:0] counter;
 
@@ -159,32 +160,38 @@ module ring_node (
   end
 
   // CONFIGURATION TRANSFER
-  // Both registers are sent after every write to them, and repeatedly while the core has not got them.
-  // config_data changes only when no transfer is open, and is left out of the reset.
+  // A transfer follows every write of CONTROL or LANE_ENABLE, and marks the registers written since the last
+  // one, so that the core keeps its own copy of the other. Until the core has its configuration, every
+  // transfer carries both. config_data changes only when no transfer is open, and is left out of the reset.
+  logic control_write;
+  logic lane_enable_write;
   logic config_start;
   logic config_done;
 
-  assign config_start = ~config_request & ~config_ack_seen & (config_dirty | ~arrived_seen);
+  assign control_write = write_strobe & (address == ADDRESS_CONTROL);
+  assign lane_enable_write = write_strobe & (address == ADDRESS_LANE_ENABLE);
+  assign config_start = ~config_request & ~config_ack_seen & (control_dirty | lane_enable_dirty | ~arrived_seen);
   assign config_done = config_request & config_ack_seen;
 
   always_ff @(posedge ring_clk) begin
     if (!reset_n) begin
       config_request <= 1'b0;
-      config_dirty <= 1'b0;
+      control_dirty <= 1'b0;
+      lane_enable_dirty <= 1'b0;
     end else begin
       if (config_start) begin
         config_request <= 1'b1;
       end else if (config_done) begin
         config_request <= 1'b0;
       end
-      config_dirty <= (write_strobe & ((address == ADDRESS_CONTROL) | (address == ADDRESS_LANE_ENABLE))) |
-                      (config_dirty & ~config_start);
+      control_dirty <= control_write | (control_dirty & ~config_start);
+      lane_enable_dirty <= lane_enable_write | (lane_enable_dirty & ~config_start);
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (config_start) begin
-      config_data <= {lane_enable, control};
+      config_data <= {lane_enable_dirty | ~arrived_seen, control_dirty | ~arrived_seen, lane_enable, control};
     end
   end
 
