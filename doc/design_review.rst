@@ -104,7 +104,8 @@ Plan review
      - T2 waits on T9 under wait-die. The policy is switched to wound-wait, the stored bound is read as the
        youngest, and T9 then waits on T2.
      - serious
-     - The policy is taken only while the core is in reset.
+     - The policy is taken only after a core reset, until the first request is accepted, while no lock can be
+       held.
      - ``+test=ring`` (policy written with a waiter queued), ``+test=reset_core``
      - ``ring`` and ``reset_core`` passed (bench, 715f114, 2026-12-23).
    * - 7

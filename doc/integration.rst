@@ -76,8 +76,9 @@ Clock        ``func``   ``shift``    Use
 ``ring_clk`` 200 MHz    100 MHz      configuration ring node
 ============ ========== ============ =====================================================================
 
-The two clocks are asynchronous, and the chip needs no phase or frequency relation between them. They meet only in
-the ring node's handshake, which the tile's own constraints bound.
+The two clocks are asynchronous. ``clk`` must run at least twice as fast as ``ring_clk``. They meet only in the ring
+node's handshake, which the tile's own constraints bound. ``ring_clk`` may stop once STATUS shows that the
+configuration has arrived.
 
 The port budgets of both clocks count from the mean clock arrival at the tile's own registers, measured from the
 edge at the tile's clock pin. The build of record gives these arrivals, as the hand-off's constraint generator
@@ -150,8 +151,8 @@ constraints bound each reset pin to one period of the clock that samples it and 
 Configuration after power-up
 ----------------------------
 
-The policy and the tile number (register CONTROL) are taken by the core only after a core reset. We configure the
-tile in this order:
+The policy and the tile number (register CONTROL) are taken by the core only after a core reset, until the first
+request is accepted. We configure the tile in this order:
 
 #. Bring up the supplies, start ``clk`` and ``ring_clk``, and hold both resets low for at least their minimum
    lengths.
@@ -162,8 +163,8 @@ tile in this order:
 #. Read STATUS over the ring until bits 0 (configuration arrived) and 1 (sweeps done) are set. The request lanes
    are then ready.
 
-A later change of CONTROL takes effect only after another core reset. A core reset alone never comes back on reset
-values, since the ring node sends its registers again each time.
+A change of CONTROL after the first request has been accepted takes effect only after another core reset. A core reset
+alone never comes back on reset values, since the ring node sends its registers again each time.
 
 Scan
 ----

@@ -35,9 +35,10 @@ Port                         Dir   Bits  Clock        Function
 ``scan_ring_in``, ``scan_ring_out`` in/out 1          ring-domain scan chain
 ============================ ===== ===== ============ ==========================================================
 
-A transfer happens on a lane in every cycle where ``valid`` and ``ready`` are both high at the rising edge. A request
-lane may raise ``ready`` without ``valid``. Once ``rspN_valid`` is high it stays high, with ``rspN_data`` unchanged,
-until the response is taken.
+A transfer happens on a lane in every cycle where ``valid`` and ``ready`` are both high at the rising edge. Before the
+transfer the network may lower ``reqN_valid`` or change ``reqN_data``. Only the word at the transfer edge is taken. A
+request lane may raise ``ready`` without ``valid``. Once ``rspN_valid`` is high it stays high, with ``rspN_data``
+unchanged, until the response is taken.
 
 Bank partition (``lock_bank``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,6 +281,7 @@ Case                                         Outcome
 ============================================ ==================================================================
 both lanes in one cycle, one engine          lane 0's request is resolved first
 one lane, two requests to one bucket         resolved in arrival order, the second seeing the first's result
+two lanes in different cycles, one engine    resolved in the order taken
 requests to different engines                order between them is free
 one lock, several waiters                    granted in queue order, one per cycle
 release and cancel of the same waiter race   whichever the engine reaches first; the other sees its result
@@ -293,7 +295,8 @@ Latency and rate
 ----------------
 
 An uncontended acquire granted at once is answered on the response pins 15 cycles after the edge at which it was
-taken (at most 16). With both lanes offered a request every cycle, keys uniform over the key space, half of the
+taken (the network can take the response at the 15th rising edge after the one that took the request), and at most
+16 cycles after it. With both lanes offered a request every cycle, keys uniform over the key space, half of the
 requests acquires and half releases of locks held, and the responses taken at once, the tile takes at least 1.98
 requests per cycle. Acquires alone would give each response lane one response per cycle on average, which the
 lanes can carry only without any stall.
@@ -319,9 +322,10 @@ clears the counter snapshot and drops a pending snapshot request. Its minimum le
 
 A reset of one domain alone leaves the other running. When the core leaves reset it asks the ring node for the
 configuration, and the ring node sends every configuration register again, so a core reset alone never runs on
-reset values. A ring reset during that transfer delays it until the ring leaves reset. A core reset that cuts a
-transfer off is harmless, since the core asks again until every register has arrived. STATUS bit 2 is the core's
-reset sampled in the ring domain, so a core reset shorter than two ``ring_clk`` cycles may not show there.
+reset values. A ring reset during that transfer delays it until the ring leaves reset. The core then runs on either
+the registers that it was being sent or their reset values, so the host rewrites the configuration. A core reset
+that cuts a transfer off is harmless, since the core asks again until every register has arrived. STATUS bit 2 is
+the core's reset sampled in the ring domain, so a core reset shorter than two ``ring_clk`` cycles may not show there.
 
 Configuration ring
 ------------------
@@ -353,8 +357,9 @@ Address  Register        Access Fields
 0x1C     ERROR_LO/HI     r      error responses sent
 ======== =============== ====== ============================================================================
 
-Counters are 32 bits, count in the core domain, wrap, and return to zero on a core reset. A read of a counter gives
-the last snapshot, and zero before the first. Reserved register bits read as zero. A write of LANE_ENABLE takes
+Counters are 32 bits, count in the core domain, wrap, and return to zero on a core reset. A response counts when the
+network takes it. A read of a counter gives the last snapshot, and zero before the first. A snapshot asked while the
+core is in reset completes and reads zero. Reserved register bits read as zero. A write of LANE_ENABLE takes
 effect in the core within 64 ``clk`` cycles after its frame leaves the node.
 
 The ID register never changes while the tile is powered, and a reset does not touch it. Its revision field is

@@ -166,7 +166,7 @@ Otherwise it conflicts and the policy decides.
 Every wait then points from older to younger (wait-die) or from younger to older (wound-wait), or at a wounded
 holder, so no cycle of waits can form. Because the head can name only one holder, an older request under wound-wait
 dies against several younger readers, and the oldest transaction can lose repeatedly while readers overlap. This is
-why wait-die is the reset policy. The policy is taken only while the core is in reset.
+why wait-die is the reset policy. The policy is taken only after a core reset, until the first request is accepted.
 
 The full rules, the word formats, the outcome wherever two requests meet on one resource, the latency and rate, and
 the reset behaviour are given in Interface. The rules were model-checked before the engine RTL, with one model of the
