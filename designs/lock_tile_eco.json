@@ -74,10 +74,10 @@
       "+test=contention",
       "+test=policy_wait_die",
       "+test=policy_wound_wait",
-      "+test=hazards",
+      "+test=hazards +then=bucket_stream",
       "+test=txn_entries",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring +then=ring_rewrite",
       "+test=reset_min",
       "+test=ring",
       "+test=backpressure"
