@@ -33,12 +33,14 @@ foreach lib $::env(EXTRA_LIBS) {
   read_liberty [regsub {_ss\.lib$} $lib _[string tolower $corner].lib]
 }
 
-# The level's constraints, and the flow's own margins beyond them (FLOW_MARGINS), which never go
-# into a timing view that a partition hands on.
+# The level's constraints, the flow's own margins beyond them (FLOW_MARGINS) and the ECO stage's
+# (ECO_MARGINS), which never go into a timing view that a partition hands on.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
-  if {[info exists ::env(FLOW_MARGINS)] && $::env(FLOW_MARGINS) ne "" && ![info exists ::env(SDC_VIEWS)]} {
-    source $::env(FLOW_MARGINS)
+  foreach margins {FLOW_MARGINS ECO_MARGINS} {
+    if {[info exists ::env($margins)] && $::env($margins) ne "" && ![info exists ::env(SDC_VIEWS)]} {
+      source $::env($margins)
+    }
   }
 }
 

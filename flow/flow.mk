@@ -99,6 +99,8 @@ FINAL_SOURCE_lock_tile ?= 9_eco
 ECO_SOURCE_lock_bank ?= 7_route
 ECO_SOURCE_txn_table ?= 7_route
 ECO_SOURCE_lock_tile ?= 7_route_mesh
+# Margins that only the ECO stage reads, for the last misses of flat timing on the routed tile.
+ECO_MARGINS_lock_tile ?= constraints/lock_tile.eco_margins.sdc
 
 define route_rules
 $(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/5_place.odb flow/cts.tcl $(call route_deps,$(1)) $(EXTRA_LIBS_FF_$(1))
@@ -107,8 +109,8 @@ $(FLOW_BUILD)/$(1)/7_grt.odb: $(FLOW_BUILD)/$(1)/6_cts.odb flow/route.tcl $(call
 	ROUTE_STEP=global $$(call route_run,$(1),route,7_grt)
 $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_grt.odb
 	ROUTE_STEP=detailed $$(call route_run,$(1),route,7_route)
-$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/$(ECO_SOURCE_$(1)).odb flow/eco.tcl $(call route_deps,$(1))
-	ECO_SOURCE=$(ECO_SOURCE_$(1)) $$(call route_run,$(1),eco,9_eco)
+$(FLOW_BUILD)/$(1)/9_eco.odb: $(FLOW_BUILD)/$(1)/$(ECO_SOURCE_$(1)).odb flow/eco.tcl $(call route_deps,$(1)) $(ECO_MARGINS_$(1))
+	ECO_SOURCE=$(ECO_SOURCE_$(1)) ECO_MARGINS=$(ECO_MARGINS_$(1)) $$(call route_run,$(1),eco,9_eco)
 $(FLOW_BUILD)/$(1)/7_route_mesh.odb: $(FLOW_BUILD)/$(1)/7_route.odb flow/mesh_$(1).tcl
 	$$(call route_run,$(1),mesh_$(1),7_route_mesh)
 $(FLOW_BUILD)/$(1)/8_final.odb $(FLOW_BUILD)/$(1)/8_final.v &: $(FLOW_BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/final.tcl $(call route_deps,$(1))
