@@ -191,6 +191,9 @@ BENCH_OUT := build/bench_sim
 BENCH_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_KIT_FILES := asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RUNS ?=
+# The tile's RTL bench in the simulator; the caller appends the sources and plusargs.
+SIM_BENCH = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --top lock_tile_tb -I tb \
+  $(addprefix -v $(BENCH_KIT_CELLS)/,$(BENCH_KIT_FILES))
 
 bench-sim:
 	@mkdir -p $(BENCH_OUT)
@@ -201,9 +204,7 @@ bench-sim:
 	passed=0; failed=0; \
 	for run in $$runs; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr '%=' ',='); args=$$(echo "$$run" | tr '%' ' '); \
-	  status=0; $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --top lock_tile_tb -I tb \
-	    $(addprefix -v $(BENCH_KIT_CELLS)/,$(BENCH_KIT_FILES)) \
-	    $$files $$args +period_ns=0.952 > $(BENCH_OUT)/$$name.log 2>&1 || status=$$?; \
+	  status=0; $(SIM_BENCH) $$files $$args +period_ns=0.952 > $(BENCH_OUT)/$$name.log 2>&1 || status=$$?; \
 	  if [ $$status = 0 ] && [ "$$(tail -1 $(BENCH_OUT)/$$name.log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "bench-sim: $$name pass"; \
 	  else failed=$$((failed + 1)); echo "bench-sim: $$name FAIL (exit $$status)"; grep -m 5 "ERROR\|BENCH FAIL" $(BENCH_OUT)/$$name.log; fi; \
