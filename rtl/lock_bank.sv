@@ -295,6 +295,26 @@ module lock_bank
   assign walk_start = resolve_done && (start_grant_walk || start_cancel_walk);
   assign squash = resolve_stall || walk_start;
 
+  // A walk holds the resolve stage alone, up to its last head write. Judged from the first reset on, since a
+  // simulation may start in any state. Only the check reads reset_seen, so synthesis leaves it out.
+  logic walk_busy;
+  bit reset_seen = 1'b0;
+
+  assign walk_busy = walk_active || walk_write_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
+      walk_holds_resolve: assert (!(resolve_valid_q && walk_busy))
+        else $error("walk_holds_resolve: the resolve stage holds a request during a walk");
+    end
+  end
+
   // WALK
   node_t node_read;
   logic node_write_pending;

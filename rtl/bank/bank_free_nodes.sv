@@ -196,4 +196,25 @@ module bank_free_nodes
 
   assign ready = first_valid_q && second_valid_q;
 
+  // CHECK
+  // Judged from the first reset on, since a simulation may start in any state. Only the check reads
+  // reset_seen, so synthesis leaves it out.
+  logic releasing;
+  bit reset_seen = 1'b0;
+
+  assign releasing = release_first || release_second || release_first_q || release_second_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      no_take_on_release: assert (taken == 2'd0 || !releasing)
+        else $error("no_take_on_release: the free-node map is taken from while a node is released");
+    end
+  end
+
 endmodule

@@ -84,4 +84,26 @@ module bank_request_queue
     end
   end
 
+  // CHECK
+  // The sender holds one credit per entry, so the queue never holds more than its depth. Judged from the
+  // first reset on, since a simulation may start in any state. Only the check reads reset_seen, so synthesis
+  // leaves it out.
+  logic [POINTER_BITS-1:0] held;
+  bit reset_seen = 1'b0;
+
+  assign held = write_pointer_q - retire_pointer_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      queue_within_depth: assert (held <= POINTER_BITS'(BANK_QUEUE_DEPTH))
+        else $error("queue_within_depth: the request queue holds more than its depth");
+    end
+  end
+
 endmodule

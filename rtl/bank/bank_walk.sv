@@ -57,6 +57,7 @@ module bank_walk
 
   logic grantable;
   head_t raised;
+  logic next_hazard;
   logic drained;
   logic found;
 
@@ -71,6 +72,26 @@ module bank_walk
   assign node_index = index_q;
   assign drained = node.next == head.queue_tail;
   assign found = !node.cancelled && node.txn == cancel_txn_q && node.tag == cancel_tag_q;
+  assign next_hazard = node_write_pending && node_write_index == node.next;
+
+  // CHECK
+  // A walk writes only the node that it marks, and then reads the queue head again through FETCH, so a
+  // step never reads a node that is being written. Judged from the first reset on, since a simulation may
+  // start in any state. Only the check reads reset_seen, so synthesis leaves it out.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      no_read_of_written_node: assert (!(state_q == STEP && credit_ok && next_hazard))
+        else $error("no_read_of_written_node: a walk step reads a node that is being written");
+    end
+  end
 
   // STEP
   always_comb begin
