@@ -168,4 +168,25 @@ module response_port
     sent_status <= front_status;
   end
 
+  // CREDIT CHECK
+  // Judged from the first reset on, since a simulation may start in any state. Only the check reads
+  // reset_seen, so synthesis leaves it out.
+  logic full;
+  bit reset_seen = 1'b0;
+
+  assign full = count == 3'(RSP_QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
+      no_overrun: assert (!(port_valid && full))
+        else $error("no_overrun: the partition sends into a full response queue");
+    end
+  end
+
 endmodule

@@ -73,4 +73,25 @@ module switch_queue
     end
   end
 
+  // CREDIT CHECK
+  // Judged from the first reset on, since a simulation may start in any state. Only the check reads
+  // reset_seen, so synthesis leaves it out.
+  logic credits_idle;                          // every credit held and nothing sent
+  bit reset_seen = 1'b0;
+
+  assign credits_idle = credits == 4'(BANK_QUEUE_DEPTH) && !send_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
+      no_extra_credit: assert (!(credit && credits_idle))
+        else $error("no_extra_credit: a credit returns while the credits are full and nothing is sent");
+    end
+  end
+
 endmodule
