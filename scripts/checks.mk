@@ -236,13 +236,40 @@ check-spares-selftest: build/lock_bank/8_final.def
 	@$(call check_must_fail,PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PYTHON) scripts/check_spares.py lock_bank \
 	  $(CHECK_SELFTEST)/spares_no_quarter.def,check-spares-reach-selftest,FAIL lock_bank reach)
 
+# Each design assertion, in a run of the tile's RTL bench with its bad state forced at one clock edge
+# (tests/cases/assertion_faults.sv), must fail the run with its own message, once, and no other assertion
+# may fire.
+ASSERTION_LABELS := no_read_of_written_node walk_holds_resolve queue_within_depth no_take_on_release no_overrun no_extra_credit
+ASSERTION_SELFTEST := $(CHECK_SELFTEST)/assertions
+
+check-assertions-selftest:
+	$(call check_tool,SIM_BENCH,check-assertions-selftest)
+	@mkdir -p $(ASSERTION_SELFTEST)
+	@files=$$($(CHECK_PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(BENCH_DESIGN)) \
+	  || { echo "check-assertions-selftest: FAIL, cannot read $(BENCH_DESIGN)"; exit 1; }; \
+	any=$$(echo $(ASSERTION_LABELS) | tr ' ' '|'); failed=""; \
+	for label in $(ASSERTION_LABELS); do \
+	  log=$(ASSERTION_SELFTEST)/$$label.log; status=0; \
+	  $(SIM_BENCH) $$files tests/cases/assertion_faults.sv +test=workload +assertion_test=$$label +period_ns=0.952 \
+	    > $$log 2>&1 || status=$$?; \
+	  own=$$(grep -c "$$label: " $$log); all=$$(grep -c -E "($$any): " $$log); \
+	  if [ $$status -ne 0 ] && [ $$own = 1 ] && [ $$all = 1 ]; then \
+	    echo "check-assertions-selftest: $$label failed as it must (exit $$status): $$(grep -h "$$label: " $$log)"; \
+	  else \
+	    echo "check-assertions-selftest: FAIL at $$label (exit $$status, its message $$own times, any assertion $$all times)"; \
+	    tail -n 5 $$log; failed="$$failed $$label"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "check-assertions-selftest: FAIL at$$failed"; exit 1; }; \
+	echo "check-assertions-selftest: all $(words $(ASSERTION_LABELS)) assertions fired"
+
 checks-selftest: check-revision-ties-selftest check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest \
-  check-slvt-selftest check-spares-selftest
+  check-slvt-selftest check-spares-selftest check-assertions-selftest
 
 .PHONY: check-export check-scan check-xprop flat-timing budget-table check-clock check-slvt checks-selftest \
   check-revision-ties check-revision-ties-selftest \
   check-spares check-spares-selftest $(addprefix check-spares-,$(CHECK_LEVELS)) \
   view-timing flow-margins \
   check-scan-selftest check-xprop-selftest check-flat-selftest check-clock-selftest check-slvt-selftest \
-  $(addprefix check-export-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
+  check-assertions-selftest $(addprefix check-export-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
   $(addprefix check-xprop-,$(CHECK_LEVELS)) $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
