@@ -89,9 +89,12 @@ free way for that case. The new head is merged into the line off the loop, with 
 way slice, so no select net drives more than one head's 128 bits.
 
 The macros take the write register's line at the end of its cycle, and a request in the read stage takes that line
-by forwarding. A request about to issue to the bucket held in the write register waits one cycle, because its read
-would land on the same edge as the write. On uniform keys this costs about one cycle in 128. Consecutive requests to
-one bucket never wait. The node memory follows the same rule.
+by forwarding. A request whose read lands on the same edge as the write of its bucket misses that write in the
+macros. Each way's write register keeps its head until the way is written again, so the read stage forwards it from
+there too. Such a request waits one cycle only when the write behind the colliding one goes to another bucket, since
+that write can replace the head. On uniform keys this costs about one cycle in 128 (about one in three when three
+buckets of one engine take turns). Consecutive requests to one bucket never wait. The node memory has only one write
+in flight during a walk, the walk's own cancel mark, so a walk's read of that node waits one cycle.
 
 A lock head is 128 bits.
 
@@ -620,6 +623,20 @@ Changes after freeze:
   ordered by band and the top's arrangement fixed by fences (sections Floorplan and Scan), every level was rebuilt
   from this RTL, the flow margins were taken again and the tile rebuilt on them: the tile routes with no marker
   at +2.5 ps setup and +9.8 ps hold in the flow, and flat timing and the budget table pass.
+* Configuration transfer (rtl/top/ring_node.sv, rtl/top/core_config.sv, rtl/lock_tile.sv): the ring node keeps a
+  written flag for CONTROL and for LANE_ENABLE and sends both flags with the configuration word, which grows from
+  5 to 7 bits. The core loads a register only when its flag is set, and loads both on its first capture after a
+  core reset. Reason: every transfer carried both registers and the core loaded LANE_ENABLE on every capture, so
+  after a ring reset a write of CONTROL handed the core LANE_ENABLE's reset value and opened a disabled lane,
+  against the interface specification (Resets: the core runs on its own copies until the next write of
+  LANE_ENABLE or the next core reset). The bench run ``ring_rewrite`` failed before the change and passes after it.
+* Bank forwarding (rtl/lock_bank.sv, rtl/bank/bank_way_slice.sv): each way slice forwards its write register's
+  head to a read that landed on the edge that wrote it, and a request waits a cycle only when the next write goes
+  to another bucket (section Bank lock engine). Reason: the issue register waited while any write of its bucket
+  was in flight and judged that again every cycle, so a stream of requests to one bucket left the engine in
+  threes, 24 responses in 44 cycles and 0.50 requests a cycle on one bucket, against the requirement that a
+  request to the bucket just written issues on the next cycle. The bench run ``bucket_stream`` failed before the
+  change and passes after it (24 responses in 24 cycles, 1,000 requests in 1,000 cycles).
 
 At freeze the utilization targets give these outlines, from the synthesized area of each level with its
 growth, the macro rows and the 12 um channels:
