@@ -9,7 +9,7 @@ const
   POLICY_SET: 0;           -- 0 both policies, 1 wait-die only, 2 wound-wait only
   FULL_HOST: false;        -- false: transaction 2 asks only S of key 0, key 1 only X by 0, key 2 only X by 1
   FREED_WAY_FIX: true;     -- resolve may reuse the way that the previous request left free
-  MUTATION: 0;             -- 0 none, 1 no three-behind wait, 2 line merge without the write register
+  MUTATION: 0;             -- 0 none, 1 no line wait, 2 line merge without the write register, 3 no retained forward
 
 type
   txn_t: 0..TXN_COUNT-1;
@@ -58,7 +58,7 @@ type
   read_stage_t: record     -- issued in the previous cycle
     valid: boolean;
     request: op_rec_t;
-    line_clash: boolean;   -- its line read met a write of the same bucket
+    line_lost: boolean;    -- its line read missed a write of its bucket that no write register still holds
     node_clash: boolean;
   end;
 
@@ -435,7 +435,7 @@ begin
   request := resolve_stage.request;
   k := request.key;
   if request.op = ACQUIRE then ts := ts_of(request.txn); endif;
-  assert !resolve_stage.poisoned "resolved on a read that met a write";
+  assert !resolve_stage.poisoned "resolved on a read that missed a write";
 
   -- loop: correct against the previous request of the same bucket
   undefine way;
@@ -630,13 +630,12 @@ begin
   result.request := request;
   result.poisoned := false;
 
+  -- The line memory already holds the write that the read missed in the macros, and stands for the heads that
+  -- the way slices keep and forward.
   line := line_mem[b];
-  if read_stage.line_clash then result.poisoned := true; endif;
-  if write_register.valid & write_register.bucket = b then
-    line := write_register.line;
-    result.poisoned := false;
-  endif;
+  if write_register.valid & write_register.bucket = b then line := write_register.line; endif;
   result.line := line;
+  result.poisoned := read_stage.line_lost;
 
   if request.op = GRANT_STEP | request.op = CANCEL_STEP then
     result.node_data := node_mem[request.node];
@@ -667,9 +666,12 @@ begin
 end;
 
 -- PIPELINE: ISSUE STAGE
+-- waits only when the write behind the one that its read misses goes to another bucket
 function line_stall(b: bucket_t): boolean;
 begin
-  return MUTATION != 1 & write_register.valid & write_register.bucket = b;
+  if MUTATION = 1 then return false; endif;
+  return write_register.valid & write_register.bucket = b
+         & resolve_stage.valid & bucket_of(resolve_stage.request.key) != b;
 end;
 
 procedure issue(var result: read_stage_t);
@@ -698,7 +700,6 @@ begin
     request.node := address;
     result.valid := true;
     result.request := request;
-    result.line_clash := write_register.valid & write_register.bucket = bucket_of(walk.key);
     result.node_clash := false;
     return;
   endif;
@@ -713,8 +714,17 @@ begin
   ingress.count := ingress.count - 1;
   result.valid := true;
   result.request := request;
-  result.line_clash := write_register.valid & write_register.bucket = bucket_of(request.key);
   result.node_clash := false;
+end;
+
+-- A read issued now misses the write register's write in the macros, and the way slice keeps that head until its
+-- way is loaded again. The write register here holds a merged line, so any write of another bucket behind it counts
+-- as reloading the way.
+function write_lost(b: bucket_t; behind: write_register_t): boolean;
+begin
+  if !(write_register.valid & write_register.bucket = b) then return false; endif;
+  if behind.valid then return behind.bucket != b; endif;
+  return MUTATION = 3;
 end;
 
 -- PIPELINE: ONE CYCLE
@@ -744,6 +754,9 @@ begin
     next_read.valid := false;
   else
     issue(next_read);
+  endif;
+  if next_read.valid then
+    next_read.line_lost := write_lost(bucket_of(next_read.request.key), next_write);
   endif;
 
   -- macros take the write register at the end of the cycle

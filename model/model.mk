@@ -19,8 +19,9 @@ MODEL_RUNS := \
 MODEL_MUST_FAIL := \
   protocol_walk_obeys_drain:lock_protocol.m:POLICY_SET=1,MUTATION=1 \
   protocol_stale_wound_notice:lock_protocol.m:POLICY_SET=2,KEY2_SHARED=false,STRICT_NOTICE=true \
-  pipeline_no_three_behind_wait:bank_pipeline.m:POLICY_SET=1,MUTATION=1 \
+  pipeline_no_line_wait:bank_pipeline.m:POLICY_SET=1,MUTATION=1 \
   pipeline_merge_without_write_register:bank_pipeline.m:POLICY_SET=1,MUTATION=2 \
+  pipeline_no_retained_forward:bank_pipeline.m:POLICY_SET=1,MUTATION=3 \
   pipeline_no_freed_way:bank_pipeline.m:POLICY_SET=1,WAYS=1,FREED_WAY_FIX=false
 
 .PHONY: model model-tool
