@@ -10,6 +10,7 @@ const
   FULL_HOST: false;        -- false: transaction 2 asks only S of key 0, key 1 only X by 0, key 2 only X by 1
   FREED_WAY_FIX: true;     -- resolve may reuse the way that the previous request left free
   MUTATION: 0;             -- 0 none, 1 no line wait, 2 line merge without the write register, 3 no retained forward
+  STREAM_WITNESS: false;   -- true: four requests to one bucket issued in four cycles are an error, to show they occur
 
 type
   txn_t: 0..TXN_COUNT-1;
@@ -727,6 +728,21 @@ begin
   return MUTATION = 3;
 end;
 
+function host_request(r: op_rec_t): boolean;
+begin
+  return r.op = ACQUIRE | r.op = RELEASE | r.op = CANCEL;
+end;
+
+-- the fourth of four host requests to one bucket issuing in consecutive cycles
+function stream_issued(r: op_rec_t): boolean;
+var b: bucket_t;
+begin
+  b := bucket_of(r.key);
+  if !(host_request(r) & read_stage.valid & resolve_stage.valid & write_register.valid) then return false; endif;
+  if !(host_request(read_stage.request) & host_request(resolve_stage.request)) then return false; endif;
+  return bucket_of(read_stage.request.key) = b & bucket_of(resolve_stage.request.key) = b & write_register.bucket = b;
+end;
+
 -- PIPELINE: ONE CYCLE
 procedure clock();
 var
@@ -757,6 +773,7 @@ begin
   endif;
   if next_read.valid then
     next_read.line_lost := write_lost(bucket_of(next_read.request.key), next_write);
+    assert !(STREAM_WITNESS & stream_issued(next_read.request)) "four requests to one bucket issued in four cycles";
   endif;
 
   -- macros take the write register at the end of the cycle

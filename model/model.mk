@@ -15,14 +15,16 @@ MODEL_RUNS := \
   pipeline_wound_wait:bank_pipeline.m:POLICY_SET=2 \
   pipeline_one_way:bank_pipeline.m:POLICY_SET=1,WAYS=1
 
-# Mutants, and the counterexamples that changed a rule, kept so that each is seen to fail.
+# Mutants, the counterexamples that changed a rule, and a witness that a stream to one bucket issues every cycle,
+# kept so that each is seen to fail.
 MODEL_MUST_FAIL := \
   protocol_walk_obeys_drain:lock_protocol.m:POLICY_SET=1,MUTATION=1 \
   protocol_stale_wound_notice:lock_protocol.m:POLICY_SET=2,KEY2_SHARED=false,STRICT_NOTICE=true \
   pipeline_no_line_wait:bank_pipeline.m:POLICY_SET=1,MUTATION=1 \
   pipeline_merge_without_write_register:bank_pipeline.m:POLICY_SET=1,MUTATION=2 \
   pipeline_no_retained_forward:bank_pipeline.m:POLICY_SET=1,MUTATION=3 \
-  pipeline_no_freed_way:bank_pipeline.m:POLICY_SET=1,WAYS=1,FREED_WAY_FIX=false
+  pipeline_no_freed_way:bank_pipeline.m:POLICY_SET=1,WAYS=1,FREED_WAY_FIX=false \
+  pipeline_stream_every_cycle:bank_pipeline.m:POLICY_SET=1,STREAM_WITNESS=true
 
 .PHONY: model model-tool
 
