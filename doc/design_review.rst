@@ -57,13 +57,18 @@ Plan review
        D's read lands on the edge that writes A, and neither the loop nor the write register still holds A. D finds
        the lock free and becomes a second X holder. A grant walk started by a release goes wrong the same way.
      - serious
-     - A request that would issue to the bucket in the write register waits one cycle, and the node memory obeys
-       the same rule. The pipeline model gained a second bucket and idle cycles.
+     - Each way slice keeps the head that it last wrote and forwards it to a read that missed that write in the
+       macros. A request to the bucket in the write register waits one cycle only when the request resolving in the
+       same cycle goes to another bucket, because that write could reload the way. A walk's node read waits while
+       the node write register holds its node, which is at most one cycle since a walk has one node write in flight.
+       The pipeline model gained a second bucket and idle cycles.
      - ``+test=hazards`` (A, other, other, D, and a release that starts a walk), ``make model``
        (``model/bank_pipeline.m``)
-     - ``hazards`` passed (bench, 715f114, 2026-12-23). In ``make model`` pipeline_wait_die (7,049,617 states) and
-       pipeline_wound_wait (6,207,103 states) ended with no error, and pipeline_no_three_behind_wait and
-       pipeline_merge_without_write_register failed as they must.
+     - ``hazards`` passed on the earlier wait (bench, 715f114, 2026-12-23), and no bench result on the forwarding
+       RTL is recorded. In ``make model`` on ed2f24a (2026-12-25) pipeline_wait_die (6,870,860 states) and
+       pipeline_wound_wait (6,026,192 states) ended with no error, pipeline_no_line_wait,
+       pipeline_merge_without_write_register and pipeline_no_retained_forward failed as they must, and
+       pipeline_stream_every_cycle reached four requests to one bucket issued in four cycles.
    * - 2
      - T1 waits and wounds T6. Their entries sit in different transaction banks, and one event reaches only one
        bank.
