@@ -56,8 +56,9 @@ The model (``model/bank_pipeline.m``) holds one engine with two buckets of two w
 register, a node memory of four nodes, the free map with two prefetched indices, and the stages issue, read, resolve
 and write. It has only the stalls and bypasses of Lock-table tile plan, section Bank lock engine:
 
-- a request that would issue to the bucket in the write register waits one cycle, and a walk step that would read the
-  node in the write register waits too
+- a read that lands on the edge that writes its bucket takes the missed head from the way slice, which keeps it
+- a request to the bucket in the write register waits one cycle only when the request resolving in the same cycle
+  goes to another bucket, and a walk step that would read the node in the write register waits too
 - the read stage takes the line from the write register when it holds the same bucket
 - resolve takes the previous request's new head when both hit the same way or the same key, and moves to the second
   free way when the previous request took its free way
@@ -74,24 +75,27 @@ holder, queue contents and free nodes) whenever the pipeline is empty, and that 
 Runs
 ----
 
-Figures from one ``make model`` run (two threads on two pinned CPUs, 300 s limit). Run times vary with the load of
+Figures from one ``make model`` run on ed2f24a (2026-12-25, two threads on two pinned CPUs, 300 s limit). Run times vary with the load of
 the machine, and an earlier run on a busier machine took up to 260 s for the protocol model under wound-wait before
 key 2 was cut to X there.
 
 ======================= ======================== ========== ======== =========================================
 Run                     Constants                States     Time (s) Result
 ======================= ======================== ========== ======== =========================================
-protocol_wait_die       wait-die                 2,044,002  57       no error
-protocol_wound_wait     wound-wait, key 2 X only 2,106,282  61       no error
-pipeline_wait_die       wait-die                 7,049,617  135      no error
-pipeline_wound_wait     wound-wait               6,207,103  114      no error
-pipeline_one_way        wait-die, one way        1,730,660  29       no error
+protocol_wait_die       wait-die                 2,044,002  75       no error
+protocol_wound_wait     wound-wait, key 2 X only 2,106,282  79       no error
+pipeline_wait_die       wait-die                 6,870,860  177      no error
+pipeline_wound_wait     wound-wait               6,026,192  168      no error
+pipeline_one_way        wait-die, one way        1,678,210  43       no error
 ======================= ======================== ========== ======== =========================================
 
 The runs that must fail all failed within a second: the walk that obeys the drain flag (invariant "a queued lock is
-held"), the strict wound notice (assertion "wound notice for an ended incarnation"), no three-behind wait (assertion
-"resolved on a read that met a write"), the merge without the write register (invariant "tables equal the reference
-when the pipeline is empty") and no freed-way correction (assertion "event differs from one-at-a-time resolution").
+held"), the strict wound notice (assertion "wound notice for an ended incarnation"), no line wait and no retained
+forward (assertion "resolved on a read that missed a write"), the merge without the write register (invariant
+"tables equal the reference when the pipeline is empty") and no freed-way correction (assertion "event differs from
+one-at-a-time resolution"). The stream witness (assertion "four requests to one bucket issued in four cycles") fails
+to show that a stream to one bucket issues every cycle; the same assertion on the earlier wait rule ended with no
+error.
 
 What the models leave out
 -------------------------
@@ -135,8 +139,11 @@ Mutants that the models must catch (the traces printed can differ between runs, 
 - Walk obeys the drain flag (protocol, wait-die): T0 (1) takes IS on key 0, T1 (2) takes S on key 2, T0 asks X on key
   2 and waits, T1 asks X on key 2 and dies (drain flag set), T1 releases S. A walk that obeys the flag grants nothing,
   and the lock keeps a waiter with no holder.
-- No three-behind wait (pipeline): X on key 0 in cycle 0, two idle cycles, then S on key 0 in cycle 3. Its read lands
-  on the edge that writes the first request, and the write register no longer holds the bucket.
+- No line wait (pipeline): requests to key 0, key 0 and key 2, an idle cycle, then key 1. The last read lands on the
+  edge that writes key 0's bucket, and the write behind it, to the other bucket, can reload the way that holds the
+  missed head.
+- No retained forward (pipeline): X on key 0 in cycle 0, two idle cycles, then S on key 0 in cycle 3. Its read lands
+  on the edge that writes the first request, and only the way slice still holds that head.
 - Merge without the write register (pipeline): S on key 0, then X on key 1 of the same bucket in the next cycle. The
   second write puts back the stale head of key 0, and key 0 is lost.
 
@@ -175,10 +182,10 @@ Rules the models decided
 - A release of a lock with waiters always starts a walk, since the first waiter's mode is in its node. The walk ends
   at once when that waiter is incompatible.
 - Requests already issued behind a release or cancel that starts a walk are sent back to the head of the ingress queue
-  and issue again after the walk, so the walk finishes before any later request is resolved. The walk's first step
-  waits one cycle, because its bucket is in the write register.
-- With the three-behind wait as written, the fourth of a run of requests to one bucket waits too, because the first is
-  then in the write register. Consecutive requests to one bucket therefore wait once in four cycles.
+  and issue again after the walk, so the walk finishes before any later request is resolved.
+- A read that missed a write of its bucket is good when the write behind it is to the same bucket or there is none,
+  so requests to one bucket issue in consecutive cycles. The read is lost only when the write behind it goes to
+  another bucket, and that is exactly when the request waits.
 - The free map takes freed nodes at the end of the freeing cycle, and the prefetched indices refill from the map of
   that cycle. No outcome differed from one-at-a-time resolution at this size.
 - A wait with fewer than two prefetched nodes gets overflow, and then wounds nobody.
