@@ -5,7 +5,7 @@ CI_FUNCTION := $(addprefix function-,lock_tile lock_bank txn_table)
 CI_EARLY := $(addprefix early-placed-,$(CI_LEVELS))
 CI_ROUTE := route-lock_bank route-txn_table gds-lock_bank gds-txn_table route-lock_tile gds-lock_tile
 CI_ROUTED := $(addprefix routed-,$(CI_LEVELS))
-CI_STEPS := test-reference check-floorplan-selftest function place check-floorplan $(CI_ROUTE) routed \
+CI_STEPS := test-reference check-floorplan-selftest check-assertions-selftest function place check-floorplan $(CI_ROUTE) routed \
   check-scan-selftest check-xprop-selftest check-slvt-selftest check-scan check-xprop check-slvt \
   check-revision-ties-selftest check-revision-ties check-spares-selftest check-spares \
   early-placed equivalence equivalence-final-selftest equivalence-final
