@@ -45,6 +45,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [expr {($cell_budget + $macro_area + $tap_budget) / $utilization / $core_height}]
 }
 set sites [expr {int(ceil($core_width / $site_width))}]
+# The outline never grows past the die area that the partition's limits hold.
+set max_sites [expr {int(floor($::env(DIE_AREA_MAX) / $core_height / $site_width + 1e-6))}]
+if {$sites > $max_sites} {
+  puts [format "floorplan: %d sites held to %d by the die area limit of %.0f um2" $sites $max_sites $::env(DIE_AREA_MAX)]
+  set sites $max_sites
+}
 set core_width [expr {$sites * $site_width}]
 set inner_width [expr {$core_width - $field_width - $halo_x}]
 puts [format "floorplan: %d head columns and a node column, %d rows, %d sites, inner logic %.1f um wide" \

@@ -1,5 +1,6 @@
 # FLOORPLAN
 set ::env(CORE_UTILIZATION) 62
+set ::env(DIE_AREA_MAX) 24460               ;# um2, the partition's locked limit
 set ::env(PLACE_GROWTH) 1.15                ;# repair and clock tree, from the scan netlist to routing
 set ::env(HOLD_BUFFER_CELL) BUFx2_ASAP7_75t_R
 set ::env(FLOORPLAN_BAND) 3.0               ;# rows above the macro columns, um

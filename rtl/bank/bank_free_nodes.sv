@@ -197,16 +197,20 @@ module bank_free_nodes
   assign ready = first_valid_q && second_valid_q;
 
   // CHECK
-  // Judged from the first reset on, since a simulation may start in any state. Only the check reads
-  // reset_seen, so synthesis leaves it out.
+  // Judged once the reset has held for five edges in a row, since a simulation may start in any state and the
+  // registers that carry the reset can first show a short false one. Only the check reads reset_edges and
+  // reset_seen, so synthesis leaves them out.
   logic releasing;
-  bit reset_seen = 1'b0;
+  bit [2:0] reset_edges = 3'd0;                // edges of reset in a row, counted up to five
+  logic reset_seen;
 
   assign releasing = release_first || release_second || release_first_q || release_second_q;
 
+  assign reset_seen = reset_edges == 3'd5;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
     end
   end
 

@@ -85,17 +85,20 @@ module bank_request_queue
   end
 
   // CHECK
-  // The sender holds one credit per entry, so the queue never holds more than its depth. Judged from the
-  // first reset on, since a simulation may start in any state. Only the check reads reset_seen, so synthesis
-  // leaves it out.
+  // The sender holds one credit per entry, so the queue never holds more than its depth. Judged once the reset has
+  // held for five edges in a row, since a simulation may start in any state and the registers that carry the reset
+  // can first show a short false one. Only the check reads reset_edges and reset_seen, so synthesis leaves them out.
   logic [POINTER_BITS-1:0] held;
-  bit reset_seen = 1'b0;
+  bit [2:0] reset_edges = 3'd0;                // edges of reset in a row, counted up to five
+  logic reset_seen;
 
   assign held = write_pointer_q - retire_pointer_q;
 
+  assign reset_seen = reset_edges == 3'd5;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
     end
   end
 

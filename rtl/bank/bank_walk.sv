@@ -75,14 +75,18 @@ module bank_walk
   assign next_hazard = node_write_pending && node_write_index == node.next;
 
   // CHECK
-  // A walk writes only the node that it marks, and then reads the queue head again through FETCH, so a
-  // step never reads a node that is being written. Judged from the first reset on, since a simulation may
-  // start in any state. Only the check reads reset_seen, so synthesis leaves it out.
-  bit reset_seen = 1'b0;
+  // A walk writes only the node that it marks, and then reads the queue head again through FETCH, so a step never
+  // reads a node that is being written. Judged once the reset has held for five edges in a row, since a simulation may
+  // start in any state and the registers that carry the reset can first show a short false one. Only the check reads
+  // reset_edges and reset_seen, so synthesis leaves them out.
+  bit [2:0] reset_edges = 3'd0;                // edges of reset in a row, counted up to five
+  logic reset_seen;
+
+  assign reset_seen = reset_edges == 3'd5;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
     end
   end
 

@@ -74,16 +74,20 @@ module switch_queue
   end
 
   // CREDIT CHECK
-  // Judged from the first reset on, since a simulation may start in any state. Only the check reads
-  // reset_seen, so synthesis leaves it out.
+  // Judged once the reset has held for five edges in a row, since a simulation may start in any state and the
+  // registers that carry the reset can first show a short false one. Only the check reads reset_edges and
+  // reset_seen, so synthesis leaves them out.
   logic credits_idle;                          // every credit held and nothing sent
-  bit reset_seen = 1'b0;
+  bit [2:0] reset_edges = 3'd0;                // edges of reset in a row, counted up to five
+  logic reset_seen;
 
   assign credits_idle = credits == 4'(BANK_QUEUE_DEPTH) && !send_valid;
 
+  assign reset_seen = reset_edges == 3'd5;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_edges <= reset_n ? 3'd0 : reset_edges + 3'd1;
     end
   end
 
