@@ -95,6 +95,11 @@ Each target has a self-test that plants one fault and must see the check fail on
      - The bank's final DEF without the group nearest the middle of the die, which must fail on the
        count, and without every group in its south-west quarter, which must fail on the reach. Both
        DEFs are written at test time by tests/cases/spare_faults.py.
+   * - ``check-assertions-selftest``
+     - Not a check of its own but the design assertions' test: the tile's RTL bench (``workload``) runs
+       once for each of the six assertions, with that assertion's own net forced to its bad state at one
+       rising edge once the assertion is armed (tests/cases/assertion_faults.sv). Each run must fail
+       with that assertion's message exactly once and no other's.
 
 Results
 -------

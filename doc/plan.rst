@@ -579,7 +579,7 @@ limits at RTL freeze.
 RTL freeze
 ----------
 
-The RTL is frozen at commit db02268 (the response slots of each lane and the removed credit assertions). From
+The RTL is frozen at commit db02268 (the response slots of each lane). From
 here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Changes after freeze:
@@ -637,6 +637,15 @@ Changes after freeze:
   threes, 24 responses in 44 cycles and 0.50 requests a cycle on one bucket, against the requirement that a
   request to the bucket just written issues on the next cycle. The bench run ``bucket_stream`` failed before the
   change and passes after it (24 responses in 24 cycles, 1,000 requests in 1,000 cycles).
+* Design assertions (rtl/bank/bank_walk.sv, rtl/lock_bank.sv, rtl/bank/bank_request_queue.sv,
+  rtl/bank/bank_free_nodes.sv, rtl/top/response_port.sv, rtl/top/switch_queue.sv): the walk never reads a node
+  being written, a walk holds the resolve stage alone, the request queue never holds more than its depth, the
+  free-node map is never taken from while a node is released, the partition never sends into a full response
+  queue, and no credit returns while the credits are full and nothing is sent. Each is judged once its module's
+  reset has held for five edges in a row, which only a real reset reaches, since a simulation may start in any
+  state. Reason: these invariants had no check after reset, and the walk relies on the first in place of a
+  fall-back. Synthesis leaves the assertions and their counters out, so the netlists are unchanged.
+  ``make check-assertions-selftest`` forces each one's bad state once and must see it fire.
 
 At freeze the utilization targets give these outlines, from the synthesized area of each level with its
 growth, the macro rows and the 12 um channels:
