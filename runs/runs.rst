@@ -90,6 +90,21 @@ Release 1.2 record             txn_table  signoff  +35.8           +12.5
 Release 1.2 record             lock_tile  signoff  +21.7           +9.8
 Metal ECO rehearsal, 1.2       lock_tile  eco      +2.5     0      +9.7              0
 Metal ECO rehearsal, 1.2       lock_tile  signoff  +21.7           +9.8
+Forwarding RTL, first build    lock_bank  final    +25.7    0      +9.5    0         0
+Forwarding RTL, first build    txn_table  final    +35.0    0      +13.4   0         0
+Forwarding RTL, first build    lock_tile  final    +0.0     0      -0.2    0         0
+Forwarding RTL, first build    lock_tile  signoff  +20.7           +8.1
+Forwarding RTL, first build    lock_tile  flat     +25.7           -1.8
+Margins taken again            lock_tile  grt      -0.2            -19.5   0
+ECO margins                    lock_tile  final    -0.5     -0.5   -0.2    0         0
+ECO margins                    lock_tile  flat     +25.7           +2.6
+Outline at the locked area     lock_bank  final    +17.0    0      +8.1    0         0
+Outline at the locked area     txn_table  final    +35.1    0      +12.5   0         0
+Outline at the locked area     lock_tile  final    +10.8    0      +9.5    0         0
+Outline at the locked area     lock_tile  flat     +9.3            +8.1
+Record after the fixes         lock_bank  signoff  +16.9           +6.8
+Record after the fixes         txn_table  signoff  +35.8           +12.5
+Record after the fixes         lock_tile  signoff  +10.1           +9.5
 ============================== ========== ======== ======== ====== ======= ========= ===== =========
 
 Rows named Flat ports give the tile flow's own figures, under its margins beyond the signed-off constraints
@@ -118,3 +133,7 @@ of the build that the record ran on, the tile's under its flow margins, and the 
 run's sign-off slack (Sign-off runs, Release 1.2 record). The rows Metal ECO rehearsal, 1.2 are the metal-only
 ECO stage on that candidate and the sign-off slack of its configuration's whole run (Metal-only ECO rehearsal).
 
+The rows Forwarding RTL to Outline at the locked area are the builds of the configuration and forwarding fixes
+(Configuration transfer and bank forwarding): the flow's own final figures under the tile's margins, the tile's
+sign-off layout and timing groups, and flat timing at SS and FF. The rows Record after the fixes are the sign-off
+slack of the whole runs of ``make signoff SIGNOFF_ARGS=--record`` on the last of those builds (Sign-off runs).

@@ -5,6 +5,62 @@ Whole runs of the sign-off command (signoff 1.6d), one level at a time. A run wi
 figures to runs/signoff.csv, and every other run compares its figures with that file. The lines below are
 excerpts of the command's output.
 
+Record after the configuration and forwarding fixes
+---------------------------------------------------
+
+The working build holds the layout inputs of df54733: every level built from its RTL with ``make -j3 gds
+abstract-lock_bank abstract-txn_table`` (runs, Configuration transfer and bank forwarding). ``make signoff
+SIGNOFF_ARGS=--record`` then ran the command on each level in turn with ``--record``, and the project's checks,
+from 11:55 to 15:09 UTC on 2026-12-25, and ended with exit code 0::
+
+    SIGNOFF PASS lock_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txn_table: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lock_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: every level and check ran; see each level's last line for its verdict
+
+========== ================ ========== ========= ========= ================= =========
+Level      Verdict          Setup      Hold      Power     IR drop VDD / VSS Longest
+========== ================ ========== ========= ========= ================= =========
+lock_bank  SIGNOFF PASS     +16.9 ps   +6.8 ps   60.1 mW   0.40% / 0.48%     3868 s
+txn_table  SIGNOFF PASS     +35.8 ps   +12.5 ps  21.6 mW   0.44% / 0.42%     3359 s
+lock_tile  SIGNOFF PASS     +10.1 ps   +9.5 ps   280.4 mW  1.26% / 1.85%     3731 s
+========== ================ ========== ========= ========= ================= =========
+
+The runs shared the machine with other jobs, so their times are longer than those of earlier records. The worst
+paths::
+
+    lock_bank setup/func/SS 0.016895 ns, g_way[2].u_slice.u_high.u_macro/rdata_out[38] to candidate_q[7]$_DFFE_PP_/D
+    lock_bank hold/func/FF  0.00678 ns, req_data[0] to u_queue.in_data_q[0]$_DFF_P_/D
+    txn_table setup/func/SS 0.035843 ns, g_input[0].u_input.head_decode_q[3]$_DFFE_PP_/QN to g_bank[3].u_queue.count[2]$_DFF_P_/D
+    txn_table hold/func/FF  0.012496 ns, g_bank[0].u_queue.last_winner[1]$_DFFE_PP_/QN to g_bank[0].u_queue.last_winner[2]$_DFFE_PP_/SI
+    lock_tile setup/func/SS 0.010073 ns, req0_data[74] to u_ingress.word_seen[74]$_DFF_P_/D
+    lock_tile hold/func/FF  0.009475 ns, u_response_0.slot_used[51]$_DFFE_PP_/QN to u_response_0.slot_used[3]$_DFFE_PP_/SI
+    lock_tile drop/VDD 1.2573 % (at most 2.2), 8.8 mV at u_bank_ne (294.955, 218.959)
+    lock_tile drop/VSS 1.8519 % (at most 2.2), 13 mV at u_bank_sw (161.316, 68.042)
+
+Mutants: bank 30 of 30 and 18 of 20 (survivors ``bank_resolve.sv:162``, ``bank_way_slice.sv:109``), transaction
+partition 27 of 30 and 20 of 20, tile 28 of 30 and 18 of 20 (survivors ``bank_relay.sv:47``,
+``revision_ties.sv:32``, ``lock_bank.sv:483``, ``status_counters.sv:60``). Coverage of lines is 100% at every level. Branch coverage is
+100% at the transaction partition, 98.1% at the bank (4 of 209 branches) and 98.7% (6 of 468) at the tile: the
+branches left are the design assertions' reset counters' ``rst_n ? 3'd0`` arms, which only a start with the reset
+released reaches, and the bench always starts in reset. Gate simulation passed 24 of 24 items at every level.
+
+The project's checks of the same target::
+
+    check-scan lock_tile: PASS, 9 of 9 chains shifted, 9 of 9 traced as listed, simulator exit 0, 4 s
+    check-slvt lock_tile: PASS, 907 SLVT of 33519 cells, 2.7% (limit 25%), RVT 31674, LVT 938
+    flat-timing: PASS, 0 of 4 sessions with negative slack, 0 boundaries without a path
+    budget-table: PASS, every bus meets its budget in every context
+    func SS clk: PASS, insertion 613.5 ps (limit 650), skew across levels 39.9 ps (limit 120), tile tree built
+    check-clock: PASS
+    revision ties: PASS, 16 ties in 8 abutting pairs, revision 0x01 as connected
+    check-spares lock_tile: PASS
+
+Flat timing read setup +9.3 ps at SS in ``func`` and hold +8.1 ps at FF in both modes. The scan shift, reset and
+SLVT checks passed at the partitions too (SLVT 1.8% and 0.5%), and so did the spare check (31 and 14 groups,
+reach 27.6, 30.4 and 26.2 um). This is a record, not a release: it ran on a working build, and the release runs
+have not been run.
+
 Release 1.2 record: make signoff SIGNOFF_ARGS=--record on the candidate's build
 -------------------------------------------------------------------------------
 
