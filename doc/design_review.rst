@@ -64,8 +64,8 @@ Plan review
        The pipeline model gained a second bucket and idle cycles.
      - ``+test=hazards`` (A, other, other, D, and a release that starts a walk), ``make model``
        (``model/bank_pipeline.m``)
-     - ``hazards`` passed on the earlier wait (bench, 715f114, 2026-12-23), and no bench result on the forwarding
-       RTL is recorded. In ``make model`` on ed2f24a (2026-12-25) pipeline_wait_die (6,870,860 states) and
+     - ``hazards`` and ``bucket_stream`` passed on the forwarding RTL in the sign-off bench of the record run of
+       2026-12-25 (Sign-off runs, Record after the configuration and forwarding fixes). In ``make model`` on ed2f24a (2026-12-25) pipeline_wait_die (6,870,860 states) and
        pipeline_wound_wait (6,026,192 states) ended with no error, pipeline_no_line_wait,
        pipeline_merge_without_write_register and pipeline_no_retained_forward failed as they must, and
        pipeline_stream_every_cycle reached four requests to one bucket issued in four cycles.
@@ -356,14 +356,15 @@ against the plan. Each changed the specification or the design as stated.
        pointer; the tile's sign-off on a clean checkout of a2a8948 passed at +0.6 ps setup and +8.5 ps hold, and
        flat timing at +14.8 ps and +4.4 ps (Sign-off runs, Release 1.1).
    * - 31
-     - Two credit assertions in the top's queues fired at the first clock edge of gate simulation from an all-ones
-       start, three edges before the reset passed its synchronizer and registered copy.
+     - Two credit assertions in the top's queues, and four in the bank, fired in gate simulation from an all-ones
+       or random start, before the reset had passed its synchronizer and registered copies.
      - minor
-     - The assertions are removed. An overrun of either queue loses or repeats a word, which the bench's scoreboard
-       sees at the ports.
-     - sign-off gate simulation of every level
-     - Not run in this pass. In the runs of record on 93f1946 (Sign-off runs) gate simulation passed 24 of 24 items at
-       the bank and at the tile, and the transaction partition's whole run passed.
+     - Each of the six is judged once its module's reset has held for five edges in a row, which only a real reset
+       reaches. Synthesis leaves the assertions and their counters out.
+     - sign-off gate simulation of every level, ``make check-assertions-selftest``
+     - In the record run of 2026-12-25 (Sign-off runs, Record after the configuration and forwarding fixes) gate
+       simulation passed 24 of 24 items at every level, and ``make check-assertions-selftest`` saw each of the six
+       fire on its bad state.
 
 Release 1.2 plan review
 -----------------------

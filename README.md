@@ -12,16 +12,17 @@ partition (`txn_table`) and a top (`lock_tile`), with 152 macros.
 The picture shows the routed tile as the main line builds it. The partitions are closed on M1 to M6, so the top's wires run only in the
 channels and in the central column, and on M7 over the partitions.
 
-The RTL is frozen at commit db02268, with two changes after the freeze: six copies of each response lane's
+The RTL is frozen at commit db02268, with four changes after the freeze: six copies of each response lane's
 slot pointer in release 1.1, and for release 1.2 the ID register at ring address 0x04, whose revision comes from
-tie-cell pairs in the top (doc/plan.rst, RTL freeze).
+tie-cell pairs in the top, the configuration transfer's written flags and the bank's forwarding of a head written
+on the edge of a read (doc/plan.rst, RTL freeze).
 
 ## Releases
 
 Releases are named by commit. The repository holds no tags.
 
 Release 1.1 (a2a8948) is the signed-off release. Release 1.2 is recorded but not released: its record
-(runs/signoff.csv) comes from a whole sign-off run of every level on the candidate's build, and the release runs
+(runs/signoff.csv) comes from a whole sign-off run of every level on the main line's build, and the release runs
 (plain `make signoff` from a clean checkout of the recorded commit, the release bars at each level, and `.ci/run`
 on a fresh clone) have not been run yet. Release 1.2 adds:
 
@@ -33,33 +34,54 @@ on a fresh clone) have not been run yet. Release 1.2 adds:
 - Spare-cell groups at every level on a 28 um grid with a reach of 32 um (plan, Spare cells), with the spare check
   `make check-spares` and its self-test.
 - The metal-only ECO stage `make eco-metal` and its sign-off configuration `signoff/lock_tile_eco.toml`, outside the
-  release flow, rehearsed on the candidate (runs/eco_metal_rehearsal.rst).
+  release flow, rehearsed on the candidate (runs/eco_metal_rehearsal.rst). The rehearsal's settings
+  (`flow/settings/lock_tile_eco.tcl`) name a net and a spare group of the candidate's layout, so they run at commit
+  251189f; the layout of the present RTL has other net names, and a new change names its own.
 - Routed wires extracted as sign-off extracts them, the tile's upper power mesh ahead of its ECO, and the ports'
   own buffers kept from repair (runs/tile_extraction.rst).
+- A write of CONTROL after a ring reset no longer opens a disabled lane. Each configuration transfer marks the
+  registers written since the last one, and the core loads only those, or both on its first transfer after a
+  core reset (bench run `ring_rewrite`).
+- A stream of requests to one bucket issues every cycle. Each way slice forwards the head that its write register
+  still holds to a read that missed that write in the macros, and a request waits one cycle only when the write
+  behind the one it missed goes to another bucket (bench run `bucket_stream`: 24 responses in 24 cycles, and one
+  request a cycle on one bucket from both lanes, against 24 in 44 and 0.50 before). The bank pipeline model has the
+  same rule (`make model`).
+- The six design assertions of the bank's walk, resolve stage, request queue and free-node map and of the top's
+  response ports and switch queues are back in the RTL, each judged once its module's reset has held for five edges
+  in a row, so that the random start of a gate simulation does not fire them. `make check-assertions-selftest` forces each one's bad
+  state once in the bench and must see it fire; it runs in CI.
 - Scan chains ordered by band, as the plan always said: the stage had sorted the registers along the band first,
   so every chain ran up and down its level. Fences fix the top's arrangement for global placement, and each tile
   chain's registers next to its ports stand in the south end of the column. Without these the tile did not route
   with the ID register (runs/tile_placement.rst).
 - The tile's flow margins taken again on the new layout, and the budget table of that layout.
 
-`make signoff SIGNOFF_ARGS=--record` on the candidate's working build (the layout inputs of bfe2543, every level
-built from its RTL; the target ran from 22:07 to 23:41 UTC on 2026-12-24 and ended with exit code 0) gave:
+`make signoff SIGNOFF_ARGS=--record` on the working build of the main line after those fixes (the layout inputs of
+df54733, every level built from its RTL; the target ran from 11:55 to 15:09 UTC on 2026-12-25 and ended with
+exit code 0) gave:
 
 | Level | Verdict | Setup / hold | Power | IR drop VDD / VSS | Routed utilization | Mutants |
 |---|---|---|---|---|---|---|
-| `lock_bank` | SIGNOFF PASS | +29.2 / +9.5 ps | 59.9 mW | 0.42% / 0.51% | 62.2% | 30/30, 18/20 |
-| `txn_table` | SIGNOFF PASS | +35.8 / +12.5 ps | 21.6 mW | 0.44% / 0.41% | 63.1% | 27/30, 20/20 |
-| `lock_tile` | SIGNOFF PASS | +21.7 / +9.8 ps | 279.2 mW | 1.25% / 1.84% | no target | 28/30, 18/20 |
+| `lock_bank` | SIGNOFF PASS | +16.9 / +6.8 ps | 60.1 mW | 0.40% / 0.48% | 61.7% | 30/30, 18/20 |
+| `txn_table` | SIGNOFF PASS | +35.8 / +12.5 ps | 21.6 mW | 0.44% / 0.42% | 63.1% | 27/30, 20/20 |
+| `lock_tile` | SIGNOFF PASS | +10.1 / +9.5 ps | 280.4 mW | 1.26% / 1.85% | no target | 28/30, 18/20 |
 
 The project's checks of the same target all passed: scan shift (4, 4 and 9 chains shifted and traced), reset
-(every control output known), SLVT share (2.5%, 0.5% and 3.6%), flat timing (setup +26.7 ps at SS in `func`,
-hold +9.7 ps at FF in both modes), the bank budget table in every placement, the clock window (insertion 580.5
-ps, skew 69.4 ps, flat at SS), the revision ties (16 ties in 8 abutting pairs, revision 0x01) and the spare
-groups (31, 14 and 44 groups; reach 28.2, 30.4 and 26.2 um against 32 um). The excerpts are in
-runs/signoff_runs.rst (Release 1.2 record).
+(every control output known), SLVT share (1.8%, 0.5% and 2.7%), flat timing (setup +9.3 ps at SS in `func`, hold
++8.1 ps at FF in both modes), the bank budget table in every placement, the clock window (insertion 613.5 ps, skew
+39.9 ps, flat at SS), the revision ties (16 ties in 8 abutting pairs, revision 0x01) and the spare groups (31, 14
+and 44 groups; reach 27.6, 30.4 and 26.2 um against 32 um). The excerpts are in runs/signoff_runs.rst (Record
+after the configuration and forwarding fixes), and the builds that led to it in
+runs/configuration_and_forwarding.rst. `.ci/run` has not been run on a fresh clone of this record's commit. Its
+steps outside the record ran one by one on the same build (reference cases, assertion self-test, floorplan check,
+equivalence of both netlists with the self-test, tie and spare self-tests, early sign-off of the placed levels)
+and passed.
 
-`.ci/run` with an empty HOME on a fresh clone of 251189f, which holds that record and the layout inputs of the
-record's build, passed all 26 steps in 2,535 s (2026-12-25, 00:24 to 01:06 UTC).
+The record of the candidate (63f654f, from its build of the layout inputs of bfe2543) is replaced by this one, and
+its excerpts stay in runs/signoff_runs.rst (Release 1.2 record). `.ci/run` with an empty HOME on a fresh clone of
+251189f, which held that record and the candidate's layout inputs, passed all 26 steps in 2,535 s (2026-12-25,
+00:24 to 01:06 UTC).
 
 Release 1.1 is commit a2a8948. From a fresh clone of that commit, `make signoff` built every level from its RTL to
 GDS and gave SIGNOFF PASS at every level, the record and the levels check included, and every project check
@@ -126,39 +148,41 @@ commit changes nothing that `make signoff` reads. `.ci/run` with an empty HOME o
 
 ## Targets and results
 
-Figures of the release runs (`make signoff` on a clean checkout of a2a8948) unless another run is named.
+Figures of the record run of the main line (`make signoff SIGNOFF_ARGS=--record` on the build of df54733,
+2026-12-25) unless another run is named. Those of release 1.1 are in its section above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 952 ps, 29 ps setup uncertainty | setup slack: bank +26.8 ps, transaction partition +49.6 ps, tile +0.6 ps; flat across both levels +14.8 ps | release runs, flat timing of the same build |
-| Hold, FF | 8 ps uncertainty | +8.4, +13.4 and +8.5 ps (bank, transaction partition, tile); flat +4.4 ps | same |
-| Shift mode (100 MHz) | both clocks' shift periods | setup and hold in `shift` pass at every level; flat shift setup +4974.2 ps, hold +4.4 ps | same |
+| Core clock, SS 0.63 V 100 C | 952 ps, 29 ps setup uncertainty | setup slack: bank +16.9 ps, transaction partition +35.8 ps, tile +10.1 ps; flat across both levels +9.3 ps | record run, flat timing of the same build |
+| Hold, FF | 8 ps uncertainty | +6.8, +12.5 and +9.5 ps (bank, transaction partition, tile); flat +8.1 ps | same |
+| Shift mode (100 MHz) | both clocks' shift periods | setup and hold in `shift` pass at every level; flat shift setup +5069.6 ps, hold +8.1 ps | same |
 | Requests per cycle, uniform keys | at least 1.98 | 2.000 | bench `+test=workload` |
-| Idle latency, pin to pin | at most 16 cycles | 15 | same |
-| Network port budgets | 620 ps each way from the mean clock arrival | met on the tile's views and flat | release runs |
-| Ring port budgets | 2.0 ns each way | met | release runs |
-| Bank port budgets in all four placements | worst context fits | every bus in every placement | doc/budget_table.rst, record run of eae7f9d; the same figures in the release build |
-| Utilization, routed | bank 62%, transaction partition 64% (within 2 points) | 61.6% and 62.6% | `make check-floorplan-routed`, release build |
-| Channels between partitions | at most 12 um | 11.61 to 11.72 um | `make check-floorplan-routed`, release build |
+| A stream to one bucket | a request to the bucket just written issues on the next cycle | 24 responses of one engine in 24 cycles; 1.000 requests a cycle on one bucket from both lanes | bench `+test=bucket_stream` |
+| Idle latency, pin to pin | at most 16 cycles | 15 | bench `+test=workload` |
+| Network port budgets | 620 ps each way from the mean clock arrival | met on the tile's views and flat | record run, flat timing |
+| Ring port budgets | 2.0 ns each way | met | record run |
+| Bank port budgets in all four placements | worst context fits | every bus in every placement | doc/budget_table.rst, the build of the record run |
+| Utilization, routed | bank 62%, transaction partition 64% (within 2 points) | 61.7% and 63.1% | `make check-floorplan-routed`, same build |
+| Channels between partitions | at most 12 um | 11.61 to 11.72 um | `make check-floorplan-routed`, same build |
 | Routing layers | partitions M1 to M6, top to M7 | partitions closed on M1 to M6 in their abstracts; top wires on M2 to M7 in the channels and on M7 over the partitions | runs/tile_channel_routing.rst |
 | Supply layers | M8 and M9 for power | M8 and M9 mesh, bumps on M9 | runs/tile_power.rst |
-| Outlines | tile 1.6 : 1; locked die areas | tile 458.298 x 286.470 um (1.600 : 1), bank 177.930 x 137.430 um, transaction partition 79.110 x 130.680 um | release runs (goals pass) |
-| SLVT share per level | at most 25% | 10.9%, 1.3%, 8.9% | `make check-slvt`, release build |
-| Clock insertion / skew, flat | 650 ps / 120 ps | 607.0 ps / 57.4 ps at SS | `make check-clock`, release build |
-| Static IR drop | 0.8% per partition, 2.2% at the top | bank 0.45% (both rails), transaction partition 0.46% VDD and 0.41% VSS, tile 1.27% VDD and 1.86% VSS | release runs |
-| Cells and macros per level (bank, transaction, top own) | 100,000 / 70,000 / 50,000 cells | 25,050 / 22,783 / 24,655 synthesized; 36 / 8 / 0 macros (152 in the tile) | release runs (synth_cells) |
-| Sign-off | SIGNOFF PASS at every level, every project check passing | SIGNOFF PASS at all three levels, plain and with the release bars; every project check passes | runs/signoff_runs.rst, Release 1.1 |
+| Outlines | tile 1.6 : 1; locked die areas | tile 458.298 x 286.470 um (1.600 : 1), bank 177.930 x 137.430 um, transaction partition 79.110 x 130.680 um | record run (goals pass) |
+| SLVT share per level | at most 25% | 1.8%, 0.5%, 2.7% | `make check-slvt`, same build |
+| Clock insertion / skew, flat | 650 ps / 120 ps | 613.5 ps / 39.9 ps at SS | `make check-clock`, same build |
+| Static IR drop | 0.8% per partition, 2.2% at the top | bank 0.40% VDD and 0.48% VSS, transaction partition 0.44% VDD and 0.42% VSS, tile 1.26% VDD and 1.85% VSS | record run |
+| Cells and macros per level (bank, transaction, top own) | 100,000 / 70,000 / 50,000 cells | 24,955 / 22,783 / 24,785 synthesized; 36 / 8 / 0 macros (152 in the tile) | record run (synth_cells) |
+| Sign-off | SIGNOFF PASS at every level, every project check passing | SIGNOFF PASS at all three levels with the record; every project check passes. The release bars and a clean-checkout run have not been run on this RTL | runs/signoff_runs.rst, Record after the configuration and forwarding fixes |
 
 ## Running the checks
 
 The test command is `make ci` (what `.ci/run` runs). It runs the reference model's cases, the floorplan check's
-self-test, the sign-off command's lock, design, bench, coverage and mutant checks at every level, the flow at full
-size (every level through detailed routing, fill and GDS, the tile on its partitions' routed views), the floorplan
-check, the sign-off command's layout and timing groups with the routing rules on every routed level, the scan
-shift and reset simulations of the netlists and the SLVT share with their self-tests, the revision tie check and the spare check with
-their self-tests, the early sign-off of every placed level, and the equivalence of the synthesized and of the final
-netlists to the RTL with a self-test of the latter. It ends with a line of passed and failed steps, and each
-step's log is in `build/ci/`.
+self-test, the design assertions' self-test, the sign-off command's lock, design, bench, coverage and mutant checks
+at every level, the flow at full size (every level through detailed routing, fill and GDS, the tile on its
+partitions' routed views), the floorplan check, the sign-off command's layout and timing groups with the routing
+rules on every routed level, the scan shift and reset simulations of the netlists and the SLVT share with their
+self-tests, the revision tie check and the spare check with their self-tests, the early sign-off of every placed
+level, and the equivalence of the synthesized and of the final netlists to the RTL with a self-test of the latter.
+It ends with a line of passed and failed steps, and each step's log is in `build/ci/`.
 
 Other targets:
 
@@ -173,7 +197,7 @@ Other targets:
 | `make handoff-selftest` | each hand-off read-back on one bad view, which it must fail |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `make layout-images` | the pictures in `doc/layout/` |
-| `make eco-metal` | a metal-only ECO of the routed tile from `flow/settings/lock_tile_eco.tcl` into `build/lock_tile_eco`, outside the release (runs/eco_metal_rehearsal.rst) |
+| `make eco-metal` | a metal-only ECO of the routed tile from `flow/settings/lock_tile_eco.tcl` into `build/lock_tile_eco`, outside the release; the settings in the tree are the rehearsal's, which run at 251189f (runs/eco_metal_rehearsal.rst) |
 
 `build/` holds every database. It can be a link to a cache folder, and every result rebuilds from the committed
 files.
@@ -206,23 +230,24 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   registers proved and the other 21 equal in 64 random runs of 20,000 cycles; run F in runs/signoff_runs.rst). In
   the release runs the tile's RTL check rests 15 of 23,322 compare points, bits of `u_ingress.hash_word`, on
   20,000 random cycles and not on a proof.
-- Flat timing and the bank budget table pass on the candidate of release 1.2, with margins that only the tile's
-  flow reads (`constraints/lock_tile.flow_margins.sdc`, from `make flow-margins`), taken on the candidate's layout
-  before its last tile build. The budgets' reference register, the one nearest the mean clock arrival, moves from
+- Flat timing and the bank budget table pass on the record build, with margins that only the tile's flow reads
+  (`constraints/lock_tile.flow_margins.sdc`, from `make flow-margins`, taken on the candidate's layout of release
+  1.2) and two that only its ECO stage reads (`constraints/lock_tile.eco_margins.sdc`: the response ready inputs'
+  hold as flat timing reads it, 30 ps below the tile's own reading). Margins taken again on the new layout stopped
+  the tile at its route gate (runs/configuration_and_forwarding.rst). The budgets' reference register, the one nearest the mean clock arrival, moves from
   layout to layout, flat and in the tile's own timing: a later change to the top should be followed by `make
   flat-timing budget-table`, and the margins taken again where a port falls short (runs/flat_port_closure.rst).
   The margins hold the relay registers' hold up to 113.8 ps above the views' reading, so that the flow keeps the
   bank's own hold budget at the relays.
-- The tile's sign-off setup slack on the candidate is +21.7 ps, at `req1_data[47]` into
-  `u_ingress.word_seen[166]` (func, SS); the flow's own session reads the same path at +2.5 ps on the signed-off
-  constraints. The data delays agree within 0.1 ps; the 19.2 ps are the budgets' reference register, which
-  sign-off takes as `u_ingress.hash_engine[0]` (clock at 544.0 ps) and the flow, which sees only the tile's own
-  registers, as `u_relay_nw.bank_request_word[102]` (563.3 ps). The flow is then the stricter of the two. The
-  request inputs limit the tile: their capture registers are clocked about 73 ps before that reference, so each
-  input carries about 140 ps of hold buffers to meet its minimum input delay of 0, and setup has what is left. A
-  later clock at those registers would give both. Release 1.1 signed off at +0.6 ps on `req0_data[102]`, where the
-  router's own extractor had read long wires as distributed lines; the flow now extracts with sign-off's extractor
-  and gets the same SPEF (runs/tile_extraction.rst).
+- The tile's sign-off setup slack on the record build is +10.1 ps, at `req0_data[74]` into
+  `u_ingress.word_seen[74]` (func, SS), and flat timing reads +9.3 ps. The request inputs limit the tile: their
+  capture registers are clocked before the budgets' reference register, so each input carries hold buffers to meet
+  its minimum input delay of 0, and setup has what is left. On the candidate of release 1.2 the same path read
+  +21.7 ps at sign-off, and the flow then read the tile's request inputs 19.2 ps worse than sign-off because it
+  took another register as the reference (runs/configuration_and_forwarding.rst has this build's figures). A
+  later clock at those registers would give both. Release 1.1 signed off at +0.6 ps on `req0_data[102]`, where
+  the router's own extractor had read long wires as distributed lines; the flow now extracts with sign-off's
+  extractor and gets the same SPEF (runs/tile_extraction.rst).
 - The flow margins count the network inputs from the partitions' clock pins with offsets measured at SS, and the
   flow applies them at FF too, where its final timing can read setup misses that sign-off, on the signed-off
   constraints alone, does not have (-14.6 ps on the tile with spare cells of the main line before release 1.2).
@@ -239,16 +264,19 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
 - The top's fences are sized from the synthesized cell areas (the floorplan stage's log prints each fence's cells
   and fill, 37 to 49% in the bank lanes). A netlist that grows a lane by much more than a tenth needs its fence
   widened (runs/tile_placement.rst).
-- The plan's window for the clock at the registers is 560 to 640 ps. On the candidate, flat at SS, the latest
-  arrival is 580.5 ps with 69.4 ps of skew across the levels, and the banks' registers arrive earlier, at means of
-  488 to 518 ps (doc/budget_table.rst, Clock latency). The bank constraint set keeps its assumed 300 ps at the
-  clock pin, against 276 to 308 ps flat.
-- Mutant survivors of the record run of release 1.2 (signoff 1.6d, `make signoff SIGNOFF_ARGS=--record` on the
-  candidate's build): tile 28 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of 30 and
-  20 of 20, so both bars are met at every level. The tile's survivors are the three of release 1.1 and a new
-  one in the revision ties. No survivor is killed by a test. One is a
-  miss, and the others are argued equivalent here because the command's proof did not finish for them. Coverage is
-  100% of lines and branches at every level in that run (tile 977 and 434):
+- The plan's window for the clock at the registers is 560 to 640 ps. On the record build, flat at SS, the latest
+  arrival is 613.5 ps with 39.9 ps of skew across the levels, and the registers' mean arrivals are 545 to 551 ps
+  at every level (doc/budget_table.rst, Clock latency). The bank constraint set keeps its assumed 300 ps at the
+  clock pin, against 292 to 299 ps flat.
+- Mutant survivors of the record run (signoff 1.6d, `make signoff SIGNOFF_ARGS=--record` on the build of
+  df54733): tile 28 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of 30 and 20 of 20,
+  so both bars are met at every level. They are the survivors of the candidate's record, at the same statements
+  (`lock_bank.sv:454` is now line 483, `bank_way_slice.sv:101` line 109). No survivor is killed by a test. One is
+  a miss, and the others are argued equivalent here because the command's proof did not finish for them. Lines
+  are 100% covered at every level. Branches are 100% covered in the transaction partition, and 98.1% in the bank
+  (4 of 209 left) and 98.7% at the tile (6 of 468 left): the branches left are the design assertions' reset
+  counters' `rst_n ? 3'd0` arms, which only a start with the reset released would reach, and the bench always
+  starts in reset:
   - `revision_ties.sv:32` (tile, `low[1]` stuck at 0 in `(ID_REVISION & high) | (~ID_REVISION & low)`). `low[1]`
     is the output of a tie-low cell, so it is 0 in every cycle with or without the mutant, and the revision reads
     the same.
@@ -263,16 +291,19 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
     Every request of that engine has the same bit inverted, so its buckets are renumbered one to one. The engine
     uses the bucket only as a row address and in equality compares, its clearing sweep writes every row, and no
     event or response carries a bucket, so no port can differ.
-  - `lock_bank.sv:454` (tile, `!walk_write_q` stuck at 1 in `pick_second && !walk_write_q`). `pick_second` needs
+  - `lock_bank.sv:483` (tile, `!walk_write_q` stuck at 1 in `pick_second && !walk_write_q`). `pick_second` needs
     `loop_allocate_q`, which is set only by an acquire that takes a free head. A walk starts only at the resolve of
     a release or a cancel, which clears that register, and no request resolves while the walk runs. The register
     is therefore still clear in every cycle in which `walk_write_q` is set.
   - `bank_resolve.sv:162` (bank, `present` stuck at 1 in `present && release_ok`). Without a head of the key the
     engine resolves against an all-zero head, or against the previous request's head just freed with both counts
     at zero, so `release_ok` is 0 whenever `present` is.
-  - `bank_way_slice.sv:101` (bank, way 14's `load` stuck at 1 as the enable of `write_head_q`). The register is
-    used only for the write and the forward, both gated by `written`. That bit is set only in the cycle after a
-    load, when the register holds the same head with or without the mutant.
+  - `bank_way_slice.sv:109` (bank, way 14's `load` stuck at 1 as the enable of `write_head_q`). This is listed as
+    a possible miss. The write and the forward of `written` read the register only in the cycle after a load,
+    when it holds the same head with or without the mutant. The forward of the kept head (`written_last`) reads
+    it one cycle later, when the mutant has loaded it again with the line's next head. That differs only if no
+    write follows in that cycle and the stale resolve stage gives another head, and no test has been written for
+    that case yet.
   - `clock_gate.sv:9` (transaction partition, test enable inverted at the write clock gate of one register file
     of entry bank 2). The clock then runs in every cycle, but the macro writes only with its write enable, which
     is unchanged.
