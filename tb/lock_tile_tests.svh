@@ -2112,7 +2112,38 @@ task automatic test_bucket_stream();
     bucket_rate($sformatf("four keys of one bucket on both lanes, %s, engine %0d", policy_name, 3 - policy),
                 3 - policy, 1000);
   end
+
+  // Every way of one bucket: sixteen new keys fill the line, then the keys of ways 2k and 2k+1 come in turn,
+  // a, b, a, b, so that each way is read while the head written on the edge before is another way's, with its own
+  // head only in its write register. Every engine, at the policy that the loop above left.
+  for (engine = 0; engine < 4; engine++)
+    acquire_stream($sformatf("every way of one bucket in pairs, %s, engine %0d", policy_name, engine),
+                   line_pairs(engine), 3 * WAYS, 1, 0);
 endtask
+
+// WAYS new keys of one empty bucket, then the pairs of them a, b, a, b
+typedef bit [55:0] line_keys_t [$];
+
+function automatic line_keys_t line_pairs(int engine);
+  line_keys_t keys;
+  bit [55:0] line [WAYS];
+  int bucket;
+  bucket = empty_bucket(engine);
+  for (int way = 0; way < WAYS; way++) begin
+    bit repeated;
+    do begin
+      line[way] = key_in(engine, bucket);
+      repeated = 0;
+      for (int other = 0; other < way; other++)
+        repeated |= line[other] == line[way];
+    end while (repeated);
+    keys.push_back(line[way]);
+  end
+  for (int pair = 0; pair < WAYS / 2; pair++)
+    for (int turn = 0; turn < 4; turn++)
+      keys.push_back(line[2 * pair + turn % 2]);
+  return keys;
+endfunction
 
 task automatic run_test();
   case (test_name)
