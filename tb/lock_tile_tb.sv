@@ -945,13 +945,16 @@ module lock_tile_tb;
     if (initial_lanes() != 2'b11)
       ring_write(8'h01, {14'd0, initial_lanes()});
     wait_running("power-up");
+    // A second test in the same run (+then=) sets up the configuration that it needs itself. run_test is
+    // called from one place only, since the bench's compiler copies a task's body into every call.
     run_name = test_name;
-    run_test();
-
-    // A second test in the same run sets up the configuration that it needs itself.
-    if ($value$plusargs("then=%s", test_name)) begin
-      summary("");
-      run_name = {run_name, " then ", test_name};
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        if (!$value$plusargs("then=%s", test_name))
+          break;
+        summary("");
+        run_name = {run_name, " then ", test_name};
+      end
       run_test();
     end
     summary("");

@@ -2145,22 +2145,125 @@ function automatic line_keys_t line_pairs(int engine);
   return keys;
 endfunction
 
+localparam string TEST_NAMES [14] = '{"workload", "basic", "contention", "policy_wait_die", "policy_wound_wait",
+  "hazards", "txn_entries", "reset_core", "reset_ring", "reset_min", "ring", "backpressure", "ring_rewrite",
+  "bucket_stream"};
+
+// Each test runs in a process of its own, started by run_test. The bench's compiler copies a task's body into
+// every place that calls it, and a process becomes one routine of the compiled bench: one process holding
+// every test made a routine too large to compile in reasonable time and memory.
+bit test_running;
+event test_start;
+
+initial forever begin
+  @(test_start);
+  if (test_name == "workload") begin
+    test_workload();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "basic") begin
+    test_basic();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "contention") begin
+    test_contention();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "policy_wait_die") begin
+    test_policy_wait_die();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "policy_wound_wait") begin
+    test_policy_wound_wait();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "hazards") begin
+    test_hazards();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "txn_entries") begin
+    test_txn_entries();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "reset_core") begin
+    test_reset_core();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "reset_ring") begin
+    test_reset_ring();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "reset_min") begin
+    test_reset_min();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "ring") begin
+    test_ring();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "backpressure") begin
+    test_backpressure();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "ring_rewrite") begin
+    test_ring_rewrite();
+    test_running = 0;
+  end
+end
+initial forever begin
+  @(test_start);
+  if (test_name == "bucket_stream") begin
+    test_bucket_stream();
+    test_running = 0;
+  end
+end
+
 task automatic run_test();
-  case (test_name)
-    "workload": test_workload();
-    "basic": test_basic();
-    "contention": test_contention();
-    "policy_wait_die": test_policy_wait_die();
-    "policy_wound_wait": test_policy_wound_wait();
-    "hazards": test_hazards();
-    "txn_entries": test_txn_entries();
-    "reset_core": test_reset_core();
-    "reset_ring": test_reset_ring();
-    "reset_min": test_reset_min();
-    "ring": test_ring();
-    "backpressure": test_backpressure();
-    "ring_rewrite": test_ring_rewrite();
-    "bucket_stream": test_bucket_stream();
-    default: fail($sformatf("unknown test %s", test_name));
-  endcase
+  bit known;
+  known = 0;
+  foreach (TEST_NAMES[index])
+    known |= test_name == TEST_NAMES[index];
+  if (!known) begin
+    fail($sformatf("unknown test %s", test_name));
+    return;
+  end
+  test_running = 1;
+  -> test_start;
+  wait (!test_running);
 endtask
