@@ -137,3 +137,6 @@ The rows Forwarding RTL to Outline at the locked area are the builds of the conf
 (Configuration transfer and bank forwarding): the flow's own final figures under the tile's margins, the tile's
 sign-off layout and timing groups, and flat timing at SS and FF. The rows Record after the fixes are the sign-off
 slack of the whole runs of ``make signoff SIGNOFF_ARGS=--record`` on the last of those builds (Sign-off runs).
+
+The bench's build and CI's function step, which changed no layout, are recorded in Bench build and the function
+step.

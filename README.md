@@ -73,10 +73,17 @@ The project's checks of the same target all passed: scan shift (4, 4 and 9 chain
 39.9 ps, flat at SS), the revision ties (16 ties in 8 abutting pairs, revision 0x01) and the spare groups (31, 14
 and 44 groups; reach 27.6, 30.4 and 26.2 um against 32 um). The excerpts are in runs/signoff_runs.rst (Record
 after the configuration and forwarding fixes), and the builds that led to it in
-runs/configuration_and_forwarding.rst. `.ci/run` has not been run on a fresh clone of this record's commit. Its
-steps outside the record ran one by one on the same build (reference cases, assertion self-test, floorplan check,
-equivalence of both netlists with the self-test, tie and spare self-tests, early sign-off of the placed levels)
-and passed.
+runs/configuration_and_forwarding.rst.
+
+`.ci/run` on a fresh clone of the record's commit (15c3a19) failed at its `function` step after 5,381 s, with the
+other 26 steps passed: the three levels' bench builds, side by side, ran the machine out of memory, and the kernel
+killed compiler processes. The bench then ran every test inside its power-up process, called twice since the
+`+then=` runs, which compiled into two routines of about half a million lines each. Each test now runs in a
+process of its own (b1dc6b3), and the step passes in 1,478 s at 27.9 GB (runs/bench_build.rst). A new case of
+`bucket_stream` (dd70eff) streams every way of one bucket in pairs on each engine and catches the bank's mutant
+survivor `bank_way_slice.sv:109`. Both changes are to the bench alone, so the record's layouts and figures stand;
+the bench, coverage and mutant figures of the present bench are those of CI's function step, and its gate
+simulations have not been run in a whole sign-off run.
 
 The record of the candidate (63f654f, from its build of the layout inputs of bfe2543) is replaced by this one, and
 its excerpts stay in runs/signoff_runs.rst (Release 1.2 record). `.ci/run` with an empty HOME on a fresh clone of
@@ -271,8 +278,9 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
 - Mutant survivors of the record run (signoff 1.6d, `make signoff SIGNOFF_ARGS=--record` on the build of
   df54733): tile 28 of 30 and 18 of 20, bank 30 of 30 and 18 of 20, transaction partition 27 of 30 and 20 of 20,
   so both bars are met at every level. They are the survivors of the candidate's record, at the same statements
-  (`lock_bank.sv:454` is now line 483, `bank_way_slice.sv:101` line 109). No survivor is killed by a test. One is
-  a miss, and the others are argued equivalent here because the command's proof did not finish for them. Lines
+  (`lock_bank.sv:454` is now line 483, `bank_way_slice.sv:101` line 109). After the record, a new case of the
+  bench run `bucket_stream` catches `bank_way_slice.sv:109`. Of the others, `status_counters.sv:60` is a miss, and
+  the rest are argued equivalent here because the command's proof did not finish for them. Lines
   are 100% covered at every level. Branches are 100% covered in the transaction partition, and 98.1% in the bank
   (4 of 209 left) and 98.7% at the tile (6 of 468 left): the branches left are the design assertions' reset
   counters' `rst_n ? 3'd0` arms, which only a start with the reset released would reach, and the bench always
@@ -298,12 +306,13 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   - `bank_resolve.sv:162` (bank, `present` stuck at 1 in `present && release_ok`). Without a head of the key the
     engine resolves against an all-zero head, or against the previous request's head just freed with both counts
     at zero, so `release_ok` is 0 whenever `present` is.
-  - `bank_way_slice.sv:109` (bank, way 14's `load` stuck at 1 as the enable of `write_head_q`). This is listed as
-    a possible miss. The write and the forward of `written` read the register only in the cycle after a load,
-    when it holds the same head with or without the mutant. The forward of the kept head (`written_last`) reads
-    it one cycle later, when the mutant has loaded it again with the line's next head. That differs only if no
-    write follows in that cycle and the stale resolve stage gives another head, and no test has been written for
-    that case yet.
+  - `bank_way_slice.sv:109` (bank, way 14's `load` stuck at 1 as the enable of `write_head_q`) was a miss, and is
+    now caught. The forward of the kept head (`written_last`) reads the register one cycle after `written`, when
+    the mutant has loaded it again with the line's next head. The bench run `bucket_stream` now also fills every
+    way of one bucket and then streams the keys of ways 2k and 2k+1 in turn (a, b, a, b) on every engine, so each
+    way is read through that forward with another way's head written between. A copy of the RTL with the mutant
+    fails it on every engine, and the sign-off command's mutant run of CI's function step on a fresh clone of
+    b1dc6b3 caught the mutant with it (bank 30 of 30 and 19 of 20).
   - `clock_gate.sv:9` (transaction partition, test enable inverted at the write clock gate of one register file
     of entry bank 2). The clock then runs in every cycle, but the macro writes only with its write enable, which
     is unchanged.
