@@ -23,8 +23,8 @@ Releases are named by commit. The repository holds no tags.
 
 Release 1.1 (a2a8948) is the signed-off release. Release 1.2 is recorded but not released: its record
 (runs/signoff.csv) comes from a whole sign-off run of every level on the main line's build, and the release runs
-(plain `make signoff` from a clean checkout of the recorded commit, the release bars at each level, and `.ci/run`
-on a fresh clone) have not been run yet. Release 1.2 adds:
+(plain `make signoff` from a clean checkout of the recorded commit and the release bars at each level) have not
+been run yet; `.ci/run` on a fresh clone of the main line passed (below). Release 1.2 adds:
 
 - The ID register at ring address 0x04, reading the design code 0xB7 over an 8-bit revision (0xB701). Each revision
   bit comes from a pair of tie cells in the top, one tied in, so that a metal-only change sets a new revision; the
@@ -82,8 +82,13 @@ killed compiler processes. The bench then ran every test inside its power-up pro
 process of its own (b1dc6b3), and the step passes in 1,478 s at 27.9 GB (runs/bench_build.rst). A new case of
 `bucket_stream` (dd70eff) streams every way of one bucket in pairs on each engine and catches the bank's mutant
 survivor `bank_way_slice.sv:109`. Both changes are to the bench alone, so the record's layouts and figures stand;
-the bench, coverage and mutant figures of the present bench are those of CI's function step, and its gate
-simulations have not been run in a whole sign-off run.
+the bench, coverage and mutant figures of the present bench are those of CI's function step. The present bench's
+gate simulations ran as `signoff run --only gatesim` on the record's build at each level (2026-12-25, 19:32 to
+20:11 UTC): 24 of 24 at every level. No whole sign-off run has been made with the present bench.
+
+`.ci/run` with an empty HOME on a fresh clone of 9c8e749 passed all 27 steps in 3,595 s (2026-12-25, 19:03 to
+20:03 UTC), the function step in 1,313 s. Its final DEFs of all three levels are byte-identical to those of the
+record's build.
 
 The record of the candidate (63f654f, from its build of the layout inputs of bfe2543) is replaced by this one, and
 its excerpts stay in runs/signoff_runs.rst (Release 1.2 record). `.ci/run` with an empty HOME on a fresh clone of
