@@ -61,3 +61,11 @@ The same run's mutant check caught ``bank_way_slice.sv:109`` (way 14's write-reg
 run ``test=hazards,then=bucket_stream``, through the new case of ``bucket_stream`` that streams every way of one
 bucket in pairs: the bank's draws are 30 of 30 and 19 of 20, against 18 of 20 in the record after the
 configuration and forwarding fixes.
+
+Afterwards
+----------
+
+``.ci/run`` with an empty HOME on a fresh clone of 9c8e749 passed all 27 steps in 3,595 s (19:03 to 20:03 UTC);
+its function step took 1,313 s. ``signoff run --only gatesim`` with the present bench on the record's build
+passed 24 of 24 runs at each level: lock_bank in 466 s (-j 4, beside that CI run's layout steps), txn_table in
+351 s (-j 4) and lock_tile in 281 s (-j 6), the last two side by side.
