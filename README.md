@@ -264,15 +264,14 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest serve the rest, and Debian
   flow applies them at FF too, where its final timing can read setup misses that sign-off, on the signed-off
   constraints alone, does not have (-14.6 ps on the tile with spare cells of the main line before release 1.2).
   On the candidate the flow's final reports list no violated endpoint.
-- `make handoff` on the candidate's build (2026-12-25, 01:09 to 01:13 UTC) stopped at its constraint read-back:
-  the tile's plain constraint file for `func` at SS timed the worst output's hold 17.5 ps stricter than the
-  committed constraints (83.9 against 101.4 ps), where the read-back allows the 15 ps of reconvergence credit
-  that the timer gives the reference register's clock path. The reference register is now
-  `u_ingress.hash_engine[0]`, with 69.0 ps between its early and late arrival, and its credit is not measured but
-  bounded by that fixed 15 ps. Every other level, mode and corner read back within its bounds. The LEF, Liberty
-  and GDS read-backs did not run, since the target stops at the first failure. The hand-off views of release 1.1
-  stand; those of release 1.2 wait for its release build, and the bound should first come from the credit that
-  the timer reports on that path.
+- `make handoff` on the record build of the configuration and forwarding fixes (2026-12-25, 20:14 to 20:18 UTC)
+  built the hand-off views and read every one back, and `make handoff-selftest` failed each read-back on its bad
+  input (runs/handoff_main.rst). The constraint read-back's port slacks came out 9.4 ps lower to 36.1 ps higher
+  than under the committed sets. On the candidate's build the same target had stopped at that read-back, with the
+  tile's worst output hold 17.5 ps lower than committed, against the fixed 15 ps that the read-back allows for the
+  reconvergence credit on the reference register's clock path. That bound is still fixed and not taken from the
+  credit that the timer reports on the path. The views were built on the working build, not on a clean checkout,
+  and the integration notes still give the figures of release 1.1's hand-off.
 - The top's fences are sized from the synthesized cell areas (the floorplan stage's log prints each fence's cells
   and fill, 37 to 49% in the bank lanes). A netlist that grows a lane by much more than a tenth needs its fence
   widened (runs/tile_placement.rst).
