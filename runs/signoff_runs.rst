@@ -5,6 +5,31 @@ Whole runs of the sign-off command (signoff 1.6d), one level at a time. A run wi
 figures to runs/signoff.csv, and every other run compares its figures with that file. The lines below are
 excerpts of the command's output.
 
+Whole runs with the present bench
+--------------------------------
+
+After the bench changes of dd70eff and b1dc6b3 (runs, Bench build and the function step), ``signoff run`` ran on
+each level in turn without ``--record``, on the same working build as the record below, on 2026-12-25: lock_bank
+20:19 to 20:36, txn_table 20:36 to 20:52 and lock_tile 20:52 to 21:31 UTC. The runs came from the recipe of
+``make signoff`` started as ``make -n signoff``: no prerequisite was out of date, so no layout stage ran, and make
+then ran the recipe's sign-off runs but only printed its project checks, which did not run. The console lines of
+these runs were lost to a closed pipe; the figures below are read from each level's report.json.
+
+========== ================ ========== ========= ========= ===================================
+Level      Verdict          Setup      Hold      Power     Checks
+========== ================ ========== ========= ========= ===================================
+lock_bank  PASS             +16.9 ps   +6.8 ps   60.1 mW   29 passed, 5 not applicable
+txn_table  PASS             +35.8 ps   +12.5 ps  21.6 mW   29 passed, 5 not applicable
+lock_tile  PASS             +10.1 ps   +9.5 ps   280.4 mW  30 passed, 4 not applicable
+========== ================ ========== ========= ========= ===================================
+
+The not applicable checks are frozen, antenna, rebuilt and faults at every level, and levels at the partitions.
+The record check passed at every level, so every recorded figure matched runs/signoff.csv. Mutants: bank 100%
+and 95% (30 of 30, 19 of 20, the survivor ``bank_resolve.sv:162``), transaction partition 90% and 100%, tile 93.3%
+and 90%, as in CI's function step. Lines 100% at every level; branches 98.1%, 100% and 98.7%. The bench check took
+577, 452 and 301 s, gate simulation 803, 619 and 656 s, and the mutant check 895, 712 and 2,194 s (the tile's
+mutant build compiles one large group of the bench's files).
+
 Record after the configuration and forwarding fixes
 ---------------------------------------------------
 

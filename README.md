@@ -84,7 +84,9 @@ process of its own (b1dc6b3), and the step passes in 1,478 s at 27.9 GB (runs/be
 survivor `bank_way_slice.sv:109`. Both changes are to the bench alone, so the record's layouts and figures stand;
 the bench, coverage and mutant figures of the present bench are those of CI's function step. The present bench's
 gate simulations ran as `signoff run --only gatesim` on the record's build at each level (2026-12-25, 19:32 to
-20:11 UTC): 24 of 24 at every level. No whole sign-off run has been made with the present bench.
+20:11 UTC): 24 of 24 at every level. Whole `signoff run`s of each level with the present bench on the same build,
+without `--record`, gave a PASS verdict at every level, the record check included (20:19 to 21:31 UTC; the
+project's checks were not run with them; runs/signoff_runs.rst, Whole runs with the present bench).
 
 `.ci/run` with an empty HOME on a fresh clone of 9c8e749 passed all 27 steps in 3,595 s (2026-12-25, 19:03 to
 20:03 UTC), the function step in 1,313 s. Its final DEFs of all three levels are byte-identical to those of the
