@@ -70,5 +70,5 @@ its function step took 1,313 s. ``signoff run --only gatesim`` with the present 
 passed 24 of 24 runs at each level: lock_bank in 466 s (-j 4, beside that CI run's layout steps), txn_table in
 351 s (-j 4) and lock_tile in 281 s (-j 6), the last two side by side.
 
-Whole ``signoff run``\ s of the three levels with the present bench on the record's build then gave a PASS
+Whole sign-off runs of the three levels with the present bench on the record's build then gave a PASS
 verdict at every level (Sign-off runs, Whole runs with the present bench).
